@@ -5,6 +5,7 @@
     "rtl/dpd_clock_mux.sv",
     "rtl/dpd_reset_sync.sv",
     "rtl/dpd_sync.sv",
+    "rtl/dpd_slv_hold.sv",
     "rtl/dpd_sram_128x64.sv",
     "rtl/dpd_sram_64x64.sv",
     "rtl/dpd_fp_fma.sv",

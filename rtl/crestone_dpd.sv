@@ -31,6 +31,7 @@ module crestone_dpd #(
   logic rst_slv_sync_n;
   logic rst_orx_sync_n;
   logic slv_ready;
+  logic slv_load;
   logic gram_clk;
   logic solver_clk;
 
@@ -136,6 +137,15 @@ module crestone_dpd #(
   logic                  solve_aborted_toggle;
   logic                  result_rejected_toggle;
 
+  // clk_dsp registers as clk_slv reads them
+  logic                  hist_full_slv;
+  logic [K-1:0][4:0]     hist_sel_slv;
+  logic [15:0]           hist_epoch_slv;
+  logic [31:0]           diag_load_slv;
+  logic [13:0]           lin_min_slv;
+  logic [13:0]           lin_max_slv;
+  logic                  res_ack_slv;
+
   // Clock gate enables
   logic                  gram_clk_enable;
   logic                  solver_clk_enable;
@@ -158,7 +168,8 @@ module crestone_dpd #(
     .rst_dsp_sync_n (rst_dsp_sync_n),
     .rst_slv_sync_n (rst_slv_sync_n),
     .rst_orx_sync_n (rst_orx_sync_n),
-    .slv_ready      (slv_ready)
+    .slv_ready      (slv_ready),
+    .slv_load       (slv_load)
   );
 
   // CONFIGURATION
@@ -321,9 +332,28 @@ module crestone_dpd #(
     .hist_rdata        (hist_rdata)
   );
 
+  // CLK_DSP TO CLK_SLV
+  // Every clk_dsp register that clk_slv logic reads passes a hold register
+  // that loads while clk_slv is high, so it is still at each clk_slv rise.
+  dpd_slv_hold #(.WIDTH(1 + 5 * K + 16)) u_hold_hist (
+    .clk   (clk_dsp_root),
+    .rst_n (rst_dsp_sync_n),
+    .load  (slv_load),
+    .d     ({hist_full, hist_sel, hist_epoch}),
+    .q     ({hist_full_slv, hist_sel_slv, hist_epoch_slv})
+  );
+
+  dpd_slv_hold #(.WIDTH(32 + 14 + 14 + 1)) u_hold_config (
+    .clk   (clk_dsp_root),
+    .rst_n (rst_dsp_sync_n),
+    .load  (slv_load),
+    .d     ({diag_load, lin_min, lin_max, res_ack}),
+    .q     ({diag_load_slv, lin_min_slv, lin_max_slv, res_ack_slv})
+  );
+
   // CLOCK GATES
   // Both gates are forced open in reset so that the gated flops are reset
-  assign gram_clk_enable = hist_full | gram_busy | ~rst_slv_sync_n;
+  assign gram_clk_enable = hist_full_slv | gram_busy | ~rst_slv_sync_n;
   assign solver_clk_enable = sol_bank_valid | solver_busy | ~rst_slv_sync_n;
 
   dpd_clock_gate u_gram_cg (
@@ -344,9 +374,9 @@ module crestone_dpd #(
   dpd_gram #(.K(K)) u_gram (
     .clk          (gram_clk),
     .rst_n        (rst_slv_sync_n),
-    .hist_full    (hist_full),
-    .hist_sel     (hist_sel),
-    .hist_epoch   (hist_epoch),
+    .hist_full    (hist_full_slv),
+    .hist_sel     (hist_sel_slv),
+    .hist_epoch   (hist_epoch_slv),
     .hist_done    (hist_done),
     .hist_re      (hist_re),
     .hist_raddr   (hist_raddr),
@@ -416,14 +446,14 @@ module crestone_dpd #(
     .sol_wdata_re           (sol_wdata_re),
     .sol_wdata_im           (sol_wdata_im),
     .sol_wready             (sol_wready),
-    .diag_load              (diag_load),
-    .lin_min                (lin_min),
-    .lin_max                (lin_max),
+    .diag_load              (diag_load_slv),
+    .lin_min                (lin_min_slv),
+    .lin_max                (lin_max_slv),
     .res_req                (res_req),
     .res_coef               (res_coef),
     .res_sel                (res_sel),
     .res_epoch              (res_epoch),
-    .res_ack                (res_ack),
+    .res_ack                (res_ack_slv),
     .solve_aborted_toggle   (solve_aborted_toggle),
     .result_rejected_toggle (result_rejected_toggle),
     .busy                   (solver_busy)

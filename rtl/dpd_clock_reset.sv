@@ -13,7 +13,8 @@ module dpd_clock_reset (
   output logic rst_dsp_sync_n,
   output logic rst_slv_sync_n,
   output logic rst_orx_sync_n,
-  output logic slv_ready
+  output logic slv_ready,
+  output logic slv_load
 );
 
   logic divider_q;
@@ -66,6 +67,16 @@ module dpd_clock_reset (
       divider_q <= ~divider_q;
     end
   end
+
+  // CLK_SLV LOAD PHASE
+  // High in the clk_dsp cycle that ends with a falling clk_slv edge: the only
+  // cycle in which a clk_dsp register read on clk_slv may load.
+  assign slv_load = divider_q;
+
+  // The load phase follows the clock that the clk_slv tree carries
+  a_load_at_clk_slv_high: assert property (
+    @(posedge clk_dsp_root) disable iff (!rst_dsp_sync_n || scan_mode) slv_load == clk_slv_root
+  );
 
   // CLK_SLV RESET
   // clk_slv is stopped while rst_dsp_n is low, so its synchronizer is cleared

@@ -1,0 +1,30 @@
+// Registers of the clk_dsp to clk_slv crossing. clk_slv is divided from
+// clk_dsp by a flop, so at an edge where clk_slv rises, a clk_slv register
+// would take the new value of a clk_dsp register in simulation and the old
+// one in silicon. These registers load only in the clk_dsp cycle that ends
+// with a falling clk_slv edge (load high) and are the only clk_dsp
+// registers that clk_slv logic reads, so every view sees one value.
+module dpd_slv_hold #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             load,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  // clk_slv is stopped in reset, so the registers follow their sources then
+  // and leave reset with the sources' reset values.
+  always_ff @(posedge clk) begin
+    if (!rst_n || load) begin
+      q <= d;
+    end
+  end
+
+  // Nothing changes at a clk_dsp edge where clk_slv rises
+  a_still_at_clk_slv_rise: assert property (
+    @(posedge clk) disable iff (!rst_n) !load |=> $stable(q)
+  );
+
+endmodule
