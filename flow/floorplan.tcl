@@ -11,17 +11,13 @@ source $flow_dir/scan_swap.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
-set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } else {
-    set cell_area [expr {$cell_area + $area}]
   }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
 foreach lib [[ord::get_db] getLibs] {
@@ -29,17 +25,13 @@ foreach lib [[ord::get_db] getLibs] {
     set site_object [$lib findSite $site]
   }
 }
-set site_width [expr {double([$site_object getWidth]) / $dbu}]
-set row_height [expr {double([$site_object getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+set core_width [expr {$core_sites * double([$site_object getWidth]) / $dbu}]
+set core_height [expr {$core_rows * double([$site_object getHeight]) / $dbu}]
+puts [format "outline: core %.3f x %.3f um, start utilization %.2f%%" \
+  $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
-# The side margins are wider by the aspect ratio, so the die keeps it too
-set core_lx [expr {round($core_margin * $aspect_ratio / $site_width) * $site_width}]
-set core_ly $core_margin
+set core_lx $core_margin_x
+set core_ly $core_margin_y
 set core_ux [expr {$core_lx + $core_width}]
 set core_uy [expr {$core_ly + $core_height}]
 initialize_floorplan -site $site \

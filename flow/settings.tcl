@@ -9,9 +9,12 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
 
 # FLOORPLAN
-set utilization 0.66
-set aspect_ratio 1.5          ;# width to height
-set core_margin 2.16
+# The outline was fixed at RTL freeze from the scan netlist and stays as it is
+# whatever later netlists measure.
+set core_sites 3713           ;# 200.502 um
+set core_rows 495             ;# 133.65 um
+set core_margin_x 3.24
+set core_margin_y 2.16
 set macro_halo 2.0
 set channel_width 15.0        ;# rows shorter than 14 um beside a macro get no taps
 set macro_track_pitch 0.048   ;# M4 and M5 pitch, keeps macro pins on track

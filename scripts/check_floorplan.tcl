@@ -5,6 +5,7 @@ source $root/flow/settings.tcl
 set target_utilization 0.66
 set utilization_tolerance 0.01
 set target_aspect_ratio 1.5
+set frozen_die {206.982 137.970}
 set aspect_tolerance 0.01
 set target_chain_count 16
 set min_channel 14.0
@@ -39,12 +40,6 @@ proc um {value} {
 }
 
 # SETTINGS
-if {abs($utilization - $target_utilization) > 1e-6} {
-  miss "utilization setting $utilization, target $target_utilization"
-}
-if {abs($aspect_ratio - $target_aspect_ratio) > 1e-6} {
-  miss "aspect ratio setting $aspect_ratio, target $target_aspect_ratio"
-}
 if {$scan_chain_count != $target_chain_count} {
   miss "scan chain setting $scan_chain_count, target $target_chain_count"
 }
@@ -84,6 +79,13 @@ if {$stage eq "floorplan"} {
 }
 
 # OUTLINE
+# The die stays at the figures of the RTL freeze record
+lassign $frozen_die frozen_width frozen_height
+if {abs([um [$die dx]] - $frozen_width) > 1e-3 || abs([um [$die dy]] - $frozen_height) > 1e-3} {
+  miss [format "die %.3f x %.3f um, frozen at %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $frozen_width $frozen_height]
+} else {
+  pass [format "die %.3f x %.3f um as frozen" [um [$die dx]] [um [$die dy]]]
+}
 foreach {name box} [list die $die core $core] {
   set ratio [expr {double([$box dx]) / [$box dy]}]
   if {abs($ratio / $target_aspect_ratio - 1) > $aspect_tolerance} {

@@ -9,5 +9,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Utilization setting off its target
-set utilization 0.72
+# Die 5 um wider than the frozen outline
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 5 * [$block getDbUnitsPerMicron]}] [$die yMax]]
