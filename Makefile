@@ -165,7 +165,7 @@ CHECK_CORNERS = SS TT FF
 REPORT_DIR ?= $(B)/reports
 CHECK_PERTURB ?=
 CHECK_ENV = CHECK_REPORT_DIR=$(REPORT_DIR) $(if $(CHECK_PERTURB),CHECK_PERTURB=$(CHECK_PERTURB))
-CHECKS = check-clocks check-hold check-cells check-scan check-reset
+CHECKS = check-clocks check-hold check-cells check-scan check-reset check-crossings
 export LIBS_SS LIBS_TT LIBS_FF MACRO_LIBS
 
 include tools/checks.mk
@@ -184,7 +184,7 @@ checks:
 checks-bad:
 	$(MAKE) -k $(addsuffix -bad,$(CHECKS))
 
-check-clocks check-hold check-clocks-bad check-hold-bad: THREADS = $(CHECK_THREADS)
+check-clocks check-hold check-crossings check-clocks-bad check-hold-bad check-crossings-bad: THREADS = $(CHECK_THREADS)
 
 # One session for each mode and corner, then one that judges them all
 define timing_check
@@ -208,6 +208,10 @@ check-cells:
 	timeout $(CHECK_TIMEOUT) python3 scripts/cell_report.py --floorplan $(B)/floorplan/$(DESIGN).def \
 	  --final $(B)/final/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --report $(REPORT_DIR)/cells.csv
 
+check-crossings:
+	@mkdir -p $(REPORT_DIR)
+	$(CHECK_ENV) timeout $(CHECK_TIMEOUT) $(PNR) scripts/crossing_sources.tcl 2>&1 | tee $(REPORT_DIR)/crossings.log
+
 # Each bad case must fail its check for the reason that it plants
 check-clocks-bad:
 	@mkdir -p $(B)/reports/bad
@@ -226,6 +230,15 @@ check-hold-bad:
 	fi
 	@grep "MISS hold buffer share" $(B)/reports/hold_bad.log || { tail -20 $(B)/reports/hold_bad.log; exit 1; }
 	@echo "hold_report failed on the extra hold buffers, as it must"
+
+check-crossings-bad:
+	@mkdir -p $(B)/reports/bad
+	@if $(MAKE) --no-print-directory check-crossings REPORT_DIR=$(B)/reports/bad \
+	    CHECK_PERTURB=tests/cases/crossing_bad.tcl > $(B)/reports/crossings_bad.log 2>&1; then \
+	  echo "crossing_sources passed a Gram flop fed from a configuration register"; exit 1; \
+	fi
+	@grep "MISS clk_dsp register u_config/lin_min" $(B)/reports/crossings_bad.log || { tail -20 $(B)/reports/crossings_bad.log; exit 1; }
+	@echo "crossing_sources failed on the configuration register, as it must"
 
 check-cells-bad:
 	@mkdir -p $(B)/reports/bad
