@@ -46,8 +46,14 @@ foreach inst [$block getInsts] {
 # SLVT flavour, since every clk_slv sink waits on them and the tree behind
 # the clock gates leaves no room in the 450 ps insertion budget at SS.
 proc fastest_flavour {inst} {
-  set name [[$inst getMaster] getName]
-  set fast [[ord::get_db] findMaster [regsub {_ASAP7_75t_(R|L)$} $name _ASAP7_75t_SL]]
+  global clock_path_sizes
+  set name [regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] _ASAP7_75t_SL]
+  foreach {pattern size} $clock_path_sizes {
+    if {[regexp $pattern $name]} {
+      set name [regsub {x[0-9]+_} $name ${size}_]
+    }
+  }
+  set fast [[ord::get_db] findMaster $name]
   if {$fast ne "NULL"} {
     $inst swapMaster $fast
   }
@@ -91,11 +97,41 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK GATE PLACEMENT
+# The placer puts a clock gate beside its enable logic, and the tree behind
+# it starts there: the Gram gate stood 35 um from its registers, which cost
+# 20 ps of trunk wire at SS. Each gate moves to the middle of its registers.
+set moved_gates {}
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr sinks
+  }
+  if {$sinks == 0} {
+    continue
+  }
+  $inst setLocation [expr {round($sum_x / $sinks)}] [expr {round($sum_y / $sinks)}]
+  lappend moved_gates [$inst getName]
+}
+detailed_placement
+puts "clock gates moved to their registers: $moved_gates"
+
 # CLOCK TREE
 # The builder makes no copies of the root muxes and clock gates: scan_clk
 # would reach each copy through ordinary data buffers, which skewed every
 # tree by up to 90 ps in shift mode.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer_list -sink_clustering_enable -no_gate_clones
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer_list -max_slew $clock_max_slew -no_gate_clones
 
 # ROOT CHAINS
 # A tree buffer that is the only load of the root buffer adds a stage and no
@@ -143,6 +179,26 @@ foreach inst [$block getInsts] {
   odb::dbNet_destroy $output_net
 }
 puts "single-load tree buffers removed: $collapsed"
+
+# GATE ROOTS
+# The builder starts the tree behind each clock gate with an ordinary tree
+# buffer, which drove nine branches of the Gram tree with 70 ps edges. It
+# takes the root buffer's master instead.
+set root_master [[ord::get_db] findMaster $clock_root_buffer]
+set gate_roots {}
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^clkbuf_} [$load getName]]} {
+      $load swapMaster $root_master
+      lappend gate_roots [$load getName]
+    }
+  }
+}
+puts "tree roots behind clock gates: $gate_roots"
 
 proc leaf_buffers {root_net} {
   set leaves {}

@@ -45,10 +45,12 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set hold_buffer HB1xp67_ASAP7_75t_R
 
 # CLOCK TREE
-set clock_buffer_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
-set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffer_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_path_sizes {^INV x3 ^ICG x2}  ;# divider's inverter and clock gates
 set clock_wire_layer M5
-set macro_clock_buffer BUFx8_ASAP7_75t_R
+set clock_max_slew 55         ;# ps at SS, under the 60 ps clock-pin limit at TT
+set macro_clock_buffer BUFx12_ASAP7_75t_R
 set macro_clock_lead 25.0      ;# ps at SS, macros clocked ahead of their leaf flops
 
 # ROUTE
