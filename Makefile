@@ -170,7 +170,7 @@ export LIBS_SS LIBS_TT LIBS_FF MACRO_LIBS
 
 include tools/checks.mk
 
-.PHONY: signoff checks checks-bad $(CHECKS) $(addsuffix -bad,$(CHECKS))
+.PHONY: signoff checks checks-bad hold-report $(CHECKS) $(addsuffix -bad,$(CHECKS))
 
 signoff:
 	status=0; \
@@ -226,6 +226,19 @@ check-hold-bad:
 	fi
 	@grep "MISS hold buffer share" $(B)/reports/hold_bad.log || { tail -20 $(B)/reports/hold_bad.log; exit 1; }
 	@echo "hold_report failed on the extra hold buffers, as it must"
+
+# HOLD REPORT
+# doc/hold_report.rst names the run whose final layout it was timed on, and
+# the commit of the scripts; the report itself does not count as a change.
+RUN ?=
+COMMIT ?= $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':!doc/hold_report.rst' || echo ' with local changes')
+
+hold-report:
+	@test -n "$(RUN)" || { echo "name the run of the final layout, as in make hold-report RUN=R07"; exit 1; }
+	status=0; \
+	$(MAKE) --no-print-directory check-hold || status=1; \
+	python3 scripts/hold_doc.py --reports $(REPORT_DIR) --run '$(RUN)' --commit '$(COMMIT)' --output doc/hold_report.rst || status=1; \
+	exit $$status
 
 check-cells-bad:
 	@mkdir -p $(B)/reports/bad
