@@ -138,20 +138,68 @@ clean-flow:
 FORCE:
 
 # HAND-OFF VIEWS
-# Timing views one corner a session; the shift-mode constraints come from a
-# session of their own.
-VIEW_INPUTS := $(B)/final/$(DESIGN).odb $(B)/final/$(DESIGN).gds flow/views.tcl $(FLOW_COMMON)
+# The views are written from build/final as it stands, like the checks, so a
+# missing final file fails them instead of starting the flow. Every timing
+# model and every hand-off SDC has a session of its own.
+VIEW_DIR = $(B)/views
+VIEW_MODES = func shift
+VIEW_CORNERS = SS TT FF
+VIEW_TIMEOUT ?= 1800
+VIEW_FINAL = $(addprefix $(B)/final/$(DESIGN).,odb gds v spef)
+VIEW_SDC = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(DESIGN)_$(mode).sdc)
 
-.PHONY: views
-views: $(B)/views/$(DESIGN).lef
+# $(1) kind, $(2) mode, $(3) corner
+define view_session
+	@echo "views: $(1) $(2) $(3)"
+	@VIEW_KIND=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) timeout $(VIEW_TIMEOUT) $(PNR) flow/views.tcl \
+	  > $(VIEW_DIR)/logs/$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(VIEW_DIR)/logs/$(1)_$(2)_$(3).log; exit 1; }
 
-$(B)/views/$(DESIGN).lef: $(VIEW_INPUTS) $(wildcard constraints/*.sdc)
-	@mkdir -p $(@D)
-	for corner in SS FF TT; do \
-	  VIEW_CORNER=$$corner VIEW_MODE=func SDC=constraints/func.sdc $(PNR) flow/views.tcl 2>&1 | tee $(@D)/views_$$corner.log || exit 1; \
-	done
-	VIEW_CORNER=TT VIEW_MODE=shift SDC=constraints/shift.sdc $(PNR) flow/views.tcl 2>&1 | tee $(@D)/views_shift.log
-	cp $(B)/final/$(DESIGN).gds $(B)/final/$(DESIGN).v $(B)/final/$(DESIGN).spef $(@D)/
+endef
+
+# $(1) what is read back, $(2) mode
+define view_read
+	@VIEW_READ=$(1) VIEW_MODE=$(2) VIEW_DIR=$(VIEW_DIR) timeout $(VIEW_TIMEOUT) $(PNR) scripts/read_views.tcl \
+	  > $(VIEW_DIR)/logs/read_$(1)_$(2).log 2>&1 || { tail -20 $(VIEW_DIR)/logs/read_$(1)_$(2).log; exit 1; }
+	@grep "^read back" $(VIEW_DIR)/logs/read_$(1)_$(2).log | tee -a $(VIEW_DIR)/readback.txt
+
+endef
+
+.PHONY: views views-read check-sdc check-sdc-bad
+
+views:
+	@for file in $(VIEW_FINAL); do test -s $$file || { echo "missing $$file, so there is no final layout to hand off"; exit 1; }; done
+	@rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)/logs
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_session,timing,$(mode),$(corner))))
+	$(foreach mode,$(VIEW_MODES),$(call view_session,constraints,$(mode),TT))
+	$(call view_session,abstract,none,none)
+	cp $(addprefix $(B)/final/$(DESIGN).,gds v spef) $(VIEW_DIR)/
+	$(MAKE) --no-print-directory check-sdc
+	$(MAKE) --no-print-directory views-read
+
+# One fresh session for each kind of view, the GDS in KLayout
+views-read:
+	@rm -f $(VIEW_DIR)/readback.txt
+	$(call view_read,liberty,all)
+	$(call view_read,lef,all)
+	$(foreach mode,$(VIEW_MODES),$(call view_read,netlist,$(mode)))
+	@QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/read_gds.py -rd gds=$(VIEW_DIR)/$(DESIGN).gds -rd design=$(DESIGN) \
+	  > $(VIEW_DIR)/logs/read_gds.log 2>&1 || { tail -5 $(VIEW_DIR)/logs/read_gds.log; exit 1; }
+	@grep "^read back" $(VIEW_DIR)/logs/read_gds.log | tee -a $(VIEW_DIR)/readback.txt
+
+# A hand-off SDC must stand alone: no sourced script, no helper of a tool,
+# no path of this machine
+check-sdc:
+	python3 scripts/check_sdc.py $(VIEW_SDC)
+
+check-sdc-bad:
+	@mkdir -p $(B)/reports
+	@if python3 scripts/check_sdc.py tests/cases/handoff_bad.sdc > $(B)/reports/sdc_bad.log 2>&1; then \
+	  echo "check_sdc passed an SDC that sources a helper by its path"; exit 1; \
+	fi
+	@cat $(B)/reports/sdc_bad.log
+	@grep -q "runs source" $(B)/reports/sdc_bad.log && grep -q "names an absolute path" $(B)/reports/sdc_bad.log \
+	  && grep -q "calls at_mean_arrival" $(B)/reports/sdc_bad.log
+	@echo "check_sdc failed on the sourced helper, its path and its call, as it must"
 
 # SIGN-OFF AND OWN CHECKS
 # signoff runs the sign-off command whole and then the project's own checks,
