@@ -218,7 +218,7 @@ export LIBS_SS LIBS_TT LIBS_FF MACRO_LIBS
 
 include tools/checks.mk
 
-.PHONY: signoff checks checks-bad hold-report $(CHECKS) $(addsuffix -bad,$(CHECKS))
+.PHONY: signoff checks checks-bad hold-report integration-figures $(CHECKS) $(addsuffix -bad,$(CHECKS))
 
 signoff:
 	status=0; \
@@ -232,7 +232,7 @@ checks:
 checks-bad:
 	$(MAKE) -k $(addsuffix -bad,$(CHECKS))
 
-check-clocks check-hold check-clocks-bad check-hold-bad: THREADS = $(CHECK_THREADS)
+check-clocks check-hold check-clocks-bad check-hold-bad integration-figures: THREADS = $(CHECK_THREADS)
 
 # One session for each mode and corner, then one that judges them all
 define timing_check
@@ -287,6 +287,16 @@ hold-report:
 	$(MAKE) --no-print-directory check-hold || status=1; \
 	python3 scripts/hold_doc.py --reports $(REPORT_DIR) --run '$(RUN)' --commit '$(COMMIT)' --output doc/hold_report.rst || status=1; \
 	exit $$status
+
+# INTEGRATION FIGURES
+# The outline, pins, supply straps, port registers and scan chains that the
+# integration notes quote, and the insertion delays of the clock check
+integration-figures:
+	@mkdir -p $(REPORT_DIR)/integration
+	python3 scripts/scan_chains.py trace $(B)/final/$(DESIGN).v --chains $(REPORT_DIR)/integration/chains.txt
+	CHECK_REPORT_DIR=$(REPORT_DIR) CHAIN_FILE=$(REPORT_DIR)/integration/chains.txt timeout $(CHECK_TIMEOUT) \
+	  $(PNR) scripts/integration_report.tcl 2>&1 | tee $(REPORT_DIR)/integration.log
+	$(MAKE) --no-print-directory check-clocks
 
 check-cells-bad:
 	@mkdir -p $(B)/reports/bad
