@@ -5,11 +5,12 @@ set view_dir $build_dir/views
 file mkdir $view_dir
 
 # ABSTRACT
-# The parent sees every routing layer of the block as blocked, the signal
-# pins on the edges and the supply pins on the M6 straps
+# The wires stay as merged obstructions instead of whole blocked layers. The
+# supply pins are the M6 straps under the M7 signal routing, and the parent
+# can reach them only where M7 is free.
 if {$view_kind eq "abstract"} {
   read_db $build_dir/final/$design.odb
-  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  write_abstract_lef $view_dir/$design.lef
   exit 0
 }
 

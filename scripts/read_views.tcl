@@ -62,6 +62,46 @@ if {$what eq "lef"} {
   puts [format "read back %s.lef: macro %s, %.3f by %.3f um, %d signal pins, supply pins %s, obstructions on %s" \
     $design $design [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}] \
     $signals [lsort [array names supply_layers]] $obstructions]
+
+  # SUPPLY ACCESS
+  # The share of the length of each horizontal supply pin that no
+  # obstruction on the layer above covers, where the parent can drop vias
+  set tech [[ord::get_db] getTech]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set length 0
+    set free 0
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set above [$tech findRoutingLayer [expr {[[$box getTechLayer] getRoutingLevel] + 1}]]
+        set spans {}
+        foreach obstruction [$master getObstructions] {
+          if {[$obstruction getTechLayer] eq $above && [$obstruction yMax] > [$box yMin] && [$obstruction yMin] < [$box yMax]
+              && [$obstruction xMax] > [$box xMin] && [$obstruction xMin] < [$box xMax]} {
+            lappend spans [list [expr {max([$obstruction xMin], [$box xMin])}] [expr {min([$obstruction xMax], [$box xMax])}]]
+          }
+        }
+        set covered 0
+        set reach [$box xMin]
+        foreach span [lsort -integer -index 0 $spans] {
+          lassign $span low high
+          if {$high > $reach} {
+            incr covered [expr {$high - max($low, $reach)}]
+            set reach $high
+          }
+        }
+        incr length [expr {[$box xMax] - [$box xMin]}]
+        incr free [expr {[$box xMax] - [$box xMin] - $covered}]
+      }
+    }
+    if {$length == 0} {
+      error "supply pin [$mterm getName] has no shapes"
+    }
+    puts [format "read back %s.lef: %s pins %.0f um long, %.0f%% of it free of obstructions on %s" \
+      $design [$mterm getName] [expr {double($length) / $dbu}] [expr {100.0 * $free / $length}] [$above getName]]
+  }
   exit 0
 }
 
