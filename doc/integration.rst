@@ -1,77 +1,383 @@
 Integration notes
 =================
 
-These notes are for the team that places Crestone-DPD in the front-end SoC,
-one instance per transmit chain. The ports, registers and behaviour are in
-the interface specification; the structure and budgets are in the block
+Crestone-DPD is placed in the front-end SoC once per transmit chain, eight
+times in all. These notes give what the parent level needs and cannot read
+from the hand-off views: where the pins are, how the clocks must be
+balanced, the port budgets, the scan and reset rules, and the supply. The
+ports, registers and behaviour are specified in the Crestone-DPD interface,
+and the structure and budgets are derived in the Crestone-DPD
 specification.
+
+Figures that come from the layout are those of the R04 layout (commit
+3e5aaec), the earlier layout that was signed off in R06, and must be
+renewed on every new layout. The commands below read build/final as it
+stands and write the tables that the figures are taken from:
+
+- ``make integration-figures``: outline, pins, supply straps, scan chains,
+  and the insertion delays by way of the clock check
+- ``make hold-report RUN=...``: the hold margins at the ports and macros
+- ``make views``: the read-back results and the free strap share
+- the sign-off command's ir and power checks: the static drop and power
+
+Outline and pins
+----------------
+
+The block is a hard macro of 206.982 by 137.970 um. Its core starts 3.24 um
+in from the west and east edges and 2.16 um in from the south and north
+edges. Signals are routed on M2 to M7 inside the block, so the parent may
+route over it on M8 and M9 only.
+
+Pin positions are measured along the edge, from the west end for north and
+south pins and from the south end for west and east pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Position (um)
+   * - West
+     - tx_in_data[31:0], tx_in_valid, tx_in_flag
+     - M4
+     - 41.2 to 50.3
+   * - East
+     - tx_out_data[31:0], tx_out_valid, tx_out_flag
+     - M4
+     - 44.3 to 68.1
+   * - North
+     - orx_data[95:0], orx_valid
+     - M5
+     - 100.4 to 118.8
+   * - South
+     - clk_dsp, clk_orx, scan_clk, rst_dsp_n, rst_orx_n, scan_mode, scan_en
+     - M5
+     - 92.3 to 95.0
+   * - South
+     - scan_out[15:0]
+     - M5
+     - 112.9 to 115.7
+   * - South
+     - scan_in[0], scan_in[10]
+     - M5
+     - 0.7 and 0.9
+   * - South
+     - scan_in[15:11], scan_in[9:1]
+     - M5
+     - 203.7 to 206.2
+
+The TX ports face the crest-factor stage on the west and the DAC
+serializer on the east, and the ORx ports enter near the middle of the
+north edge. The per-bit positions are in build/reports/integration/pins.csv
+after ``make integration-figures``.
+
+Clocks
+------
+
+clk_dsp and clk_orx are driven at the block's ports. The block divides
+clk_dsp by two for clk_slv, so the parent supplies no clock for it. clk_orx
+must be frequency-locked to clk_dsp/3, at any phase, since the ORx FIFO
+absorbs the phase. scan_clk replaces all three clocks at their root muxes
+while scan_mode is high.
+
+The port budgets count from the mean clock arrival at the block's
+registers. The parent should therefore deliver its own clock to the
+registers that face the block at the block's mean insertion delay of that
+domain, which is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Port
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - clk_dsp
+     - clk_dsp
+     - 291.1 (274.7 to 307.1)
+     - 204.6 (191.2 to 217.6)
+     - 155.9 (143.8 to 167.6)
+   * - clk_slv
+     - clk_dsp
+     - 428.5 (413.2 to 444.5)
+     - 303.7 (294.4 to 316.2)
+     - 232.7 (226.6 to 243.1)
+   * - clk_orx
+     - clk_orx
+     - 191.1 (188.9 to 192.4)
+     - 136.0 (134.7 to 137.1)
+     - 104.7 (103.6 to 105.8)
+   * - scan_clk, shift mode
+     - scan_clk
+     - 301.3 (190.4 to 362.1)
+     - 211.9 (135.5 to 256.5)
+     - 161.6 (104.2 to 196.4)
+
+Each entry is the mean over the domain's register clock pins with the
+earliest and latest in parentheses, from the clock check (``make
+check-clocks``, build/reports/clocks.csv). clk_slv counts from the
+clk_dsp port. Only clk_dsp registers face the TX ports and only clk_orx
+registers face the ORx ports, so clk_slv needs no balancing at the parent.
+In shift mode the three trees hang from scan_clk unbalanced to one another,
+which the lockup latch of the one chain that changes trees allows.
+
+The Liberty models give each clock port a minimum and maximum clock tree
+path over every sink behind it. For clk_dsp these include the clk_slv tree,
+so the model's range is wider than the skew of either domain, and the table
+above is the figure to balance against.
+
+Clocks must run during a reset (see Resets).
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input or output delay
+     - Registers behind the ports
+     - Hold margin at FF
+   * - tx_in_data, tx_in_valid, tx_in_flag
+     - clk_dsp
+     - input, 270 ps max, 0 min
+     - u_config/word_q, u_config/sample_out, and for valid and flag u_config/command_slot_q and u_config/sample_slot_q
+     - +16.6 ps
+   * - tx_out_data, tx_out_valid, tx_out_flag
+     - clk_dsp
+     - output, 305 ps max, 0 min
+     - u_config/tx_out_data, u_config/tx_out_valid, u_config/tx_out_flag
+     - +31.3 ps
+   * - orx_data, orx_valid
+     - clk_orx
+     - input, 1,020 ps max, 0 min
+     - u_orx_fifo/input_data_q, u_orx_fifo/input_valid_q
+     - +7.2 ps
+   * - scan_in, scan_out
+     - scan_clk, shift mode
+     - 1,000 ps max, 0 min, each way
+     - the first and last flop of each chain (see Scan)
+     - +16.3 ps (in), +19.9 ps (out)
+
+Delays count from the mean clock arrival of the registers, as the
+constraints write them with a reference pin. The block was signed off with
+BUFx2_ASAP7_75t_R driving every input and 5 fF on every output. The hold
+margins are those of the hold report (doc/hold_report.rst, ``make
+hold-report``) and are small at the ORx inputs, so the parent must hold
+orx_data until the mean clk_orx arrival at the block, which is the minimum
+input delay of 0. In
+functional mode the scan ports carry no data and are bounded only by a
+5,000 ps maximum delay.
+
+Scan
+----
+
+The block has 16 chains from scan_in[i] to scan_out[i], stitched by
+location. A chain passes from one clock tree to another only through a
+lockup latch, and no chain ends on a synchronizer's first stage. ASAP7's
+scan flop has only an inverted output, so a chain inverts when it holds an
+odd number of flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Clock domain in functional mode
+     - Lockup latches
+     - Inverts
+   * - 0, 2, 4, 6, 8, 10
+     - 959 each
+     - clk_dsp
+     - 0
+     - yes
+   * - 1, 3, 5, 7, 9
+     - 958 each
+     - clk_dsp
+     - 0
+     - no
+   * - 11
+     - 958
+     - 490 on clk_dsp, then 468 on clk_slv
+     - 1
+     - no
+   * - 12, 14
+     - 959 each
+     - clk_slv
+     - 0
+     - yes
+   * - 13
+     - 958
+     - clk_slv
+     - 0
+     - no
+   * - 15
+     - 885
+     - clk_orx
+     - 0
+     - yes
+
+The chain lengths, first and last flops and port positions come from
+``make integration-figures`` (build/reports/integration/chains.csv), which
+traces the final netlist. The scan shift testbench (``make check-scan``)
+shifts every chain through the final netlist.
+
+- scan_mode is static. High, it selects scan_clk at every clock root and
+  holds both resets inactive inside the block.
+- scan_en high shifts the chains and opens every clock gate.
+- Shift mode is scan_mode and scan_en both high, with scan_clk at up to
+  200 MHz. Functional mode is both low. Only these two modes are timed, and
+  each holds scan_en constant, so neither a capture cycle (scan_mode high,
+  scan_en low) nor a change of scan_en is covered by the block's sign-off.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released by a synchronizer on
+its own clock. Both clocks must run while a reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domains
+     - Minimum low time
+     - Synchronizers
+   * - rst_dsp_n
+     - clk_dsp, clk_slv
+     - 24 clk_dsp cycles
+     - u_clock_reset/u_dsp_reset_sync, u_clock_reset/u_slv_reset_sync
+   * - rst_orx_n
+     - clk_orx
+     - 4 clk_orx cycles
+     - u_clock_reset/u_orx_reset_sync
+
+- rst_dsp_n must rise at least 100 ps before the clk_dsp edge that is to
+  count, and its path to the clears is constrained to 100 ps. Removal is
+  not timed, since the synchronizers take the release on a later edge.
+- rst_dsp_n alone flushes the TX pipeline with zero samples, holds
+  tx_out_valid low and ignores tx_in. It stops clk_slv low and restarts it
+  with a known phase. The ORx FIFO's reader clears its pointer, and the
+  writer clears its own and accepts nothing until the reader runs again.
+- rst_orx_n alone clears the writer's pointer and restarts the reader,
+  which sets FIFO_RESTART, clears LEARN_EN and aborts a capture in
+  progress.
+- orx_valid is ignored while either domain is in reset.
+
+The exact behaviour is in the Crestone-DPD interface, sections Resets and
+ORx path.
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS. Their pins are the 25
+M6 straps of each net, 0.288 um wide at a pitch of 5.4 um, across the
+whole core width. M7 carries signals above them, so the parent connects
+from M8 through the gaps in M7. The abstract keeps those gaps, and 81% of
+the strap length has no M7 obstruction above it (read back by ``make
+views``).
+
+The macros have no supply rings. Inside the block, M5 straps of 0.12 um at
+a pitch of 5.4 um cross the macros' M4 supply stripes, and every macro has
+at least one M5 strap of each net and five M6 straps of each net above it
+(build/reports/integration/supply.csv). The parent has nothing to connect
+at the macros.
+
+The static drop is limited to 2% of the supply on each rail for the whole
+path from the bumps to the cells. Fed at its own pins, the block dropped
+1.02% (7.2 mV) at 128 mW in the sign-off ir and power checks of R05 on the
+R04 layout, so the parent's grid must hold its own drop up to the block's
+pins within the remaining 0.98%. Both figures are estimates, because the
+macro power is an assumed 44 mW, and they are renewed by the sign-off
+command's ir and power checks.
+
+Macro timing
+------------
+
+The 14 register-file macros have a typical Liberty view only, which is
+used at every corner with a 10% derate each way. Every figure that rests
+on them is an estimate: the macro input hold (+15.0 ps on clk_dsp and
++20.1 ps on clk_slv at FF, from the hold report), the read paths, and the
+arcs of the timing models that pass through a macro. The kit has no layout
+for these macros, so their cells in the block's GDS hold no shapes, and
+the parent's GDS merge must not expect any.
 
 Views
 -----
 
 ``make views`` writes the hand-off views into build/views/ from the final
-database:
+layout and then reads each one back (``make views-read``), logging what it
+read to build/views/readback.txt. Each timing model and each SDC is
+written in a session of its own with one corner loaded, because with
+several corners loaded the fast model took the slow clock-to-output.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Corner
+     - Mode
+     - Written by
+     - Read back
    * - Layout
      - crestone_dpd.gds
+     - all
+     - all
+     - copy of build/final
+     - Opened in KLayout: one top cell of 206.982 by 137.970 um, the macro cells empty
    * - Abstract
      - crestone_dpd.lef
-   * - Timing, one file a corner
-     - crestone_dpd_SS.lib, crestone_dpd_TT.lib, crestone_dpd_FF.lib
+     - all
+     - all
+     - write_abstract_lef, own session
+     - read_lef with the technology LEF: size, 204 signal pins, VDD and VSS on M6, the free strap share
+   * - Timing
+     - crestone_dpd_func_SS.lib, crestone_dpd_func_TT.lib, crestone_dpd_func_FF.lib
+     - SS, TT, FF
+     - func
+     - write_timing_model, one session each
+     - read_liberty in a fresh session: one cell, 204 pins
+   * - Timing
+     - crestone_dpd_shift_SS.lib, crestone_dpd_shift_TT.lib, crestone_dpd_shift_FF.lib
+     - SS, TT, FF
+     - shift
+     - write_timing_model, one session each
+     - read_liberty in a fresh session: one cell, 204 pins
    * - Netlist
      - crestone_dpd.v
+     - all
+     - all
+     - copy of build/final
+     - read_verilog and link_design with the TT libraries
    * - Parasitics
      - crestone_dpd.spef
+     - all
+     - all
+     - copy of build/final
+     - read_spef onto the linked netlist
    * - Constraints
      - crestone_dpd_func.sdc, crestone_dpd_shift.sdc
+     - TT
+     - func, shift
+     - write_sdc, one session each
+     - read_sdc on the netlist with the SPEF: worst hold +15.4 ps at TT in both modes, as in the hold report
 
-Each timing view is written in a session with one corner loaded, from
-constraints without the driving-cell lines, so that the fast view does not
-take the slow clock-to-output and no driver delay is counted twice.
-
-Placement in the SoC
---------------------
-
-- TX in enters on the west edge from the crest-factor stage beside the
-  block, TX out leaves on the east edge towards the DAC serializer. The
-  budgets (270 ps input, 305 ps output, against the mean clock arrival)
-  assume the SoC's wiring to and from those neighbours fits in the rest of
-  the 678 ps cycle.
-- ORx in enters on the north edge near the middle, with 1,020 ps of input
-  delay on clk_orx.
-- Clocks, resets and scan enter on the south edge.
-- Signals use M1 to M7 only; the SoC may route over the block on the layers
-  above.
-
-Clocks
-------
-
-- clk_dsp and clk_orx are driven at the block's ports. The block makes
-  clk_slv itself by dividing clk_dsp by two, so the SoC has no clock to
-  supply for it.
-- clk_orx must be frequency-locked to clk_dsp/3. The phase is free; the ORx
-  FIFO absorbs it.
-- The clocks must run during a reset (minimum lengths in the interface
-  specification).
-- scan_clk replaces all three clocks at their roots when scan_mode is high.
-
-Scan
-----
-
-The block has 16 chains, from scan_in[i] to scan_out[i], stitched by
-location. ASAP7's scan flop has only an inverted output, so a chain may
-invert; the chain order and the inversions are written by the flow with the
-scan netlist. In shift mode the resets are held inactive inside the block,
-and every clock gate is open.
-
-Power
------
-
-The block has one supply, VDD, and one ground, VSS, with pins on the top
-grid layer. The static drop inside the block is held to 2% of the supply,
-so the SoC's own grid drop at the block's pins adds to it.
+- The timing models leave out the input driving cells, since the parent
+  drives the ports with its own cells and a model would count the driver
+  into every arc. The hand-off SDC keeps them, so that it times the block
+  as sign-off did.
+- The hand-off SDC stands alone. It sources no script and names no path,
+  and every port delay is written out as a number against a reference
+  register chosen at TT. ``make check-sdc`` checks this on every view
+  (``make check-sdc-bad`` shows it failing on a planted case).
+- The timing models leave out exceptions that end at a pin, such as the
+  5,000 ps bound to scan_out in functional mode, so they may be tighter
+  there than the block's own constraints.
+- Not read back: the models' arcs were not compared with timing of the
+  netlist, the abstract was not placed or routed at a parent, the SDC was
+  read at TT only, and the GDS was opened but not checked against the kit's
+  rules here (the sign-off command does that on the block's GDS).

@@ -47,6 +47,7 @@ timing view and are estimates.
 - [Interface](doc/interface.rst): ports, registers, number formats, behaviour
 - [Design review](doc/design_review.rst): the review findings and what covers them
 - [Integration notes](doc/integration.rst): views, placement, clocks, scan, power
+- [Hold report](doc/hold_report.rst): hold by corner, mode and clock pair, hold buffers (generated)
 - [Run records](runs/README.rst): the runs that decided something
 - [Tools](tools/README.rst): the tools behind synthesis, layout, simulation and equivalence
 
@@ -61,7 +62,9 @@ in [tools/README.rst](tools/README.rst), all installed on the build machine.
 | `make synth` | Synthesized netlist in build/synth |
 | `make place`, `make cts`, `make route` | Saved database of each stage |
 | `make final` | ECO, fill, extraction, final netlist, DEF, SPEF and GDS |
-| `make views` | Hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) |
+| `make views` | Hand-off views (GDS, LEF, Liberty by corner and mode, netlist, SPEF, SDC), each read back |
+| `make hold-report RUN=R07` | doc/hold_report.rst from the final layout of the named run |
+| `make integration-figures` | The layout figures that the integration notes quote |
 | `make picture` | doc/layout.png |
 | `make checks` | The project's own checks on the final layout |
 | `make signoff` | The whole sign-off run, then the project's own checks |
