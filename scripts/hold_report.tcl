@@ -107,7 +107,7 @@ if {[info exists ::env(CHECK_MODE)]} {
   foreach pin [all_registers -clock_pins] {
     set clock_pin([get_full_name [get_property $pin instance]]) $pin
   }
-  proc clock_arrival {pin} {
+  proc mean_arrival {pin} {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
@@ -154,8 +154,8 @@ if {[info exists ::env(CHECK_MODE)]} {
         if {$row eq "macro"} {
           set start_inst [get_full_name [get_property $start instance]]
           if {[info exists clock_pin($start_inst)]} {
-            set launch_arrival [clock_arrival $clock_pin($start_inst)]
-            set capture_arrival [clock_arrival [get_property $end endpoint_clock_pin]]
+            set launch_arrival [mean_arrival $clock_pin($start_inst)]
+            set capture_arrival [mean_arrival [get_property $end endpoint_clock_pin]]
             if {$launch_arrival ne "" && $capture_arrival ne ""} {
               set lead [expr {$launch_arrival - $capture_arrival}]
             }
