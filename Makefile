@@ -166,7 +166,7 @@ endef
 
 .PHONY: views views-read check-sdc check-sdc-bad
 
-views:
+views: $(B)/final/$(DESIGN).gds
 	@for file in $(VIEW_FINAL); do test -s $$file || { echo "missing $$file, so there is no final layout to hand off"; exit 1; }; done
 	@rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)/logs
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_session,timing,$(mode),$(corner))))
