@@ -18,6 +18,7 @@ module dpd_clock_reset (
 );
 
   logic divider_q;
+  logic phase_q;
 
   // ROOT MUXES
   dpd_clock_mux u_dsp_mux (
@@ -70,12 +71,22 @@ module dpd_clock_reset (
 
   // CLK_SLV LOAD PHASE
   // High in the clk_dsp cycle that ends with a falling clk_slv edge: the only
-  // cycle in which a clk_dsp register read on clk_slv may load.
-  assign slv_load = divider_q;
+  // cycle in which a clk_dsp register read on clk_slv may load. A flop of its
+  // own follows the divider, so that the 118 hold registers do not load the
+  // divider output, which starts the clk_slv tree.
+  always_ff @(posedge clk_dsp_root) begin
+    if (!rst_dsp_sync_n) begin
+      phase_q <= 1'b0;
+    end else begin
+      phase_q <= ~phase_q;
+    end
+  end
+
+  assign slv_load = phase_q;
 
   // The load phase follows the clock that the clk_slv tree carries
   a_load_at_clk_slv_high: assert property (
-    @(posedge clk_dsp_root) disable iff (!rst_dsp_sync_n || scan_mode) slv_load == clk_slv_root
+    @(posedge clk_dsp_root) disable iff (rst_dsp_sync_n !== 1'b1 || scan_mode !== 1'b0) slv_load == clk_slv_root
   );
 
   // CLK_SLV RESET

@@ -24,7 +24,7 @@ module dpd_slv_hold #(
 
   // Nothing changes at a clk_dsp edge where clk_slv rises
   a_still_at_clk_slv_rise: assert property (
-    @(posedge clk) disable iff (!rst_n) !load |=> $stable(q)
+    @(posedge clk) disable iff (rst_n !== 1'b1) !load |=> $stable(q)
   );
 
 endmodule
