@@ -86,7 +86,7 @@ module dpd_clock_reset (
 
   // The load phase follows the clock that the clk_slv tree carries
   a_load_at_clk_slv_high: assert property (
-    @(posedge clk_dsp_root) disable iff (rst_dsp_sync_n !== 1'b1 || scan_mode !== 1'b0) slv_load == clk_slv_root
+    @(posedge clk_dsp_root) disable iff (rst_dsp_sync_n !== 1'b1 || scan_mode !== 1'b0) slv_load === clk_slv_root
   );
 
   // CLK_SLV RESET
