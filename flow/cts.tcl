@@ -309,9 +309,12 @@ estimate_parasitics -placement
 
 # MACRO CLOCK LEAD
 # A macro buffer fed beside the leaf buffer lands later than the leaf, by
-# the wire to the macro and the pin load. Each one is moved up the tree to
-# the net whose arrival brings the macro nearest to macro_clock_lead ahead
-# of the leaf. Arrivals are those of the slow corner.
+# the wire to the macro and the pin load. Each one is tried on every net up
+# the tree from there, in each of three sizes, and kept where the macro
+# comes nearest to macro_clock_lead ahead of the leaf. With nets alone the
+# leads came out near -5 or near 55 ps. A move loads the new net and adds wire,
+# which an estimate from the old arrivals missed by 30 ps, so every trial is
+# timed. Arrivals are those of the slow corner.
 proc clock_arrival {iterm} {
   get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
 }
@@ -319,11 +322,7 @@ set moved 0
 foreach entry $macro_leads {
   lassign $entry buffer leaf macro_pin
   set feed [[$buffer findITerm A] getNet]
-  set macro_arrival [clock_arrival $macro_pin]
-  set leaf_arrival [clock_arrival [$leaf findITerm Y]]
-  set offset [expr {$macro_arrival - [clock_arrival [$leaf findITerm A]]}]
-  set best $feed
-  set best_error [expr {abs($leaf_arrival - $macro_arrival - $macro_clock_lead)}]
+  set candidates [list $feed]
   set net $feed
   while {1} {
     set driver [net_driver $net]
@@ -331,15 +330,30 @@ foreach entry $macro_leads {
       break
     }
     set net [[$driver findITerm A] getNet]
-    set error [expr {abs($leaf_arrival - [clock_arrival [$driver findITerm A]] - $offset - $macro_clock_lead)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
+    lappend candidates $net
+  }
+  set best $feed
+  set best_master [$buffer getMaster]
+  set best_error 1e30
+  foreach net $candidates {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    foreach master_name $macro_clock_buffer_sizes {
+      $buffer swapMaster [[ord::get_db] findMaster $master_name]
+      estimate_parasitics -placement
+      set lead [expr {[clock_arrival [$leaf findITerm Y]] - [clock_arrival $macro_pin]}]
+      set error [expr {abs($lead - $macro_clock_lead)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_master [$buffer getMaster]
+        set best_error $error
+      }
     }
   }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $best
+  $buffer swapMaster $best_master
   if {$best ne $feed} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $best
     incr moved
   }
 }

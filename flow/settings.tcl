@@ -51,6 +51,7 @@ set clock_path_sizes {^INV x3 ^ICG x2}  ;# divider's inverter and clock gates
 set clock_wire_layer M5
 set clock_max_slew 55         ;# ps at SS, under the 60 ps clock-pin limit at TT
 set macro_clock_buffer BUFx12_ASAP7_75t_R
+set macro_clock_buffer_sizes {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set macro_clock_lead 25.0      ;# ps at SS, macros clocked ahead of their leaf flops
 
 # ROUTE
