@@ -206,6 +206,7 @@ check-sdc-bad:
 # and fails if either fails. The checks read build/ as it stands and rebuild
 # nothing, so a missing view fails them.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 CHECK_THREADS ?= 4
 CHECK_TIMEOUT ?= 1800
 CHECK_MODES = func shift
@@ -222,7 +223,7 @@ include tools/checks.mk
 
 signoff:
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
