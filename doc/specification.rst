@@ -173,6 +173,20 @@ cells and nets, and 10% on the SRAM macros, which have a typical view only.
   clk_dsp to clk_slv paths are therefore few and registered on both sides:
   handshake levels, toggles and static configuration buses. Their hold is
   repaired with buffers that count in the 7% share.
+- Because the divider is a flop, a simulator clocks clk_slv registers after
+  the clk_dsp registers of the same edge have taken their new values, while
+  in silicon clk_slv lands about 140 ps later and the hold-repaired paths
+  deliver the old values. Every clk_dsp register that clk_slv logic reads
+  therefore passes a hold register (u_hold_hist: hist_full, hist_sel,
+  hist_epoch; u_hold_config: diag_load, lin_min, lin_max, res_ack, 118 bits
+  in all) that loads only in the clk_dsp cycle that ends with a falling
+  clk_slv edge. At a clk_slv rise the hold registers are still, so RTL,
+  netlist and silicon see one value. Two RTL assertions tie the load phase
+  to the clock on the clk_slv tree and keep the hold registers still at each
+  rise, and the own crossing check traces every clk_dsp to clk_slv endpoint
+  of the final layout back to its clk_dsp sources and fails on any that is
+  not a hold register. The handshakes take up to three clk_dsp cycles more
+  than before, which no protocol of the block depends on.
 - clk_orx is frequency-locked to clk_dsp/3 at an unknown phase. Its
   crossings are the FIFO's Gray pointers (three stages into clk_dsp, two into
   clk_orx), the FIFO words read under a synchronized pointer, and the clear
@@ -201,6 +215,19 @@ Insertion delay
 The skew limit is 60 ps per domain. The tree is built with clock wires on
 M5 and a buffer cell of strong drive, since the platform's default clock
 wire estimate of the lower layers gives trees far over 380 ps at this size.
+
+clk_slv has the least room, since every sink waits for the clk_dsp root,
+the divider and the slv mux (about 200 ps at SS before its tree). Its tree
+is shaped as follows.
+
+- The root muxes, the divider, its inverter and the clock gates are SLVT,
+  and the inverter and gates are sized up (INVx3, ICGx2).
+- Each clock gate is moved to the middle of the registers that it clocks
+  before the tree is built, so that the tree behind it starts there.
+- Tree roots, and the first buffer behind each gate, are BUFx16f. The tree
+  uses BUFx12 and BUFx8 only and aims at 55 ps edges at SS, which is under
+  the 60 ps clock-pin limit at TT and saves one level.
+- Each macro clock pin (25 fF) has a BUFx12 of its own.
 
 Resets
 ------
@@ -307,8 +334,15 @@ site and row grid this gives:
    * - Outline ratio
      - 1.5002
 
+The flow takes this core as 3,713 sites by 495 rows from its settings and
+does not size it from the netlist, so later netlists keep the outline. The
+floorplan check compares the die with these figures and reports the start
+utilization on it.
+
 After freeze an RTL change needs a reason from a report, a review or a
-failing test.
+failing test. The hold registers of the clk_dsp to clk_slv crossing (see
+Clocks and modes) came after freeze, from the second design review. They
+add 118 flops, and the start utilization on the frozen outline is 66.48%.
 
 - The TX path runs west to east across the southern half: u_tx_basis at the
   west edge, then u_tx_xbar and u_apply, and the output register at the
