@@ -61,6 +61,7 @@ SWAP_SENSITIVE = set([STATE] + [page << 8 | lane for page in range(4, 7) for lan
 
 # sets used by several cases
 DPD_SELECTION = [0, 6, 2, 1, 12, 4, 3, 8]
+GAIN_SELECTION = [0, 6, 2, 1, 12, 4, 3, 18]
 DPD_COEF = [(4140, -35), (-220, 96), (1830, -410), (95, 160), (60, -48), (-310, 120),
             (-140, 75), (210, -130)]
 
@@ -662,6 +663,36 @@ def verdict_counts(table):
     return " ".join("%d:%d" % item for item in sorted(counts.items()))
 
 
+def entry_sum(entries, rows, sign):
+    """entries plus (sign 1) or minus (sign -1) the entries of the given rows."""
+    change = dl.gram_entries(rows, K)
+    return [(re + sign * dre, im + sign * dim) for (re, im), (dre, dim) in zip(entries, change)]
+
+
+def old_gain_first_rows(period, sel, coef, settings, old_gain):
+    """Results of captures whose first row takes some taps aligned with the old gain.
+
+    Every start in the period is tried, with the oldest tap in use, then the
+    two oldest and so on down to every tap aligned with the old gain.
+    """
+    delta = settings.target_delay
+    dac = dl.dac_period(period, sel, coef)
+    orx = [pa_model.pa_sample(x) for x in dac]
+    new = [dl.align(x, settings.gain_i, settings.gain_q) for x in orx]
+    old = [dl.align(x, old_gain[0], old_gain[1]) for x in orx]
+    rows = dl.capture_rows(orx, dac, sel, settings.gain_i, settings.gain_q, delta)
+    entries = dl.gram_entries(rows, K)
+    oldest = max(code // 6 for code in sel if code < 24)
+    results = []
+    for first in range(dl.ROWS):
+        for newest_old in range(oldest, -1, -1):
+            taps = [(old if t >= newest_old else new)[(first - t) % dl.ROWS] for t in range(4)]
+            row = (dm.select(dm.candidates(taps), sel), dac[(first - delta) % dl.ROWS], taps[0])
+            mixed = entry_sum(entry_sum(entries, [rows[first]], -1), [row], 1)
+            results.append(dl.solve(mixed, sel, settings))
+    return results
+
+
 def learning_cases():
     written = []
     identity_lane0 = [(4096, 0)] + [(0, 0)] * (K - 1)
@@ -701,6 +732,19 @@ def learning_cases():
     assert all(verdict == dl.DISCARDED for verdict, _ in table)
     print("learn_zero   verdicts %s" % verdict_counts(table))
     written += paths
+
+    # The basic period through another ORx gain, at a delta whose result rests
+    # on the tap-3 kernel, so that the oldest tap of the first row matters too.
+    settings = dl.Settings(gain_i=0x3000, gain_q=0x1000, lin_min=-8192, lin_max=8191, target_delay=3)
+    table, paths = learning_case("gain", period, GAIN_SELECTION, identity_lane0, settings)
+    verdict, coef = table[settings.target_delay]
+    assert verdict == dl.ACCEPTED, verdict
+    mixed = old_gain_first_rows(period, GAIN_SELECTION, identity_lane0, settings, (0x4000, 0x0000))
+    assert all(result != (verdict, coef) for result in mixed)
+    print("learn_gain   delta %d coefficients %s" % (settings.target_delay, coef))
+    print("learn_gain   %d first rows with old-gain taps, none gives that result" % len(mixed))
+    written += paths
+
     return written
 
 
