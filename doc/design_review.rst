@@ -89,8 +89,9 @@ why there is none) and the test or run that covers it.
      - Guard window: no commit into the free bank in the 12 slots after a
        swap. A host commit there is refused; a solver request waits.
      - Bench run swap: host commits at b+10 and b+11 refused, at b+12
-       accepted. A solver request held by the window is not yet timed to
-       the cycle at the top level.
+       accepted. Bench run learn_host: a solver result staged inside the
+       window is committed in slot b+12 and reaches tx_out at the next
+       boundary.
    * - C2
      - After a FIFO restart the ORx path can be one sample longer, and
        learning went on with the old target delay.
@@ -98,8 +99,9 @@ why there is none) and the test or run that covers it.
      - A restart clears LEARN_EN; results of captures started before it are
        dropped (epoch check). The host trims and re-enables.
      - Bench run orx_faults: LEARN_EN read back cleared after every
-       restart, learning works after re-enable. A stale result arriving
-       after the re-enable is not yet exercised (listed in signoff/pending).
+       restart, learning works after re-enable, and a result of a capture
+       from before a restart, arriving after the re-enable, is dropped
+       while the next capture is committed.
    * - C3
      - One symbol length cannot follow NR slots, whose first symbol in each
        half millisecond is 768 samples longer.
@@ -119,6 +121,6 @@ why there is none) and the test or run that covers it.
      - medium
      - The first row is written only when every tap at the ORx crossbar
        output holds samples scaled with the latched gain.
-     - Not yet at the top level: the capture unit was checked alone, and
-       the top-level test of a gain change just before a capture is listed
-       in signoff/pending.
+     - Bench run learn_basic: GAIN written while the engine owns the
+       history, and the next capture, which starts with old-gain taps in
+       the ORx pipeline, matches the model's table for the new gain.

@@ -141,9 +141,10 @@ module crestone_dpd_tb;
   int  sym_long = 53376;
   int  sym_period = 14;
 
-  // Answers by command id
+  // Answers and input slots by command id
   logic [15:0] answer_value [int];
   string       answer_name [int];
+  int          id_slot [int];
 
   // Latency and throughput
   int  latency_first = -1;
@@ -457,6 +458,9 @@ module crestone_dpd_tb;
     tx_in_valid = s.valid;
     tx_in_flag = s.flag;
     tx_in_data = s.data;
+    if (s.id != 0) begin
+      id_slot[s.id] = n;
+    end
     is_sample = s.valid && !s.flag;
     taps = {taps[2:0], is_sample ? s.data : 32'h0};
     // An empty slot is not queued, so its boundary goes with the next word.
@@ -569,6 +573,15 @@ module crestone_dpd_tb;
     push_command(cmd_write(address, data));
   endfunction
 
+  // A write whose input slot is recorded in id_slot
+  function automatic int push_marked_write(logic [13:0] address, logic [15:0] data);
+    slot_t s = make_slot(1'b1, 1'b1, cmd_write(address, data));
+    s.id = next_id;
+    next_id++;
+    slot_q.push_back(s);
+    return s.id;
+  endfunction
+
   function automatic int push_read(logic [13:0] address, bit check_value, logic [15:0] value, logic [15:0] mask, string name);
     slot_t s = make_slot(1'b1, 1'b1, cmd_read(address));
     s.mode = M_ANSWER;
@@ -674,6 +687,26 @@ module crestone_dpd_tb;
       end
       wait_cycles(interval);
     end
+  endtask
+
+  // Read one register in every slot until (value & mask) == want; gives the input slot of the first such read, or -1
+  task automatic watch_register(logic [13:0] address, logic [15:0] mask, logic [15:0] want, int limit, output int slot,
+                                output logic [15:0] value);
+    int ids [$];
+    slot = -1;
+    value = 16'h0;
+    for (int i = 0; i < limit && slot < 0; i++) begin
+      ids.push_back(push_read(address, 1'b0, 16'h0, 16'h0, ""));
+      @(posedge clk_dsp);
+      while (ids.size() != 0 && answer_value.exists(ids[0])) begin
+        int id = ids.pop_front();
+        if (slot < 0 && (answer_value[id] & mask) == want) begin
+          slot = id_slot[id];
+          value = answer_value[id];
+        end
+      end
+    end
+    slot_q.delete();
   endtask
 
   task automatic poll_status(logic [15:0] mask, int limit, int interval, output int taken, output logic [15:0] status);
@@ -798,6 +831,17 @@ module crestone_dpd_tb;
       fail("case file", $sformatf("learn_%s files incomplete", name));
     end
   endtask
+
+  // Last value that the regs file writes to an address
+  function automatic logic [15:0] learn_reg(logic [13:0] address);
+    logic [15:0] value = 16'h0;
+    for (int i = 0; i < learn_reg_count; i++) begin
+      if (learn_regs[i][29:16] == address) begin
+        value = learn_regs[i][15:0];
+      end
+    end
+    return value;
+  endfunction
 
   function automatic int table_verdict(int delta);
     return int'(learn_table[delta][239:224]);
@@ -1230,6 +1274,69 @@ module crestone_dpd_tb;
     expect_reg("ACTIVE_BANK after three swaps", REG_STATE, 16'h0002, 16'h0002);
     expect_reg("GRAM_CYCLES", REG_GRAM_CYCLES, 16'd1408);
     settle();
+
+    gain_settle(offset);
+  endtask
+
+  // C5: GAIN is written while the engine owns the history, so the next capture starts with every ORx tap
+  // aligned with the old gain. Its result must match the table of the new gain, which no capture with an
+  // old-gain tap in its first row gives.
+  task automatic gain_settle(int offset);
+    int delta;
+    int start;
+    int taken;
+    logic [15:0] status;
+    logic [15:0] value;
+    logic [15:0] gain_i;
+    logic [15:0] gain_q;
+    coef_set_t host;
+    coef_set_t solver;
+    background = BG_EMPTY;
+    settle();
+    clear_status();
+    load_learn("gain");
+    delta = int'(learn_reg(REG_TARGET_DELAY));
+    gain_i = learn_reg(REG_GAIN_I);
+    gain_q = learn_reg(REG_GAIN_Q);
+    write_learn_regs();
+    host = regs_host_set();
+    arm_model(host);
+
+    // first capture with the reset gain
+    push_write(REG_GAIN_I, 16'h4000);
+    push_write(REG_GAIN_Q, 16'h0000);
+    push_write(REG_TARGET_DELAY, 16'((delta - offset + PERIOD) % PERIOD));
+    push_write(REG_CTRL, 16'h0001);
+    wait_drained();
+    background = BG_PERIODIC;
+    wait_cycles((delta - offset + PERIOD) % PERIOD + 400);
+    orx_mode = ORX_ON;
+    start = cycle;
+
+    // new gain while the engine still reads the first capture, well before the second one starts
+    wait_cycles(pass_gram_cycles - 600);
+    push_write(REG_GAIN_I, gain_i);
+    push_write(REG_GAIN_Q, gain_q);
+    expect_reg("gain write while the engine owns the history", REG_STATE, 16'h0010, 16'h0018);
+    while (cycle - start < pass_gram_cycles + 600) begin
+      @(posedge clk_dsp);
+    end
+    push_write(REG_CTRL, 16'h0000);
+    poll_state(16'h0038, 16'h0000, 60000, 100, taken, value);
+    if (taken < 0) begin
+      fail("gain change idle", $sformatf("capture, engine or solver still busy (STATE %04h)", value));
+    end
+    read_reg(REG_STATUS, status);
+    read_set(REG_SOLVER_SEL, solver);
+    $display("gain change: delta %0d, STATUS %04h, solver set%s", delta, status, set_text(solver));
+    expect_reg("gain change CAPTURES", REG_CAPTURES, 16'd2);
+    check_set("capture after a gain change", solver, table_set(delta, host));
+    if (status != (16'h0001 << RESULT_DROPPED)) begin
+      fail("gain change STATUS", $sformatf("expected RESULT_DROPPED alone (learning off at both decisions), seen %04h", status));
+    end
+    orx_mode = ORX_OFF;
+    background = BG_RANDOM;
+    settle();
   endtask
 
   // Exact solver results at many deltas of the saturate stream
@@ -1384,6 +1491,161 @@ module crestone_dpd_tb;
     expect_reg("COMMITS after solver commit", REG_COMMITS, 16'd1);
     expect_reg("ACTIVE_BANK after three swaps", REG_STATE, 16'h0002, 16'h0003);
     settle();
+
+    solver_guard(offset);
+  endtask
+
+  // One capture, with learning switched off once it is taken; gives the input slot of the first STATE read
+  // with SOLVER_BUSY
+  task automatic timed_capture(string name, int delta, int offset, output int rise);
+    logic [15:0] value;
+    push_write(REG_TARGET_DELAY, 16'((delta - offset + PERIOD) % PERIOD));
+    push_write(REG_CTRL, 16'h0001);
+    wait_drained();
+    background = BG_PERIODIC;
+    wait_cycles((delta - offset + PERIOD) % PERIOD + 400);
+    orx_mode = ORX_ON;
+    wait_cycles(1000);
+    push_write(REG_CTRL, 16'h0000);
+    watch_register(REG_STATE, 16'h0001 << SOLVER_BUSY, 16'h0001 << SOLVER_BUSY, 20000, rise, value);
+    if (rise < 0) begin
+      fail(name, "STATE.SOLVER_BUSY never seen");
+    end
+  endtask
+
+  // C1: a solver result that is ready inside the guard window after a swap in slot b is committed in slot
+  // b+12 and goes live at the next boundary. The solve time is measured first on a result that is dropped.
+  task automatic solver_guard(int offset);
+    int rise;
+    int decided;
+    int solve_slots;
+    int first;
+    int sync_id;
+    int swap_slot;
+    int staged;
+    int swaps_before;
+    int taken;
+    int ids [16];
+    logic [15:0] value;
+    logic [15:0] status;
+    coef_set_t host;
+    coef_set_t host_swap;
+    coef_set_t solver;
+    coef_set_t previous;
+    coef_set_t result;
+
+    // solve time, from SOLVER_BUSY to the decision, with the gain case
+    orx_mode = ORX_OFF;
+    background = BG_EMPTY;
+    settle();
+    clear_status();
+    load_learn("gain");
+    write_learn_regs();
+    arm_model(regs_host_set());
+    timed_capture("solve time", int'(learn_reg(REG_TARGET_DELAY)), offset, rise);
+    watch_register(REG_STATUS, 16'h0001 << RESULT_DROPPED, 16'h0001 << RESULT_DROPPED, 20000, decided, value);
+    if (rise < 0 || decided < 0) begin
+      fail("solve time", $sformatf("no decision seen (SOLVER_BUSY in slot %0d, decision in slot %0d)", rise, decided));
+      return;
+    end
+    solve_slots = decided - rise;
+    $display("solver guard: decision seen %0d slots after SOLVER_BUSY", solve_slots);
+    poll_state(16'h0038, 16'h0000, 60000, 100, taken, value);
+    read_set(REG_SOLVER_SEL, previous);
+    check_set("solve time result", previous, table_set(int'(learn_reg(REG_TARGET_DELAY)), regs_host_set()));
+    orx_gap_restart("solve time");
+
+    // short symbols, so that the next boundary after the swap is 64 slots later
+    load_learn("basic");
+    background = BG_EMPTY;
+    clear_status();
+    write_learn_regs();
+    push_write(REG_SYM_LEN_LO, 16'd64);
+    push_write(REG_SYM_LEN_HI, 16'd0);
+    push_write(REG_SYM_PERIOD, 16'd0);
+    push_write(REG_COMMAND, CMD_SYNC);
+    host = regs_host_set();
+    arm_model(host);
+    result = table_set(0, host);
+    host_swap = host;
+    host_swap.coef_i[0] = 14'd3900;
+    host_swap.coef_q[0] = 14'd120;
+    timed_capture("solver guard", 0, offset, rise);
+    if (rise < 0) begin
+      return;
+    end
+
+    // The host set is committed with SYNC in slot b-1, so that it swaps in slot b, about five slots before
+    // the decision would fall without the window. Then one read in every slot up to b+15.
+    first = rise + solve_slots - 33;
+    while (cycle < first) begin
+      @(posedge clk_dsp);
+    end
+    set_candidate(host_swap);
+    write_set(REG_HOST_SEL, host_swap);
+    push_write(REG_CTRL, 16'h0001);
+    sync_id = push_marked_write(REG_COMMAND, CMD_COMMIT | CMD_SYNC);
+    for (int i = 0; i < 12; i++) begin
+      ids[i] = push_read(REG_SOLVER_COEF_I, 1'b0, 16'h0, 16'h0, "");
+    end
+    ids[12] = push_read(REG_STATE, 1'b0, 16'h0, 16'h0, "");
+    ids[13] = push_read(REG_STATE, 1'b0, 16'h0, 16'h0, "");
+    ids[14] = push_read(REG_COMMITS, 1'b0, 16'h0, 16'h0, "");
+    ids[15] = push_read(REG_STATUS, 1'b0, 16'h0, 16'h0, "");
+    swaps_before = swaps_seen;
+    wait_answer(ids[15], status);
+    swap_slot = id_slot[sync_id] + 1;
+    for (int i = 0; i < 16; i++) begin
+      if (id_slot[ids[i]] != swap_slot + i) begin
+        fail("solver guard", $sformatf("read %0d went in slot %0d, not b+%0d = %0d", i, id_slot[ids[i]], i, swap_slot + i));
+      end
+    end
+
+    // staged inside the window, committed exactly in b+12
+    staged = -1;
+    for (int i = 11; i >= 0; i--) begin
+      if (answer_value[ids[i]][13:0] == result.coef_i[0]) begin
+        staged = i;
+      end
+    end
+    $display("solver guard: swap in slot %0d, result seen in the staging set from b+%0d, STATE %04h in b+12 and %04h in b+13",
+             swap_slot, staged, answer_value[ids[12]], answer_value[ids[13]]);
+    if (staged < 2 || staged > 10 || answer_value[ids[0]][13:0] != previous.coef_i[0]) begin
+      fail("solver guard", $sformatf("result staged from b+%0d, expected inside the window (b+2 to b+10)", staged));
+    end
+    if (answer_value[ids[12]][PENDING] || !answer_value[ids[13]][PENDING]) begin
+      fail("solver guard commit slot", $sformatf("STATE.PENDING reads %b in b+12 and %b in b+13, expected 0 then 1",
+                                                 answer_value[ids[12]][PENDING], answer_value[ids[13]][PENDING]));
+    end
+    if (answer_value[ids[14]] != 16'd1) begin
+      fail("solver guard COMMITS", $sformatf("COMMITS reads %0d in b+14, expected 1", answer_value[ids[14]]));
+    end
+    if ((status & 16'h0083) != (16'h0001 << RESULT_COMMITTED)) begin
+      fail("solver guard STATUS", $sformatf("STATUS %04h in b+15, expected RESULT_COMMITTED without a drop or refusal", status));
+    end
+
+    // The host set from the first sample after the reads, the solver result from the next boundary, b+64.
+    while (cycle < swap_slot + 16 + LATENCY + 4) begin
+      @(posedge clk_dsp);
+    end
+    if (swaps_seen != swaps_before + 1 || last_swap_cycle != swap_slot + 16) begin
+      fail("solver guard host swap", $sformatf("last swap at tx_out from input slot %0d, expected %0d", last_swap_cycle, swap_slot + 16));
+    end
+    set_candidate(result);
+    while (cycle < swap_slot + 64 + LATENCY + 4) begin
+      @(posedge clk_dsp);
+    end
+    if (swaps_seen != swaps_before + 2 || last_swap_cycle != swap_slot + 64) begin
+      fail("solver guard result swap", $sformatf("%0d swaps, the last at tx_out from input slot %0d, expected one more from slot %0d",
+                                                 swaps_seen - swaps_before, last_swap_cycle, swap_slot + 64));
+    end
+    push_write(REG_CTRL, 16'h0000);
+    read_set(REG_ACTIVE_SEL, solver);
+    check_set("solver guard result active", solver, result);
+    poll_state(16'h0038, 16'h0000, 60000, 100, taken, value);
+    orx_mode = ORX_OFF;
+    background = BG_RANDOM;
+    settle();
   endtask
 
   // R4 and the singular case
@@ -1447,6 +1709,7 @@ module crestone_dpd_tb;
     read_set(REG_ACTIVE_SEL, active);
     check_set("learn_singular active set unchanged", active, host);
     orx_gap_restart("learn_singular");
+
 
     // DIAG_LOAD of infinity and NaN abort the solve
     load_learn("basic");
@@ -1665,6 +1928,108 @@ module crestone_dpd_tb;
     poll_state(16'h0038, 16'h0000, 60000, 100, taken, value);
     expect_reg("capture after rst_dsp_n", REG_CAPTURES, 16'd1);
     expect_reg("GRAM_CYCLES after rst_dsp_n", REG_GRAM_CYCLES, 16'd1408);
+    settle();
+
+    stale_result();
+  endtask
+
+  // C2: a FIFO restart while the engine reads a capture, and LEARN_EN set again before that capture's result
+  // arrives. The result must be dropped by its epoch alone, and the next capture must be committed.
+  task automatic stale_result();
+    int offset;
+    int calibration_delay;
+    int start;
+    int taken;
+    logic [15:0] status;
+    logic [15:0] value;
+    logic [15:0] restarts;
+    coef_set_t host;
+    coef_set_t result;
+    coef_set_t seen;
+    push_write(REG_CTRL, 16'h0000);
+    orx_gap_restart("stale result");
+    background = BG_EMPTY;
+    clear_status();
+    calibrate(offset, calibration_delay);
+    if (offset < 0) begin
+      return;
+    end
+    orx_gap_restart("stale result calibration");
+
+    load_learn("basic");
+    background = BG_EMPTY;
+    clear_status();
+    write_learn_regs();
+    host = regs_host_set();
+    arm_model(host);
+    result = table_set(0, host);
+    push_write(REG_TARGET_DELAY, 16'((PERIOD - offset) % PERIOD));
+    push_write(REG_CTRL, 16'h0001);
+    wait_drained();
+    background = BG_PERIODIC;
+    wait_cycles((PERIOD - offset) % PERIOD + 400);
+    orx_mode = ORX_ON;
+    start = cycle;
+
+    // restart by an orx_valid gap once the first capture is handed over
+    wait_cycles(1000);
+    read_reg(REG_FIFO_RESTARTS, restarts);
+    orx_mode = ORX_OFF;
+    poll_state(16'h0004, 16'h0000, 400, 4, taken, value);
+    orx_mode = ORX_ON;
+    poll_state(16'h0004, 16'h0004, 400, 8, taken, value);
+    if (taken < 0) begin
+      fail("stale result restart", "the FIFO did not run again after the gap");
+    end
+    expect_reg("stale result restart counted", REG_FIFO_RESTARTS, restarts + 16'd1);
+    expect_reg("LEARN_EN cleared by the restart", REG_CTRL, 16'h0000);
+    clear_status();
+
+    // learning on again while the engine still reads the first capture, so its result comes later
+    push_write(REG_CTRL, 16'h0001);
+    expect_reg("LEARN_EN set again", REG_CTRL, 16'h0001);
+    expect_reg("first capture still in the engine", REG_STATE, 16'h0010, 16'h0030);
+    expect_reg("no result before the re-enable", REG_STATUS, 16'h0000, 16'h00DE);
+
+    // Reads wait until the second capture is taken, so that it holds the periodic stream only.
+    while (cycle - start < pass_gram_cycles + 600) begin
+      @(posedge clk_dsp);
+    end
+    poll_status(16'h0001 << RESULT_DROPPED | 16'h0001 << RESULT_COMMITTED, 30000, 500, taken, status);
+    $display("stale result: decided %0d cycles after the ORx stream started, STATUS %04h", cycle - start, status);
+    expect_reg("LEARN_EN on at the stale decision", REG_CTRL, 16'h0001);
+    if (taken < 0 || status[RESULT_COMMITTED] || status[FIFO_RESTART]) begin
+      fail("stale result", $sformatf("expected RESULT_DROPPED without a commit or a further restart, STATUS %04h", status));
+    end
+    expect_reg("stale result COMMITS", REG_COMMITS, 16'd0);
+    expect_reg("stale result PENDING", REG_STATE, 16'h0000, 16'h0001);
+    read_set(REG_SOLVER_SEL, seen);
+    check_set("stale result staged", seen, result);
+
+    // a boundary with nothing pending leaves tx_out on the host set
+    push_write(REG_COMMAND, CMD_SYNC);
+    read_set(REG_ACTIVE_SEL, seen);
+    check_set("active set after the stale result", seen, host);
+
+    // the capture after the restart is committed
+    clear_status();
+    poll_status(16'h0001 << RESULT_DROPPED | 16'h0001 << RESULT_COMMITTED, 30000, 500, taken, status);
+    push_write(REG_CTRL, 16'h0000);
+    if (taken < 0 || status[RESULT_DROPPED] || !status[RESULT_COMMITTED]) begin
+      fail("learning after the restart", $sformatf("expected RESULT_COMMITTED alone, STATUS %04h", status));
+    end
+    expect_reg("learning after the restart COMMITS", REG_COMMITS, 16'd1);
+    read_set(REG_SOLVER_SEL, seen);
+    check_set("learning after the restart result", seen, result);
+    settle();
+    set_candidate(result);
+    push_write(REG_COMMAND, CMD_SYNC);
+    wait_cycles(40);
+    settle();
+    read_set(REG_ACTIVE_SEL, seen);
+    check_set("result active after SYNC", seen, result);
+    poll_state(16'h0038, 16'h0000, 60000, 100, taken, value);
+    orx_mode = ORX_OFF;
     settle();
   endtask
 
