@@ -104,3 +104,26 @@ reason = "the chains are stitched after placement, and the RTL ties scan_out low
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from one clock tree to another"
+
+# MUTANTS
+# Two survivors of the mutants check change nothing that the ports can see.
+#
+# rtl/crestone_dpd.sv, '~rst_slv_sync_n' stuck at 1 in gram_clk_enable. The
+# Gram engine's gate then stays open outside reset as well. It is open already
+# while hist_full_slv or the engine's busy flag is high, so the extra edges
+# come only in IDLE with hist_full_slv low. There every engine register keeps
+# its value: the state stays IDLE, hist_re, eng_done and the row flags stay
+# low, the lane sums load only with product_valid, read_pass and with it the
+# operand indices hold, and the history macro reads nothing while hist_re is
+# low, so its data output and the operands hold as well. The gate is forced
+# open in reset, so the registers without a reset have settled before the
+# first closed cycle. This holds for every input sequence, scan mode included.
+#
+# rtl/dpd_fp_fma.sv, 'exp_a == 8'hFF' stuck at 0. Operand a is conv of a Gram
+# entry (below 2^33 in magnitude), an FMA result, a value that the solver wrote
+# itself in the same solve, or the rsqrt seed of a positive pivot. An FMA
+# result is infinite or NaN only when that operation raised the error flag,
+# which aborts the solve whatever follows, and DIAG_LOAD, the one binary32
+# register, enters only as addend c. So for every DIAG_LOAD from 0 to
+# 0xFFFFFFFF and every ORx and TX stream, a is finite in every solve that can
+# still be accepted, and verdict, STATUS and staging set are the same.

@@ -11,6 +11,10 @@ module crestone_dpd_tb;
   localparam int PERIOD = 128;
   localparam int ERROR_LIMIT = 40;
 
+  // GRAM_BUSY time of a capture that finds a free bank: the 1,408 clk_slv cycles of history reads, and
+  // 18 clk_dsp cycles of hand-over, drain and bank write in the present design
+  localparam int GRAM_BUSY_CYCLES = 2834;
+
   // Check modes of an output slot
   localparam int M_EXACT = 0;
   localparam int M_MODEL = 1;
@@ -1379,6 +1383,22 @@ module crestone_dpd_tb;
         end
       end
     end
+
+    // An imaginary part exactly halfway between two integers, which must round to the even one.
+    // The regs file gives the delta of the tie as TARGET_DELAY.
+    load_learn("tie");
+    delta = int'(learn_reg(REG_TARGET_DELAY));
+    orx_gap_restart("tie");
+    background = BG_EMPTY;
+    clear_status();
+    write_learn_regs();
+    host = regs_host_set();
+    arm_model(host);
+    learn_pass("learn_tie", (delta - offset + PERIOD) % PERIOD, 1'b1, 1'b1, status, solver);
+    check_set("learn_tie result", solver, table_set(delta, host));
+    if (status != (16'h0001 << RESULT_DROPPED)) begin
+      fail("learn_tie STATUS", $sformatf("expected RESULT_DROPPED alone, seen %04h", status));
+    end
     settle();
   endtask
 
@@ -1652,6 +1672,7 @@ module crestone_dpd_tb;
   task automatic test_learn_reject();
     logic [15:0] status;
     coef_set_t solver;
+    coef_set_t previous;
     coef_set_t host;
     coef_set_t active;
     int delta;
@@ -1710,6 +1731,24 @@ module crestone_dpd_tb;
     check_set("learn_singular active set unchanged", active, host);
     orx_gap_restart("learn_singular");
 
+    // Lanes 0 and 1 share a kernel and DIAG_LOAD lies below the last place of G[0][0], so pivot 1 keeps only
+    // the last bits of its product. Every delta but 0 saturates.
+    load_learn("cancel");
+    background = BG_EMPTY;
+    clear_status();
+    write_learn_regs();
+    host = regs_host_set();
+    arm_model(host);
+    read_set(REG_SOLVER_SEL, previous);
+    learn_pass("learn_cancel", 0, 1'b0, 1'b1, status, solver);
+    if (status == (16'h0001 << RESULT_REJECTED)) begin
+      check_set("learn_cancel solver set unchanged", solver, previous);
+    end else if (status != (16'h0001 << RESULT_DROPPED) || match_table(solver, 1'b0, delta) != 1) begin
+      fail("learn_cancel", $sformatf("STATUS %04h and a solver set that matches no accepted entry", status));
+    end
+    read_set(REG_ACTIVE_SEL, active);
+    check_set("learn_cancel active set unchanged", active, host);
+    orx_gap_restart("learn_cancel");
 
     // DIAG_LOAD of infinity and NaN abort the solve
     load_learn("basic");
@@ -2159,6 +2198,9 @@ module crestone_dpd_tb;
       expect_reg("capture after reset GRAM_CYCLES", REG_GRAM_CYCLES, 16'd1408);
       if ((status & 16'h001E) == 16'h0) begin
         fail("capture after reset", $sformatf("STATUS %04h shows no decision", status));
+      end
+      if (busy != GRAM_BUSY_CYCLES) begin
+        fail("Gram engine time", $sformatf("GRAM_BUSY held for %0d cycles, expected %0d", busy, GRAM_BUSY_CYCLES));
       end
       if (pass == 0) begin
         busy_first = busy;

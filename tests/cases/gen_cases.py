@@ -693,6 +693,90 @@ def old_gain_first_rows(period, sel, coef, settings, old_gain):
     return results
 
 
+def phasor_stimulus(seed, amplitude=150):
+    """A turning phasor of small amplitude, which the PA model passes unchanged."""
+    rng = random.Random(seed)
+    step = rng.random() * 2 * math.pi
+    period = []
+    for n in range(dl.ROWS):
+        scale = amplitude * (0.6 + 0.4 * rng.random())
+        period.append((round(scale * math.cos(step * n)), round(scale * math.sin(step * n))))
+    return period
+
+
+def quantizer_tie(value):
+    """value * 4096 is exactly halfway between an even integer of 1024 to 2047 and the next one."""
+    mantissa, exponent = value
+    shift = -(exponent + 12)
+    if mantissa == 0 or shift < 1:
+        return False
+    magnitude = abs(mantissa)
+    level = magnitude >> shift
+    return magnitude - (level << shift) == 1 << (shift - 1) and level % 2 == 0 and 1024 <= level < 2048
+
+
+def tie_stimulus(settings):
+    """First phasor period, and delta, whose one-lane solution has an imaginary part at a tie.
+
+    With the identity set only lane 0 has a kernel, so the solution is
+    B[0] / d with d = G[0][0] + DIAG_LOAD, and B[0] is the period's
+    correlation at lag delta.
+    """
+    lam = dl.from_bits(settings.diag_load)
+    for seed in range(5000):
+        period = phasor_stimulus(seed)
+        energy = sum(i * i + q * q for i, q in period)
+        scale = 4096 / (energy + lam[0] * 2.0 ** (lam[1] + 30))
+        reciprocal = dl.rsqrt(dl.fma(dl.conv(energy), dl.ONE, lam))
+        for delta in range(1, dl.ROWS):
+            lag = sum(period[n][0] * period[n - delta][1] - period[n][1] * period[n - delta][0]
+                      for n in range(dl.ROWS))
+            if 1000 < abs(lag) * scale < 2100:
+                if quantizer_tie(dl.mul(dl.mul(dl.conv(lag), reciprocal), reciprocal)):
+                    return seed, delta, period
+    raise AssertionError("no quantizer tie found")
+
+
+def kept_bits(a, b, c):
+    """Bits of the exact a*b + c, counted in units of the last place of the product."""
+    product_unit = a[1] + b[1] - (24 - abs(a[0]).bit_length()) - (24 - abs(b[0]).bit_length())
+    low = min(product_unit, c[1])
+    total = (a[0] * b[0] << (a[1] + b[1] - low)) + (c[0] << (c[1] - low))
+    return total, abs(total) >> (product_unit - low)
+
+
+def energy_stimulus(energy, seed, limit=180):
+    """Small samples, which the PA model passes unchanged, whose |x|^2 sum to energy."""
+    rng = random.Random(seed)
+    while True:
+        period = []
+        while len(period) < dl.ROWS - 1:
+            sample = (rng.randint(-limit, limit), rng.randint(-limit, limit))
+            if sample[0] ** 2 + sample[1] ** 2 < 1 << 16:
+                period.append(sample)
+        rest = energy - sum(i * i + q * q for i, q in period)
+        for i in range(256):
+            q = math.isqrt(max(rest - i * i, 0))
+            if i * i + q * q == rest and rest < 1 << 16:
+                return period + [(i, q)]
+
+
+def cancelling_energy(start, settings):
+    """First energy from start on whose duplicated lane leaves a pivot of the last 11 product bits.
+
+    Lanes 0 and 1 hold the same kernel, so pivot 1 is d - U[0][1]^2 with
+    U[0][1] = d * rsqrt(d), and only a positive remainder lets the solve go on.
+    """
+    lam = dl.from_bits(settings.diag_load)
+    for energy in range(start, start + 100000):
+        pivot = dl.fma(dl.conv(energy), dl.ONE, lam)
+        upper = dl.mul(dl.conv(energy), dl.rsqrt(pivot))
+        total, kept = kept_bits(dl.neg(upper), upper, pivot)
+        if total > 0 and kept < 1 << 11:
+            return energy, kept
+    raise AssertionError("no cancelling energy found")
+
+
 def learning_cases():
     written = []
     identity_lane0 = [(4096, 0)] + [(0, 0)] * (K - 1)
@@ -745,6 +829,29 @@ def learning_cases():
     print("learn_gain   %d first rows with old-gain taps, none gives that result" % len(mixed))
     written += paths
 
+    # identity set and small samples, with an imaginary part at a quantizer tie at one delta
+    sel, unit = dm.identity_set()
+    settings = dl.Settings(floor_target=0, floor_orx=0, lin_min=-8192, lin_max=8191)
+    seed, delta, tie_period = tie_stimulus(settings)
+    assert [pa_model.pa_sample(x) for x in tie_period] == tie_period
+    settings.target_delay = delta
+    table, paths = learning_case("tie", tie_period, sel, unit, settings)
+    level = table[delta][1][0][1]
+    assert table[delta][0] == dl.ACCEPTED and abs(level) % 2 == 0 and 1024 <= abs(level) < 2048, table[delta]
+    print("learn_tie    phasor seed %d, delta %d: imaginary part %d.5 rounded to %d" % (seed, delta, level, level))
+    print("learn_tie    verdicts %s" % verdict_counts(table))
+    written += paths
+
+    # lanes 0 and 1 share a kernel, with a diagonal load below the last place of G[0][0]
+    settings = dl.Settings(diag_load=0x21800000, floor_target=0, floor_orx=0, lin_min=-8192, lin_max=8191)
+    energy, kept = cancelling_energy(3000000, settings)
+    cancel_period = energy_stimulus(energy, 5)
+    assert [pa_model.pa_sample(x) for x in cancel_period] == cancel_period
+    table, paths = learning_case("cancel", cancel_period, [0, 0] + [24] * (K - 2), identity_lane0, settings)
+    assert table[0][0] == dl.ACCEPTED and all(verdict == dl.REJECTED_SATURATED for verdict, _ in table[1:])
+    print("learn_cancel energy %d, pivot 1 keeps %d units of the last product place" % (energy, kept))
+    print("learn_cancel verdicts %s" % verdict_counts(table))
+    written += paths
     return written
 
 
