@@ -764,8 +764,9 @@ def energy_stimulus(energy, seed, limit=180):
 def cancelling_energy(start, settings):
     """First energy from start on whose duplicated lane leaves a pivot of the last 11 product bits.
 
-    Lanes 0 and 1 hold the same kernel, so pivot 1 is d - U[0][1]^2 with
-    U[0][1] = d * rsqrt(d), and only a positive remainder lets the solve go on.
+    Lanes 0 and 1 hold the same kernel, so G[0][1] = G[0][0] and pivot 1 is
+    d - U[0][1]^2 with U[0][1] = G[0][1] * rsqrt(d). Only a positive remainder
+    lets the solve go on.
     """
     lam = dl.from_bits(settings.diag_load)
     for energy in range(start, start + 100000):
@@ -836,6 +837,9 @@ def learning_cases():
     assert [pa_model.pa_sample(x) for x in tie_period] == tie_period
     settings.target_delay = delta
     table, paths = learning_case("tie", tie_period, sel, unit, settings)
+    gram, cross = dl.split_entries(dl.gram_entries(dl.capture_rows(tie_period, tie_period, sel, delta=delta), K), K)
+    upper, reciprocal = dl.factor(gram, K, settings.diag_load)
+    assert quantizer_tie(dl.substitute(upper, reciprocal, cross, K)[0][1])
     level = table[delta][1][0][1]
     assert table[delta][0] == dl.ACCEPTED and abs(level) % 2 == 0 and 1024 <= abs(level) < 2048, table[delta]
     print("learn_tie    phasor seed %d, delta %d: imaginary part %d.5 rounded to %d" % (seed, delta, level, level))
