@@ -61,6 +61,7 @@ SWAP_SENSITIVE = set([STATE] + [page << 8 | lane for page in range(4, 7) for lan
 
 # sets used by several cases
 DPD_SELECTION = [0, 6, 2, 1, 12, 4, 3, 8]
+GAIN_SELECTION = [0, 6, 2, 1, 12, 4, 3, 18]
 DPD_COEF = [(4140, -35), (-220, 96), (1830, -410), (95, 160), (60, -48), (-310, 120),
             (-140, 75), (210, -130)]
 
@@ -662,6 +663,121 @@ def verdict_counts(table):
     return " ".join("%d:%d" % item for item in sorted(counts.items()))
 
 
+def entry_sum(entries, rows, sign):
+    """entries plus (sign 1) or minus (sign -1) the entries of the given rows."""
+    change = dl.gram_entries(rows, K)
+    return [(re + sign * dre, im + sign * dim) for (re, im), (dre, dim) in zip(entries, change)]
+
+
+def old_gain_first_rows(period, sel, coef, settings, old_gain):
+    """Results of captures whose first row takes some taps aligned with the old gain.
+
+    Every start in the period is tried, with the oldest tap in use, then the
+    two oldest and so on down to every tap aligned with the old gain.
+    """
+    delta = settings.target_delay
+    dac = dl.dac_period(period, sel, coef)
+    orx = [pa_model.pa_sample(x) for x in dac]
+    new = [dl.align(x, settings.gain_i, settings.gain_q) for x in orx]
+    old = [dl.align(x, old_gain[0], old_gain[1]) for x in orx]
+    rows = dl.capture_rows(orx, dac, sel, settings.gain_i, settings.gain_q, delta)
+    entries = dl.gram_entries(rows, K)
+    oldest = max(code // 6 for code in sel if code < 24)
+    results = []
+    for first in range(dl.ROWS):
+        for newest_old in range(oldest, -1, -1):
+            taps = [(old if t >= newest_old else new)[(first - t) % dl.ROWS] for t in range(4)]
+            row = (dm.select(dm.candidates(taps), sel), dac[(first - delta) % dl.ROWS], taps[0])
+            mixed = entry_sum(entry_sum(entries, [rows[first]], -1), [row], 1)
+            results.append(dl.solve(mixed, sel, settings))
+    return results
+
+
+def phasor_stimulus(seed, amplitude=150):
+    """A turning phasor of small amplitude, which the PA model passes unchanged."""
+    rng = random.Random(seed)
+    step = rng.random() * 2 * math.pi
+    period = []
+    for n in range(dl.ROWS):
+        scale = amplitude * (0.6 + 0.4 * rng.random())
+        period.append((round(scale * math.cos(step * n)), round(scale * math.sin(step * n))))
+    return period
+
+
+def quantizer_tie(value):
+    """value * 4096 is exactly halfway between an even integer of 1024 to 2047 and the next one."""
+    mantissa, exponent = value
+    shift = -(exponent + 12)
+    if mantissa == 0 or shift < 1:
+        return False
+    magnitude = abs(mantissa)
+    level = magnitude >> shift
+    return magnitude - (level << shift) == 1 << (shift - 1) and level % 2 == 0 and 1024 <= level < 2048
+
+
+def tie_stimulus(settings):
+    """First phasor period, and delta, whose one-lane solution has an imaginary part at a tie.
+
+    With the identity set only lane 0 has a kernel, so the solution is
+    B[0] / d with d = G[0][0] + DIAG_LOAD, and B[0] is the period's
+    correlation at lag delta.
+    """
+    lam = dl.from_bits(settings.diag_load)
+    for seed in range(5000):
+        period = phasor_stimulus(seed)
+        energy = sum(i * i + q * q for i, q in period)
+        scale = 4096 / (energy + lam[0] * 2.0 ** (lam[1] + 30))
+        reciprocal = dl.rsqrt(dl.fma(dl.conv(energy), dl.ONE, lam))
+        for delta in range(1, dl.ROWS):
+            lag = sum(period[n][0] * period[n - delta][1] - period[n][1] * period[n - delta][0]
+                      for n in range(dl.ROWS))
+            if 1000 < abs(lag) * scale < 2100:
+                if quantizer_tie(dl.mul(dl.mul(dl.conv(lag), reciprocal), reciprocal)):
+                    return seed, delta, period
+    raise AssertionError("no quantizer tie found")
+
+
+def kept_bits(a, b, c):
+    """Bits of the exact a*b + c, counted in units of the last place of the product."""
+    product_unit = a[1] + b[1] - (24 - abs(a[0]).bit_length()) - (24 - abs(b[0]).bit_length())
+    low = min(product_unit, c[1])
+    total = (a[0] * b[0] << (a[1] + b[1] - low)) + (c[0] << (c[1] - low))
+    return total, abs(total) >> (product_unit - low)
+
+
+def energy_stimulus(energy, seed, limit=180):
+    """Small samples, which the PA model passes unchanged, whose |x|^2 sum to energy."""
+    rng = random.Random(seed)
+    while True:
+        period = []
+        while len(period) < dl.ROWS - 1:
+            sample = (rng.randint(-limit, limit), rng.randint(-limit, limit))
+            if sample[0] ** 2 + sample[1] ** 2 < 1 << 16:
+                period.append(sample)
+        rest = energy - sum(i * i + q * q for i, q in period)
+        for i in range(256):
+            q = math.isqrt(max(rest - i * i, 0))
+            if i * i + q * q == rest and rest < 1 << 16:
+                return period + [(i, q)]
+
+
+def cancelling_energy(start, settings):
+    """First energy from start on whose duplicated lane leaves a pivot of the last 11 product bits.
+
+    Lanes 0 and 1 hold the same kernel, so G[0][1] = G[0][0] and pivot 1 is
+    d - U[0][1]^2 with U[0][1] = G[0][1] * rsqrt(d). Only a positive remainder
+    lets the solve go on.
+    """
+    lam = dl.from_bits(settings.diag_load)
+    for energy in range(start, start + 100000):
+        pivot = dl.fma(dl.conv(energy), dl.ONE, lam)
+        upper = dl.mul(dl.conv(energy), dl.rsqrt(pivot))
+        total, kept = kept_bits(dl.neg(upper), upper, pivot)
+        if total > 0 and kept < 1 << 11:
+            return energy, kept
+    raise AssertionError("no cancelling energy found")
+
+
 def learning_cases():
     written = []
     identity_lane0 = [(4096, 0)] + [(0, 0)] * (K - 1)
@@ -700,6 +816,45 @@ def learning_cases():
     table, paths = learning_case("zero", [(0, 0)] * dl.ROWS, DPD_SELECTION, identity_lane0, dl.Settings())
     assert all(verdict == dl.DISCARDED for verdict, _ in table)
     print("learn_zero   verdicts %s" % verdict_counts(table))
+    written += paths
+
+    # The basic period through another ORx gain, at a delta whose result rests
+    # on the tap-3 kernel, so that the oldest tap of the first row matters too.
+    settings = dl.Settings(gain_i=0x3000, gain_q=0x1000, lin_min=-8192, lin_max=8191, target_delay=3)
+    table, paths = learning_case("gain", period, GAIN_SELECTION, identity_lane0, settings)
+    verdict, coef = table[settings.target_delay]
+    assert verdict == dl.ACCEPTED, verdict
+    mixed = old_gain_first_rows(period, GAIN_SELECTION, identity_lane0, settings, (0x4000, 0x0000))
+    assert all(result != (verdict, coef) for result in mixed)
+    print("learn_gain   delta %d coefficients %s" % (settings.target_delay, coef))
+    print("learn_gain   %d first rows with old-gain taps, none gives that result" % len(mixed))
+    written += paths
+
+    # identity set and small samples, with an imaginary part at a quantizer tie at one delta
+    sel, unit = dm.identity_set()
+    settings = dl.Settings(floor_target=0, floor_orx=0, lin_min=-8192, lin_max=8191)
+    seed, delta, tie_period = tie_stimulus(settings)
+    assert [pa_model.pa_sample(x) for x in tie_period] == tie_period
+    settings.target_delay = delta
+    table, paths = learning_case("tie", tie_period, sel, unit, settings)
+    gram, cross = dl.split_entries(dl.gram_entries(dl.capture_rows(tie_period, tie_period, sel, delta=delta), K), K)
+    upper, reciprocal = dl.factor(gram, K, settings.diag_load)
+    assert quantizer_tie(dl.substitute(upper, reciprocal, cross, K)[0][1])
+    level = table[delta][1][0][1]
+    assert table[delta][0] == dl.ACCEPTED and abs(level) % 2 == 0 and 1024 <= abs(level) < 2048, table[delta]
+    print("learn_tie    phasor seed %d, delta %d: imaginary part %d.5 rounded to %d" % (seed, delta, level, level))
+    print("learn_tie    verdicts %s" % verdict_counts(table))
+    written += paths
+
+    # lanes 0 and 1 share a kernel, with a diagonal load below the last place of G[0][0]
+    settings = dl.Settings(diag_load=0x21800000, floor_target=0, floor_orx=0, lin_min=-8192, lin_max=8191)
+    energy, kept = cancelling_energy(3000000, settings)
+    cancel_period = energy_stimulus(energy, 5)
+    assert [pa_model.pa_sample(x) for x in cancel_period] == cancel_period
+    table, paths = learning_case("cancel", cancel_period, [0, 0] + [24] * (K - 2), identity_lane0, settings)
+    assert table[0][0] == dl.ACCEPTED and all(verdict == dl.REJECTED_SATURATED for verdict, _ in table[1:])
+    print("learn_cancel energy %d, pivot 1 keeps %d units of the last product place" % (energy, kept))
+    print("learn_cancel verdicts %s" % verdict_counts(table))
     written += paths
     return written
 
