@@ -124,3 +124,70 @@ why there is none) and the test or run that covers it.
      - Bench run learn_basic: GAIN written while the engine owns the
        history, and the next capture, which starts with old-gain taps in
        the ORx pipeline, matches the model's table for the new gain.
+
+Closure review
+--------------
+
+A reading of the signed-off R04 layout, its scripts and its records added
+findings L1 to L5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The divider is a flop, so in RTL and zero-delay netlist simulation a
+       clk_slv register took the new value of a clk_dsp register at an edge
+       where clk_slv rises, while silicon, with clk_slv about 140 ps behind
+       and hold-repaired paths, takes the old one. No simulation showed the
+       learning loop as the layout runs it.
+     - medium-high
+     - Every clk_dsp register read on clk_slv passes a hold register that
+       loads only in the clk_dsp cycle ending with a falling clk_slv edge
+       (118 bits), with its load phase from a flop of its own.
+     - RTL assertions a_load_at_clk_slv_high and a_still_at_clk_slv_rise
+       in every bench run (each seen to fail on a wrong load phase), and
+       make check-crossings on the final layout: all 119 clk_dsp sources
+       of the 102 clk_slv endpoints are hold registers or the scan lockup
+       latch (run R07)
+   * - L2
+     - The floorplan sized the core from whatever netlist it read, so a
+       netlist change after freeze moved the outline.
+     - medium
+     - The frozen core (3,713 sites by 495 rows) is a fixed setting.
+     - make check-floorplan: die 206.982 x 137.970 um as frozen, start
+       utilization 66.58%; its bad case (a die 5 um wider) fails
+   * - L3
+     - clk_slv insertion was 444.5 ps against 450 ps at SS and had been
+       453.5 ps after a placement change.
+     - medium
+     - Clock gates moved to their registers, BUFx16f roots, a 55 ps slew
+       aim, no BUFx4, timed macro buffer trials, the load phase off the
+       divider (run R07).
+     - Run R07 record: 406 ps at the clock-tree stage; make check-clocks
+       on the final layout (README)
+   * - L4
+     - Three review cases had no top-level run: a gain change just before
+       a capture (C5), a stale result arriving after LEARN_EN is set again
+       (C2), a solver request held by the guard window (C1).
+     - medium
+     - None needed in the design: each run passes.
+     - Bench runs learn_basic (C5), orx_faults (C2) and learn_host (C1),
+       each seen to fail on a deliberately broken copy of the RTL; rows
+       removed from signoff/pending
+   * - L5
+     - Four mutants survived: the quantizer sticky bit at exact ties, the
+       FMA leading-zero count at deep cancellation, a one-cycle late Gram
+       bank request and an infinite FMA operand a.
+     - low-medium
+     - Tests, not design changes.
+     - Bench cases learn_tie (learn_sweep), learn_cancel (learn_reject) and
+       the Gram busy time pinned to 2,834 cycles (reset_solve) kill the
+       first three. The infinite operand and a Gram gate held open outside
+       reset cannot be reached from the ports; the argument for each is
+       written in the sign-off configuration. Mutants 29 of 30 and 19 of 20

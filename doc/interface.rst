@@ -560,7 +560,10 @@ products of the 16-bit parts. Entry e (0 to K(K+3)/2 - 1) is G[i][j] in
 row-major order of the upper triangle, then B[0] to B[K-1]. In pass p, lane
 l (0 to K/2 - 1) computes entry (K/2)p + l. There are K(K+3)/2 entries, so
 K+3 passes, and a pass reads the 128 rows once: a capture takes 128(K+3)
-clk_slv cycles of history reads (GRAM_CYCLES, 1,408 at K=8).
+clk_slv cycles of history reads (GRAM_CYCLES, 1,408 at K=8). For a capture
+that finds a free Gram bank, GRAM_BUSY reads 1 in exactly 2 x 128(K+3) + 18
+consecutive clk_dsp cycles (2,834 at K=8): the history reads and 18 cycles
+of hand-over, drain and bank write.
 
 Solver
 ~~~~~~
