@@ -202,9 +202,9 @@ check-sdc-bad:
 	@echo "check_sdc failed on the sourced helper, its path and its call, as it must"
 
 # SIGN-OFF AND OWN CHECKS
-# signoff runs the sign-off command whole and then the project's own checks,
-# and fails if either fails. The checks read build/ as it stands and rebuild
-# nothing, so a missing view fails them.
+# signoff builds the layout where its inputs changed, runs the sign-off
+# command whole and then the project's own checks, and fails if either
+# fails. The checks themselves read build/ as it stands and rebuild nothing.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 CHECK_THREADS ?= 4
@@ -221,7 +221,7 @@ include tools/checks.mk
 
 .PHONY: signoff checks checks-bad hold-report integration-figures $(CHECKS) $(addsuffix -bad,$(CHECKS))
 
-signoff:
+signoff: $(B)/final/$(DESIGN).gds
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
