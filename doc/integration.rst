@@ -9,9 +9,9 @@ ports, registers and behaviour are specified in the Crestone-DPD interface,
 and the structure and budgets are derived in the Crestone-DPD
 specification.
 
-Figures that come from the layout are those of the R04 layout (commit
-3e5aaec), the earlier layout that was signed off in R06, and must be
-renewed on every new layout. The commands below read build/final as it
+Figures that come from the layout are those of run R08 (commit c7ccd05),
+the layout that ``make signoff`` rebuilt from a clean checkout and signed
+off, and must be renewed on every new layout. The commands below read build/final as it
 stands and write the tables that the figures are taken from:
 
 - ``make integration-figures``: outline, pins, supply straps, scan chains,
@@ -41,23 +41,23 @@ south pins and from the south end for west and east pins.
    * - West
      - tx_in_data[31:0], tx_in_valid, tx_in_flag
      - M4
-     - 41.2 to 50.3
+     - 38.0 to 48.5
    * - East
      - tx_out_data[31:0], tx_out_valid, tx_out_flag
      - M4
-     - 44.3 to 68.1
+     - 56.8 to 65.4
    * - North
      - orx_data[95:0], orx_valid
      - M5
-     - 100.4 to 118.8
+     - 100.4 to 135.9
    * - South
      - clk_dsp, clk_orx, scan_clk, rst_dsp_n, rst_orx_n, scan_mode, scan_en
      - M5
-     - 92.3 to 95.0
+     - 93.3 to 100.4
    * - South
      - scan_out[15:0]
      - M5
-     - 112.9 to 115.7
+     - 98.5 to 102.7
    * - South
      - scan_in[0], scan_in[10]
      - M5
@@ -96,24 +96,24 @@ domain, which is:
      - FF (ps)
    * - clk_dsp
      - clk_dsp
-     - 291.1 (274.7 to 307.1)
-     - 204.6 (191.2 to 217.6)
-     - 155.9 (143.8 to 167.6)
+     - 291.3 (269.1 to 309.5)
+     - 204.6 (190.7 to 220.5)
+     - 155.8 (146.5 to 170.1)
    * - clk_slv
      - clk_dsp
-     - 428.5 (413.2 to 444.5)
-     - 303.7 (294.4 to 316.2)
-     - 232.7 (226.6 to 243.1)
+     - 377.9 (350.7 to 388.3)
+     - 269.9 (252.3 to 277.5)
+     - 210.1 (197.5 to 216.2)
    * - clk_orx
      - clk_orx
-     - 191.1 (188.9 to 192.4)
-     - 136.0 (134.7 to 137.1)
-     - 104.7 (103.6 to 105.8)
+     - 185.0 (180.7 to 187.0)
+     - 134.2 (131.9 to 136.2)
+     - 105.7 (104.1 to 107.8)
    * - scan_clk, shift mode
      - scan_clk
-     - 301.3 (190.4 to 362.1)
-     - 211.9 (135.5 to 256.5)
-     - 161.6 (104.2 to 196.4)
+     - 289.5 (256.6 to 310.2)
+     - 203.7 (184.2 to 220.9)
+     - 155.4 (143.6 to 170.2)
 
 Each entry is the mean over the domain's register clock pins with the
 earliest and latest in parentheses, from the clock check (``make
@@ -145,30 +145,29 @@ Port budgets
      - clk_dsp
      - input, 270 ps max, 0 min
      - u_config/word_q, u_config/sample_out, and for valid and flag u_config/command_slot_q and u_config/sample_slot_q
-     - +16.6 ps
+     - +19.3 ps
    * - tx_out_data, tx_out_valid, tx_out_flag
      - clk_dsp
      - output, 305 ps max, 0 min
      - u_config/tx_out_data, u_config/tx_out_valid, u_config/tx_out_flag
-     - +31.3 ps
+     - +36.6 ps
    * - orx_data, orx_valid
      - clk_orx
      - input, 1,020 ps max, 0 min
      - u_orx_fifo/input_data_q, u_orx_fifo/input_valid_q
-     - +7.2 ps
+     - +28.6 ps
    * - scan_in, scan_out
      - scan_clk, shift mode
      - 1,000 ps max, 0 min, each way
      - the first and last flop of each chain (see Scan)
-     - +16.3 ps (in), +19.9 ps (out)
+     - +22.1 ps (inputs), +34.0 ps (outputs), data ports included
 
 Delays count from the mean clock arrival of the registers, as the
 constraints write them with a reference pin. The block was signed off with
 BUFx2_ASAP7_75t_R driving every input and 5 fF on every output. The hold
 margins are those of the hold report (doc/hold_report.rst, ``make
-hold-report``) and are small at the ORx inputs, so the parent must hold
-orx_data until the mean clk_orx arrival at the block, which is the minimum
-input delay of 0. In
+hold-report``). The parent must hold orx_data until the mean clk_orx
+arrival at the block, which is the minimum input delay of 0. In
 functional mode the scan ports carry no data and are bounded only by a
 5,000 ps maximum delay.
 
@@ -190,30 +189,30 @@ odd number of flops.
      - Lockup latches
      - Inverts
    * - 0, 2, 4, 6, 8, 10
-     - 959 each
+     - 966 each
      - clk_dsp
      - 0
-     - yes
+     - no
    * - 1, 3, 5, 7, 9
-     - 958 each
+     - 967 each
      - clk_dsp
      - 0
-     - no
+     - yes
    * - 11
-     - 958
-     - 490 on clk_dsp, then 468 on clk_slv
+     - 967
+     - 522 on clk_dsp, then 445 on clk_slv
      - 1
-     - no
+     - yes
    * - 12, 14
-     - 959 each
+     - 966 each
+     - clk_slv
+     - 0
+     - no
+   * - 13
+     - 967
      - clk_slv
      - 0
      - yes
-   * - 13
-     - 958
-     - clk_slv
-     - 0
-     - no
    * - 15
      - 885
      - clk_orx
@@ -299,8 +298,8 @@ Macro timing
 
 The 14 register-file macros have a typical Liberty view only, which is
 used at every corner with a 10% derate each way. Every figure that rests
-on them is an estimate: the macro input hold (+15.0 ps on clk_dsp and
-+20.1 ps on clk_slv at FF, from the hold report), the read paths, and the
+on them is an estimate: the macro input hold (+16.0 ps on clk_dsp and
++24.3 ps on clk_slv at FF, from the hold report), the read paths, and the
 arcs of the timing models that pass through a macro. The kit has no layout
 for these macros, so their cells in the block's GDS hold no shapes, and
 the parent's GDS merge must not expect any.
@@ -364,7 +363,7 @@ several corners loaded the fast model took the slow clock-to-output.
      - TT
      - func, shift
      - write_sdc, one session each
-     - read_sdc on the netlist with the SPEF: worst hold +15.4 ps at TT in both modes, as in the hold report
+     - read_sdc on the netlist with the SPEF: worst hold +16.8 ps at TT in both modes, as in the hold report
 
 - The timing models leave out the input driving cells, since the parent
   drives the ports with its own cells and a model would count the driver
