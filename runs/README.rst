@@ -30,3 +30,10 @@ short record beside it. Figures come from the reports of the run named.
    * - R06
      - r05_signoff.rst
      - Whole sign-off after the fixes: SIGNOFF PASS
+   * - R07
+     - r07_clk_slv_insertion.rst
+     - Hold registers of the clk_dsp to clk_slv crossing, frozen outline and a
+       reshaped clk_slv tree: insertion 388.3 ps at SS
+   * - R08
+     - r08_clean_signoff.rst
+     - make signoff from a clean checkout: SIGNOFF PASS, own checks pass

@@ -4,3 +4,5 @@ R02,2026-12-23,c46ce8d,signoff (first layout),8,100180,14926,65.97,-21,,,-44,-46
 R03,2026-12-23,4e3e8d8,sign-off SS TT FF,8,99939,14883,65.97,17.1,40.0,743.5,0,6.9,0,0,"own macro clock buffers, SLVT roots, no gate copies, func and shift repair on global routes and in the ECO stage; slew and reset port buffers fail"
 R04,2026-12-23,4e3e8d8,sign-off SS TT FF,8,100937,14989,65.97,17.5,40.5,740.6,0,5.4,0,0,"ECO slew repair, reset port buffers, SLVT clock gates; slack and electrical pass"
 R06,2026-12-24,3e5aaec,signoff (R04 layout),8,100937,14989,65.97,17.5,,,0,5.4,0,0,"SIGNOFF PASS; own checks pass"
+R07,2026-12-24,a3a1084,layout SS TT FF,8,101377,15075,66.58,19.3,32.4,689.8,0,10.3,0,0,"hold registers of the clk_dsp to clk_slv crossing, frozen outline, clk_slv tree reshaped: insertion 388.3 ps at SS; flow report figures"
+R08,2026-12-24,c7ccd05,signoff (make signoff from a clean checkout),8,101377,15075,66.58,21.7,,,0,9.7,0,0,"SIGNOFF PASS, 28 passed; own checks pass; byte-identical netlist to R07"
