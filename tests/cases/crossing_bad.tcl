@@ -3,7 +3,7 @@ set block [ord::get_db_block]
 set source ""
 set target ""
 foreach inst [$block getInsts] {
-  set name [$inst getName]
+  set name [string map [list "\\" ""] [$inst getName]]
   if {$source eq "" && [string match {u_config/lin_min*} $name]} {
     set source $inst
   }

@@ -7,39 +7,44 @@ four taps, K = 8 of 24 kernels selected) to one sample per clock, and learns
 its coefficients in the background by indirect learning: it captures the
 observed PA output, accumulates the Gram matrix on a divided clock and
 solves it by a binary32 Cholesky factorization. The block holds about
-90,000 cells and 14 register-file macros.
+92,000 cells and 14 register-file macros.
 
 ![Placed and routed layout](doc/layout.png)
 
-**Status.** Signed off: the whole sign-off run R06 gave SIGNOFF PASS (29
-checks passed, the rest not applicable) on the layout of commit 3e5aaec,
-and the project's own checks (`make checks`) passed on the same layout. A
-clean checkout rebuilds that layout with a byte-identical final netlist.
-RTL is frozen at 4721d3e (K = 8, 90,494 synthesized cells, 14 macros).
-[signoff/pending](signoff/pending) lists three bench gaps from the design
-review that no check fails on. `signoff` is the sign-off command installed
-on the build machine.
+**Status.** Release 1.0, signed off. `make signoff` from a clean checkout
+of commit c7ccd05 rebuilt the layout and gave SIGNOFF PASS (run R08, 28
+checks passed, the rest not applicable), and the project's own checks
+(`make checks`) passed on it. RTL is frozen at 4721d3e with one later change
+from the closure review (the hold registers of the clk_dsp to clk_slv
+crossing, see the design review, item L1). [signoff/pending](signoff/pending)
+is empty. `signoff` is the sign-off command installed on the build machine;
+the tools behind synthesis, layout, simulation and equivalence are named in
+[tools/](tools/README.rst).
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_dsp, clk_slv, clk_orx at frequency, setup | no violation | +17.5 ps worst (func, SS) | sign-off slack, R04 |
-| Hold, both modes, SS / TT / FF | no violation | +22.8 / +13.1 / +5.4 ps (func), +22.8 / +15.6 / +9.1 ps (shift) | sign-off slack, R04 |
-| Hold buffers | at most 7% of cell area | 1.64% (245 um2) | make checks, R05 |
-| Skew per domain (SS) | at most 60 ps | clk_dsp 32.4, clk_slv 31.3, clk_orx 3.5 ps | make checks, R05 |
-| Insertion delay (SS) | 380 / 450 / 380 ps | clk_dsp 307.1, clk_slv 444.5, clk_orx 192.4 ps | make checks, R05 |
-| TX latency, spread over runs | at most 17 cycles, spread 0 | 16 cycles, spread 0 | bench, R05 |
-| Throughput | 1 sample a cycle | 1.0 | bench workload, R05 |
-| Starting utilization, outline | 66%, 3:2 | 65.97%, 1.5002 | make checks, R05 |
-| SLVT share | at most 25% of cells | 13.25% | make checks, R05 |
-| Signal layers | M1 to M7 | M2 to M7 routed | sign-off routing, R05 |
-| Static IR drop | at most 2% per rail | 1.02% (7.2 mV), estimate | sign-off ir, R05 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutants, R05 |
-| Coverage | 90% lines and branches | 99.2% lines, 97.7% branches | sign-off coverage, R05 |
+| clk_dsp, clk_slv, clk_orx at frequency, setup | no violation | +21.7 ps worst (func, SS) | sign-off slack, R08 |
+| Hold, both modes, SS / TT / FF | no violation | +22.7 / +16.1 / +9.7 ps | sign-off slack, R08 |
+| Hold buffers | at most 7% of cell area | 1.27% (191 um2) | make checks, R08 |
+| Skew per domain (SS) | at most 60 ps | clk_dsp 40.4, clk_slv 37.6, clk_orx 6.3 ps | make checks, R08 |
+| Insertion delay (SS) | 380 / 450 / 380 ps | clk_dsp 309.5, clk_slv 388.3, clk_orx 187.0 ps | make checks, R08 |
+| TX latency, spread over runs | at most 17 cycles, spread 0 | 16 cycles, spread 0 | bench, R08 |
+| Throughput | 1 sample a cycle | 1.0 | bench workload, R08 |
+| Outline | die 28,550 to 28,565 um2, 3:2 | 206.982 x 137.970 um (28,557 um2), 1.5002 | sign-off goals, make checks, R08 |
+| Starting utilization | 66% | 66.58% on the frozen outline | make checks, R08 |
+| SLVT share | at most 25% of cells | 12.41% | make checks, R08 |
+| Signal layers | M1 to M7 | M2 to M7 routed, 0 violations | sign-off routing, R08 |
+| Static IR drop | at most 2% per rail | 1.02% (7.16 mV), estimate | sign-off ir, R08 |
+| Power (workload, TT) | none | 127.4 mW, estimate | sign-off power, R08 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off mutants, R08 |
+| Coverage | 90% lines and branches | 99.2% lines, 98.0% branches | sign-off coverage, R08 |
 
+Every figure comes from the layout of commit c7ccd05 that run R08 rebuilt.
 Figures that involve the register-file macros rest on their typical-only
-timing view and are estimates.
+timing view and an assumed macro power, and are estimates. The known
+weaknesses are listed in the [release note](doc/release.rst).
 
 ## Documents
 
@@ -48,6 +53,7 @@ timing view and are estimates.
 - [Design review](doc/design_review.rst): the review findings and what covers them
 - [Integration notes](doc/integration.rst): views, placement, clocks, scan, power
 - [Hold report](doc/hold_report.rst): hold by corner, mode and clock pair, hold buffers (generated)
+- [Release note](doc/release.rst): what release 1.0 contains, its figures and known weaknesses
 - [Run records](runs/README.rst): the runs that decided something
 - [Tools](tools/README.rst): the tools behind synthesis, layout, simulation and equivalence
 
@@ -62,12 +68,13 @@ in [tools/README.rst](tools/README.rst), all installed on the build machine.
 | `make synth` | Synthesized netlist in build/synth |
 | `make place`, `make cts`, `make route` | Saved database of each stage |
 | `make final` | ECO, fill, extraction, final netlist, DEF, SPEF and GDS |
-| `make views` | Hand-off views (GDS, LEF, Liberty by corner and mode, netlist, SPEF, SDC), each read back |
-| `make hold-report RUN=R07` | doc/hold_report.rst from the final layout of the named run |
+| `make views` | The layout if needed, then the hand-off views (GDS, LEF, Liberty by corner and mode, netlist, SPEF, SDC), each read back |
+| `make hold-report RUN=R08` | doc/hold_report.rst from the final layout of the named run |
 | `make integration-figures` | The layout figures that the integration notes quote |
 | `make picture` | doc/layout.png |
 | `make checks` | The project's own checks on the final layout |
-| `make signoff` | The whole sign-off run, then the project's own checks |
+| `make signoff` | The layout if needed, the whole sign-off run, then the project's own checks |
+| `make checks-bad` | Each own check on its planted bad case, which it must fail |
 | `make ci` | The test command that CI runs |
 
 Each stage reruns only when the content of its inputs changes. CI runs
