@@ -565,6 +565,13 @@ that finds a free Gram bank, GRAM_BUSY reads 1 in exactly 2 x 128(K+3) + 18
 consecutive clk_dsp cycles (2,834 at K=8): the history reads and 18 cycles
 of hand-over, drain and bank write.
 
+GRAM_BUSY rises 3 or 4 cycles after CAPTURE_BUSY falls at the hand-over of
+such a capture, depending on the phase of clk_slv. With slots counted from
+the first slot after the last reset (slot 0), a hand-over whose first STATE
+read with CAPTURE_BUSY low is in slot h has its first read with GRAM_BUSY
+high in slot h+3 for even h and h+4 for odd h. The divider restarts in the
+same phase after every reset, whatever its length.
+
 Solver
 ~~~~~~
 

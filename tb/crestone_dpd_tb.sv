@@ -15,6 +15,11 @@ module crestone_dpd_tb;
   // 18 clk_dsp cycles of hand-over, drain and bank write in the present design
   localparam int GRAM_BUSY_CYCLES = 2834;
 
+  // Slots from a capture hand-over to the first STATE read with GRAM_BUSY, by the parity of the hand-over slot
+  // counted from the first slot after reset
+  localparam int GRAM_RISE_EVEN = 3;
+  localparam int GRAM_RISE_ODD = 4;
+
   // Check modes of an output slot
   localparam int M_EXACT = 0;
   localparam int M_MODEL = 1;
@@ -2148,10 +2153,8 @@ module crestone_dpd_tb;
   // R7: rst_dsp_n at minimum length in mid-solve
   task automatic test_reset_solve();
     logic [15:0] value;
-    logic [15:0] status;
     coef_set_t host;
     int taken;
-    int busy_first = 0;
     watchdog_cycles = 120000;
     start_block();
     load_learn("basic");
@@ -2169,7 +2172,10 @@ module crestone_dpd_tb;
     if (taken < 0) begin
       fail("mid-solve reset", $sformatf("STATE.SOLVER_BUSY never seen (STATE %04h)", value));
     end
-    assert_dsp_reset();
+
+    // A phase flop that ran on through these two resets would leave step with clk_slv after one of them at
+    // least: 26 clk_dsp edges in reset from a cycle with clk_slv high, then 27 from one with clk_slv low.
+    assert_dsp_reset_at(0);
     expect_reg("engine and solver idle after reset", REG_STATE, 16'h0000, 16'h0038);
     expect_reg("GRAM_CYCLES after reset", REG_GRAM_CYCLES, 16'h0000);
     wait_cycles(24);
@@ -2179,67 +2185,131 @@ module crestone_dpd_tb;
     expect_reg("engine and solver stay idle", REG_STATE, 16'h0000, 16'h0038);
     expect_reg("no result after reset", REG_STATUS, 16'h0000, 16'h009F);
     expect_reg("GRAM_CYCLES cleared by reset", REG_GRAM_CYCLES, 16'h0000);
+    handover_pair("minimum reset", host);
 
-    // two captures, the first one since reset, must keep the engine busy for the same time
+    assert_dsp_reset_at(1);
+    wait_cycles(25);
+    release_dsp_reset();
+    wait_taken();
+    wait_cycles(200);
+    handover_pair("reset of 25 cycles", host);
+    settle();
+  endtask
+
+  function automatic int slot_parity(int slot);
+    return (slot - dsp_take_cycle) & 1;
+  endfunction
+
+  // Asserts rst_dsp_n after the edge of a slot of the given parity, counted from the first slot after the last
+  // reset. clk_slv is high in the cycle after an even slot.
+  task automatic assert_dsp_reset_at(int parity);
+    @(posedge clk_dsp);
+    #(0.05);
+    if (slot_parity(cycle + 1) != parity) begin
+      @(posedge clk_dsp);
+      #(0.05);
+    end
+    assert_dsp_reset();
+  endtask
+
+  // Two captures after a reset, each the first since CLEAR. Their CTRL writes lie one slot apart, so the
+  // hand-overs fall in both clk_slv phases.
+  task automatic handover_pair(string name, coef_set_t host);
+    logic [15:0] value;
+    logic [15:0] status;
+    int taken;
+    int busy_first = 0;
+    int seen [2] = '{0, 0};
     write_learn_regs();
     arm_model(host);
     push_write(14'h0023, 16'h0000);
     push_write(14'h0024, 16'h0000);
     for (int pass = 0; pass < 2; pass++) begin
+      string pass_name = $sformatf("capture %0d after %s", pass + 1, name);
       int busy;
+      int handover;
+      int rise;
+      int parity;
+      int expected;
+      string side;
       clear_status();
-      gram_busy_window($sformatf("capture %0d after reset", pass + 1), busy);
+      gram_busy_window(pass_name, pass, busy, handover, rise);
       poll_state(16'h0038, 16'h0000, 60000, 100, taken, value);
       if (taken < 0) begin
-        fail("capture after reset", $sformatf("engine or solver still busy, STATE %04h", value));
+        fail(pass_name, $sformatf("engine or solver still busy, STATE %04h", value));
       end
       read_reg(REG_STATUS, status);
-      expect_reg("capture after reset CAPTURES", REG_CAPTURES, 16'd1);
-      expect_reg("capture after reset GRAM_CYCLES", REG_GRAM_CYCLES, 16'd1408);
+      expect_reg({pass_name, " CAPTURES"}, REG_CAPTURES, 16'd1);
+      expect_reg({pass_name, " GRAM_CYCLES"}, REG_GRAM_CYCLES, 16'd1408);
       if ((status & 16'h001E) == 16'h0) begin
-        fail("capture after reset", $sformatf("STATUS %04h shows no decision", status));
+        fail(pass_name, $sformatf("STATUS %04h shows no decision", status));
       end
       if (busy != GRAM_BUSY_CYCLES) begin
-        fail("Gram engine time", $sformatf("GRAM_BUSY held for %0d cycles, expected %0d", busy, GRAM_BUSY_CYCLES));
+        fail("Gram engine time", $sformatf("%s: GRAM_BUSY held for %0d cycles, expected %0d", pass_name, busy,
+                                           GRAM_BUSY_CYCLES));
       end
       if (pass == 0) begin
         busy_first = busy;
       end else if (busy != busy_first) begin
-        fail("Gram engine time", $sformatf("GRAM_BUSY held for %0d cycles in the first capture after reset, %0d in the second",
-                                           busy_first, busy));
+        fail("Gram engine time", $sformatf("GRAM_BUSY held for %0d cycles in the first capture after %s, %0d in the second",
+                                           busy_first, name, busy));
       end
+      if (handover < 0 || rise < 0) begin
+        continue;
+      end
+      parity = slot_parity(handover);
+      expected = parity ? GRAM_RISE_ODD : GRAM_RISE_EVEN;
+      side = parity ? "odd" : "even";
+      $display("%s: hand-over in slot %0d (%s), GRAM_BUSY %0d slots later", pass_name, handover - dsp_take_cycle,
+               side, rise - handover);
+      if (rise - handover != expected) begin
+        fail("Gram engine start", $sformatf("%s: GRAM_BUSY first read 1 %0d slots after the hand-over in %s slot %0d, expected %0d",
+                                            pass_name, rise - handover, side, handover - dsp_take_cycle, expected));
+      end
+      seen[parity]++;
     end
-    settle();
+    if (seen[0] == 0 || seen[1] == 0) begin
+      fail("Gram engine start", $sformatf("hand-overs after %s came in %0d even and %0d odd slots, both are needed",
+                                          name, seen[0], seen[1]));
+    end
   endtask
 
   // Reads STATE in every slot, so the capture holds no sample and both floors must be 0.
-  // LEARN_EN is cleared as soon as the capture is seen, so no second capture follows.
-  task automatic gram_busy_window(string name, output int length);
+  // LEARN_EN is cleared as soon as the capture is seen, so no second capture follows. The LEARN_EN write goes
+  // in a slot of the given parity. The hand-over is the first slot whose read shows CAPTURE_BUSY low again.
+  task automatic gram_busy_window(string name, int parity, output int length, output int handover, output int rise);
     int ids [$];
-    int slots [$];
-    int rise = -1;
     int fall = -1;
     bit capture_seen = 1'b0;
     bit stop_sent = 1'b0;
     logic [15:0] value;
     length = -1;
+    handover = -1;
+    rise = -1;
+    wait_drained();
+    @(posedge clk_dsp);
+    #(0.05);
+    if (slot_parity(cycle + 1) != parity) begin
+      @(posedge clk_dsp);
+      #(0.05);
+    end
     push_write(REG_CTRL, 16'h0001);
     wait_drained();
-    // One word a cycle keeps the slots consecutive, so the loop index is the slot.
     for (int i = 0; i < 12000 && fall < 0; i++) begin
       if (capture_seen && !stop_sent) begin
         push_write(REG_CTRL, 16'h0000);
         stop_sent = 1'b1;
       end else begin
         ids.push_back(push_read(REG_STATE, 1'b0, 16'h0, 16'h0, ""));
-        slots.push_back(i);
       end
       @(posedge clk_dsp);
       while (ids.size() != 0 && answer_value.exists(ids[0])) begin
-        int slot = slots.pop_front();
+        int slot = id_slot[ids[0]];
         value = answer_value[ids.pop_front()];
         if (value[CAPTURE_BUSY]) begin
           capture_seen = 1'b1;
+        end else if (capture_seen && handover < 0) begin
+          handover = slot;
         end
         if (rise < 0 && value[GRAM_BUSY]) begin
           rise = slot;
