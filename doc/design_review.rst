@@ -188,6 +188,9 @@ findings L1 to L5.
      - Tests, not design changes.
      - Bench cases learn_tie (learn_sweep), learn_cancel (learn_reject) and
        the Gram busy time pinned to 2,834 cycles (reset_solve) kill the
-       first three. The infinite operand and a Gram gate held open outside
+       first three. The Gram start after a capture hand-over, pinned in both
+       clk_slv phases after two resets (reset_solve), kills the lost reset
+       of the load-phase flop that came with L1. The infinite operand and a
+       Gram gate held open outside
        reset cannot be reached from the ports; the argument for each is
        written in the sign-off configuration. Mutants 29 of 30 and 19 of 20

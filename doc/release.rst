@@ -49,7 +49,7 @@ All figures are of the R08 layout. The full table is in the README.
    * - Static IR drop, power (estimates)
      - 1.02%, 127.4 mW
    * - Mutants, coverage
-     - 28 of 30 and 19 of 20, 99.2% of lines and 98.0% of branches
+     - 29 of 30 and 19 of 20, 99.2% of lines and 98.0% of branches
 
 Known weaknesses and estimates
 ------------------------------
