@@ -287,11 +287,11 @@ at the macros.
 
 The static drop is limited to 2% of the supply on each rail for the whole
 path from the bumps to the cells. Fed at its own pins, the block dropped
-1.02% (7.2 mV) at 128 mW in the sign-off ir and power checks of R05 on the
-R04 layout, so the parent's grid must hold its own drop up to the block's
-pins within the remaining 0.98%. Both figures are estimates, because the
-macro power is an assumed 44 mW, and they are renewed by the sign-off
-command's ir and power checks.
+1.02% (7.16 mV on VSS, 6.96 mV on VDD) at 127.4 mW in the sign-off ir and
+power checks of R08, so the parent's grid must hold its own drop up to the
+block's pins within the remaining 0.98%. Both figures are estimates,
+because the macro power is an assumed figure, and they are renewed by the
+sign-off command's ir and power checks.
 
 Macro timing
 ------------
