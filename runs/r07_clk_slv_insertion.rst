@@ -99,3 +99,23 @@ u_gram/g_lane[0].product_ii[22]:
 
 The latest sink is 42.9 ps under the limit at the clock-tree stage. The
 routed figures are in the runs table and the README.
+
+Crossing sources
+----------------
+
+The own crossing check (``make check-crossings``) traced every endpoint of
+a clk_dsp to clk_slv path of the final layout back to its clk_dsp sources.
+Summary of build/reports/dsp_to_slv.csv on the layout of R08 and R09:
+
+::
+
+  61  u_hold_config/q[*]   hold register   (diag_load, lin_min, lin_max, res_ack)
+  57  u_hold_hist/q[*]     hold register   (hist_full, hist_sel, hist_epoch)
+   1  scan_lockup_0        scan lockup latch
+  crossing_sources: 102 clk_slv endpoints reached from clk_dsp, 119 sources
+  crossing_sources: pass
+
+On the R04 layout, before the hold registers, the same check failed on
+118 sources (u_capture/epoch_q, u_capture/sel_lat, u_capture/hist_full,
+u_config/diag_load, lin_min, lin_max and res_ack), which clk_slv logic read
+directly. The two assertions of the hold registers run in every bench run.
