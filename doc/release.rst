@@ -1,11 +1,15 @@
 Release 1.0
 ===========
 
-Release 1.0 of Crestone-DPD is the block at K = 8 as laid out from commit
-c7ccd05: an adaptive digital predistortion block for one transmit chain in
-ASAP7 at 1474.56 MHz, with 91,649 synthesized cells and 14 register-file
-macros on a die of 206.982 by 137.970 um. ``make signoff`` rebuilt it from
-a clean checkout and the sign-off command passed it (run R08).
+Release 1.0 of Crestone-DPD is cut from commit 355688c: an adaptive digital
+predistortion block for one transmit chain in ASAP7 at 1474.56 MHz, with
+91,649 synthesized cells and 14 register-file macros on a die of 206.982
+by 137.970 um. From a clean checkout of that commit, ``make signoff``
+rebuilt the layout and passed it (run R09), and ``signoff run
+signoff/crestone_dpd.toml --release`` passed it with nothing open (run
+R10). The final netlist is byte-identical to that of commit c7ccd05 (run
+R08), on which the hold report, the integration notes and the views were
+made.
 
 Contents
 --------
@@ -25,7 +29,8 @@ Contents
 Figures
 -------
 
-All figures are of the R08 layout. The full table is in the README.
+All figures are of the layout judged in runs R08 to R10. The full table is
+in the README.
 
 .. list-table::
    :header-rows: 1
@@ -76,11 +81,13 @@ Known weaknesses and estimates
   and is 3.6 MB.
 - The hold-buffer count takes every HB cell, including repair buffers of
   that kind on scan_en, so the share is an upper bound.
+- The sign-off command's DRC deck runs on a sample of the die's windows
+  (59 of 294 in R09); the router reported no violation on the whole die.
 
 Rebuilding
 ----------
 
 On a machine with the tools and the kit named in the README, a clean
 checkout rebuilds the release with ``make signoff`` (layout, sign-off and
-own checks, about an hour) and ``make views``. The final netlist of such a
-rebuild was byte-identical to the one judged.
+own checks, about an hour) and ``make views`` (about a minute more). Three
+such rebuilds gave the same final netlist, byte for byte.

@@ -37,3 +37,6 @@ short record beside it. Figures come from the reports of the run named.
    * - R08
      - r08_clean_signoff.rst
      - make signoff from a clean checkout: SIGNOFF PASS, own checks pass
+   * - R09, R10
+     - r09_release_signoff.rst
+     - make signoff and the release run on the release commit: SIGNOFF PASS

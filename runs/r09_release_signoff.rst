@@ -26,3 +26,18 @@ FMA operand a.
 
 The DRC deck of the sign-off command ran on 59 of the die's 294 windows,
 drawn by the run; the other windows were not checked by this run.
+
+R10 ran ``signoff run signoff/crestone_dpd.toml --release -j 4`` on the
+build of R09, with the release bars and nothing open. Its record check
+compared the figures with runs/signoff.csv and passed. Closing lines::
+
+  PASS  drc          3 of 3 items passed, 2490 s
+  PASS  mutants      2 of 2 items passed, 2734 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS crestone_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make views`` then wrote every hand-off view from that clean-checkout
+build and read each back.

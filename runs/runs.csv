@@ -6,3 +6,5 @@ R04,2026-12-23,4e3e8d8,sign-off SS TT FF,8,100937,14989,65.97,17.5,40.5,740.6,0,
 R06,2026-12-24,3e5aaec,signoff (R04 layout),8,100937,14989,65.97,17.5,,,0,5.4,0,0,"SIGNOFF PASS; own checks pass"
 R07,2026-12-24,a3a1084,layout SS TT FF,8,101377,15075,66.58,19.3,32.4,689.8,0,10.3,0,0,"hold registers of the clk_dsp to clk_slv crossing, frozen outline, clk_slv tree reshaped: insertion 388.3 ps at SS; flow report figures"
 R08,2026-12-24,c7ccd05,signoff (make signoff from a clean checkout),8,101377,15075,66.58,21.7,,,0,9.7,0,0,"SIGNOFF PASS, 28 passed; own checks pass; byte-identical netlist to R07"
+R09,2026-12-24,355688c,signoff (make signoff from a clean checkout),8,101377,15075,66.58,21.7,,,0,9.7,0,0,"SIGNOFF PASS, 28 passed; own checks pass; mutants 29 of 30 and 19 of 20"
+R10,2026-12-24,355688c,signoff --release (R09 build),8,101377,15075,66.58,21.7,,,0,9.7,0,0,"SIGNOFF PASS with the release bars, 29 passed, record compared"

@@ -11,13 +11,17 @@ solves it by a binary32 Cholesky factorization. The block holds about
 
 ![Placed and routed layout](doc/layout.png)
 
-**Status.** Release 1.0, signed off. `make signoff` from a clean checkout
-of commit c7ccd05 rebuilt the layout and gave SIGNOFF PASS (run R08, 28
-checks passed, the rest not applicable), and the project's own checks
-(`make checks`) passed on it. RTL is frozen at 4721d3e with one later change
-from the closure review (the hold registers of the clk_dsp to clk_slv
-crossing, see the design review, item L1). [signoff/pending](signoff/pending)
-is empty. `signoff` is the sign-off command installed on the build machine;
+**Status.** Release 1.0, signed off, cut from commit 355688c. `make
+signoff` from a clean checkout of that commit rebuilt the layout and gave
+SIGNOFF PASS (run R09, 28 checks passed, the rest not applicable), the
+project's own checks (`make checks`) passed on it, and `signoff run
+signoff/crestone_dpd.toml --release` on the same build gave SIGNOFF PASS
+(run R10, 29 checks passed, nothing open). The layout is byte-identical to
+that of commit c7ccd05 (run R08), whose figures the table gives. RTL is
+frozen at 4721d3e with one later change from the closure review: the hold
+registers of the clk_dsp to clk_slv crossing with their load-phase flop and
+assertions (design review, item L1). [signoff/pending](signoff/pending) is
+empty. `signoff` is the sign-off command installed on the build machine;
 the tools behind synthesis, layout, simulation and equivalence are named in
 [tools/](tools/README.rst).
 
@@ -38,10 +42,12 @@ the tools behind synthesis, layout, simulation and equivalence are named in
 | Signal layers | M1 to M7 | M2 to M7 routed, 0 violations | sign-off routing, R08 |
 | Static IR drop | at most 2% per rail | 1.02% (7.16 mV), estimate | sign-off ir, R08 |
 | Power (workload, TT) | none | 127.4 mW, estimate | sign-off power, R08 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off mutants, R08 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants, R09 and R10 |
 | Coverage | 90% lines and branches | 99.2% lines, 98.0% branches | sign-off coverage, R08 |
 
-Every figure comes from the layout of commit c7ccd05 that run R08 rebuilt.
+Every figure comes from the layout that runs R08 to R10 rebuilt and judged
+(commits c7ccd05 and 355688c, one final netlist); the mutants figure comes
+from the release commit's bench.
 Figures that involve the register-file macros rest on their typical-only
 timing view and an assumed macro power, and are estimates. The known
 weaknesses are listed in the [release note](doc/release.rst).
