@@ -17,14 +17,13 @@ set_input_delay {*}$orx_outside -min 0 [get_ports {orx_data[*] orx_valid}]
 # scan_in changes nothing that is captured and scan_out only follows the
 # last flop of its chain. Both carry data only in shift mode, where they are
 # timed on scan_clk. Here they are bounded to the shift period, which keeps
-# them constrained without asking more of them than shift mode does. Before
-# the chains are stitched the ports reach no flop and take no bound.
+# them constrained without asking more of them than shift mode does. The
+# bounds name the ports alone, so they stand in every netlist. Before the
+# chains are stitched they bound no path.
 set scan_period 5000
-set chain_heads [get_fanout -from [get_ports {scan_in[*]}] -endpoints_only -flat]
-if {[llength $chain_heads]} {
-    # scan_in reaches only scan inputs that scan_en disables here.
-    set_max_delay $scan_period -from [get_ports {scan_in[*]}]
 
-    # scan_out follows the last flop of its chain and carries no data here.
-    set_max_delay $scan_period -to [get_ports {scan_out[*]}]
-}
+# scan_in reaches only scan inputs that scan_en disables here.
+set_max_delay $scan_period -from [get_ports {scan_in[*]}]
+
+# scan_out follows the last flop of its chain and carries no data here.
+set_max_delay $scan_period -to [get_ports {scan_out[*]}]

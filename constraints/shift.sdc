@@ -5,8 +5,5 @@ source constraints/clocks_shift.sdc
 # inactive inside the block.
 set_case_analysis 1 [get_ports scan_mode]
 
-# The chains shift, and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
-
 source constraints/environment.sdc
 source constraints/ports_shift.sdc
