@@ -6,13 +6,24 @@
 EQUIV_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
 EQUIV_DIR ?= $(BUILD_DIR)/equiv
 EQUIV_WALL_S ?= 1800
+EQUIV_BAD_DIR ?= $(BUILD_DIR)/equiv_bad
 
-.PHONY: equiv
+.PHONY: equiv equiv-proof equiv-bad
 
-equiv: $(BUILD_DIR)/final/$(DESIGN).odb tools/equiv.sh tools/equiv_job.tmpl
+equiv: equiv-bad
+
+equiv-proof: $(BUILD_DIR)/final/$(DESIGN).odb tools/equiv.sh tools/equiv_job.tmpl
 	DESIGN=$(DESIGN) EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_DIR=$(EQUIV_DIR) \
 	  EQUIV_SYNTH_NETLIST=$(BUILD_DIR)/synth/$(DESIGN).v \
 	  EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	  EQUIV_LIBS="$(LIBS_SS)" EQUIV_MACRO_LIBS="$(MACRO_LIBS)" \
 	  EQUIV_MACROS="$(MACRO_NAMES)" EQUIV_RTL="$(RTL_FILES)" EQUIV="$(EQUIV)" \
 	  bash tools/equiv.sh
+
+# BAD CASE
+# The registers are free in the proof, so no register is a compare point.
+# A product bit of the apply array is planted inverted in a copy of the
+# netlist, and the run must find it at the outputs.
+equiv-bad: equiv-proof tools/equiv_bad.sh
+	EQUIV_DIR=$(EQUIV_DIR) EQUIV_BAD_DIR=$(EQUIV_BAD_DIR) EQUIV="$(EQUIV)" \
+	  bash tools/equiv_bad.sh
