@@ -59,7 +59,7 @@ $(B)/floorplan/$(DESIGN).odb: $(B)/floorplan/inputs.sha
 # PLACEMENT
 place: $(B)/place/$(DESIGN).odb
 
-$(B)/place/inputs.sha: flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl flow/timing_report.tcl $(FLOW_COMMON) $(SDC_FILES) $(B)/floorplan/$(DESIGN).odb FORCE
+$(B)/place/inputs.sha: flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_sites.tcl flow/scan_enable.tcl flow/timing_report.tcl $(FLOW_COMMON) $(SDC_FILES) $(B)/floorplan/$(DESIGN).odb FORCE
 	$(call input_hash,$(PLATFORM_DIR))
 
 $(B)/place/$(DESIGN).odb: $(B)/place/inputs.sha
@@ -118,9 +118,10 @@ doc/layout.png: $(B)/$(PICTURE_STAGE)/$(DESIGN).odb flow/picture.tcl flow/pictur
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is 300 kB or more"; exit 1; }
 
 # CHECKS
-check-floorplan: $(B)/place/$(DESIGN).odb
+check-floorplan: $(B)/final/$(DESIGN).odb
 	CHECK_STAGE=floorplan $(PNR) scripts/check_floorplan.tcl
 	CHECK_STAGE=place $(PNR) scripts/check_floorplan.tcl
+	CHECK_STAGE=final $(PNR) scripts/check_floorplan.tcl
 
 check-floorplan-bad: $(B)/place/$(DESIGN).odb
 	@if CHECK_PERTURB=tests/cases/floorplan_bad.tcl $(PNR) scripts/check_floorplan.tcl; then \
@@ -128,6 +129,13 @@ check-floorplan-bad: $(B)/place/$(DESIGN).odb
 	else \
 	  echo "check_floorplan failed on the perturbed floorplan, as it must"; \
 	fi
+	@mkdir -p $(B)/reports
+	@if CHECK_PERTURB=tests/cases/spare_bad.tcl $(PNR) scripts/check_floorplan.tcl > $(B)/reports/spare_bad.log 2>&1; then \
+	  echo "check_floorplan passed a floorplan with a missing island and a connected spare"; exit 1; \
+	fi
+	@grep "^MISS" $(B)/reports/spare_bad.log
+	@grep -q "MISS no island at the site" $(B)/reports/spare_bad.log && grep -q "MISS spare output spare_10_bufx2_0/Y drives" $(B)/reports/spare_bad.log
+	@echo "check_floorplan failed on the missing island and the connected spare, as it must"
 
 early: $(B)/place/$(DESIGN).odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(B)/place/$(DESIGN).def

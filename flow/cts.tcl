@@ -200,6 +200,18 @@ foreach inst [$block getInsts] {
 }
 puts "tree roots behind clock gates: $gate_roots"
 
+# SPARE FLOPS
+# They join the repairs' keep list only now, since the tree builder cannot
+# connect a register that is kept
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_} [$inst getName]] && ![$inst isDoNotTouch]} {
+    set_dont_touch [$inst getName]
+    incr spare_flops
+  }
+}
+puts "spare flops kept from the repairs: $spare_flops"
+
 proc leaf_buffers {root_net} {
   set leaves {}
   set frontier [list $root_net]

@@ -9,8 +9,8 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT
-# The chains and the scan_en tree are built on the first placement, before
-# the timing-driven pass would buffer scan_en by itself
+# The chains are stitched on the first placement
+set_dont_touch [get_nets $scan_enable_port]
 global_placement -skip_io -density $place_density
 source $flow_dir/pins.tcl
 source $flow_dir/scan_stitch.tcl
@@ -40,9 +40,15 @@ foreach port $reset_ports {
 }
 global_placement -timing_driven -routability_driven -density $place_density
 
-# REPAIR AND LEGALIZATION
+# REPAIR
 estimate_parasitics -placement
 repair_design
+
+# SPARES AND SCAN ENABLE
+source $flow_dir/spares.tcl
+source $flow_dir/scan_enable.tcl
+
+# LEGALIZATION
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -44,6 +44,14 @@ set place_density 0.70
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set hold_buffer HB1xp67_ASAP7_75t_R
 
+# SPARES
+set spare_pitch 16.2           ;# um, largest grid step
+set spare_island {SDFHx1 2 NAND2x1 2 NOR2x1 2 INVx1 2 AOI21x1 1 OAI21x1 1 AO22x1 1 XOR2x1 1 BUFx2 1 TIEHIx1 1}
+set spare_tie TIELOx1
+set spare_flavour R
+set spare_island_width 7.0     ;# um, one row of the set and its tie cell
+set spare_reach 12.0           ;# um from any register to an island centre
+
 # CLOCK TREE
 set clock_buffer_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set clock_root_buffer BUFx16f_ASAP7_75t_R
