@@ -368,7 +368,7 @@ if {$stage eq "place"} {
 
   set scan_flops 0
   foreach inst [$block getInsts] {
-    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+    if {[regexp {^SDF} [[$inst getMaster] getName]] && ![regexp {^spare_} [$inst getName]]} {
       incr scan_flops
     }
   }
@@ -438,20 +438,186 @@ if {$stage eq "place"} {
   }
 }
 
+# SPARES
+# Every island site of the floorplan holds its full set, every spare input
+# is on its island's tie net or, for a flop's clock, on a clock net, and no
+# spare output drives anything
+if {$stage ne "floorplan"} {
+  source $root/flow/spare_sites.tcl
+  set spare_misses 0
+  set expected_kinds [dict create]
+  foreach {cell count} $spare_island {
+    dict set expected_kinds [string tolower $cell] $count
+  }
+  set islands [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_(.+)$} [$inst getName] -> island member]} {
+      dict lappend islands $island $inst
+    }
+  }
+
+  set kind_totals [dict create]
+  set centres {}
+  dict for {island members} $islands {
+    set kinds [dict create]
+    set ties 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x + [[$inst getMaster] getWidth] / 2.0}]
+      set sum_y [expr {$sum_y + $y + [[$inst getMaster] getHeight] / 2.0}]
+      set master [[$inst getMaster] getName]
+      if {[regexp "^${spare_tie}_" $master]} {
+        incr ties
+        continue
+      }
+      set kind [string tolower [regsub {_ASAP7_75t_.*$} $master ""]]
+      dict incr kinds $kind
+      dict incr kind_totals $kind
+      if {$stage ne "place" && ![$inst isDoNotTouch]} {
+        miss "spare [$inst getName] is not kept from the repairs"
+        incr spare_misses
+      }
+    }
+    lappend centres [list $island [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    if {$ties != 1} {
+      miss "island spare_$island holds $ties tie cells"
+      incr spare_misses
+    }
+    dict for {kind count} $kinds {
+      if {![dict exists $expected_kinds $kind]} {
+        miss "island spare_$island holds $count $kind, which the set does not name"
+        incr spare_misses
+      }
+    }
+    dict for {kind count} $expected_kinds {
+      if {![dict exists $kinds $kind] || [dict get $kinds $kind] != $count} {
+        miss "island spare_$island has [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}] of $count $kind"
+        incr spare_misses
+      }
+    }
+
+    set tie_net [$block findNet spare_${island}_tie_net]
+    foreach inst $members {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[$iterm isOutputSignal]} {
+          if {[regexp "^${spare_tie}_" [[$inst getMaster] getName]]} {
+            if {$net ne $tie_net} {
+              miss "tie cell $pin does not drive its island's tie net"
+              incr spare_misses
+            }
+            continue
+          }
+          if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            miss "spare output $pin drives [$net getName]"
+            incr spare_misses
+          }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+          set functional 0
+          if {$net ne "NULL"} {
+            foreach load [$net getITerms] {
+              set other [$load getInst]
+              if {![regexp {^spare_} [$other getName]] && ([$load isOutputSignal] || [[$load getMTerm] getName] in {CLK A})} {
+                set functional 1
+              }
+            }
+          }
+          if {!$functional} {
+            miss "spare clock pin $pin is on no clock net"
+            incr spare_misses
+          }
+        } elseif {$net eq "NULL" || $net ne $tie_net} {
+          miss "spare input $pin is not on its island's tie net"
+          incr spare_misses
+        }
+      }
+    }
+    if {$tie_net ne "NULL"} {
+      foreach load [$tie_net getITerms] {
+        if {![string match "spare_${island}_*" [[$load getInst] getName]]} {
+          miss "tie net of island spare_$island reaches [[$load getInst] getName]"
+          incr spare_misses
+        }
+      }
+    }
+  }
+
+  # Each site of the grid must hold an island
+  set sites [spare_island_sites $block]
+  foreach site $sites {
+    lassign $site x y
+    set found 0
+    foreach centre $centres {
+      if {hypot([lindex $centre 1] - $x, [lindex $centre 2] - $y) < $spare_island_width * $dbu} {
+        set found 1
+      }
+    }
+    if {!$found} {
+      miss [format "no island at the site %.1f %.1f um" [um $x] [um $y]]
+      incr spare_misses
+    }
+  }
+
+  # Distance from each register to the nearest island centre
+  set farthest 0.0
+  set farthest_name ""
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [regexp {^spare_} [$inst getName]] || [regexp {^ICG} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set nearest 1e30
+    foreach centre $centres {
+      set nearest [expr {min($nearest, hypot([lindex $centre 1] - $x, [lindex $centre 2] - $y))}]
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_name [$inst getName]
+    }
+  }
+  set farthest [um $farthest]
+  if {$farthest > $spare_reach} {
+    miss [format "register %s lies %.1f um from the nearest island, over %.1f" $farthest_name $farthest $spare_reach]
+    incr spare_misses
+  }
+
+  set per_kind [join [lmap {kind count} $kind_totals {format "%s %d" $kind $count}] ", "]
+  puts [format "spares: %d islands of %d sites, %s" [dict size $islands] [llength $sites] $per_kind]
+  foreach centre [lsort -index 0 $centres] {
+    lassign $centre island x y
+    puts [format "  island spare_%s at %.1f %.1f um: %d cells" $island [um $x] [um $y] [llength [dict get $islands $island]]]
+  }
+  if {$spare_misses == 0} {
+    pass [format "%d spare islands, every register within %.1f um of one (limit %.1f)" \
+      [dict size $islands] $farthest $spare_reach]
+  }
+}
+
 # ROUTING LAYERS
 set top_allowed [[$tech findLayer [lindex $allowed_layers end]] getRoutingLevel]
 set high_wires 0
+set routed_nets 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
-        continue
-      }
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_allowed} {
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed_nets
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION} {
+      if {[[$decoder getLayer] getRoutingLevel] > $top_allowed} {
         incr high_wires
         break
       }
@@ -460,8 +626,10 @@ foreach net [$block getNets] {
 }
 if {$high_wires > 0} {
   miss "$high_wires signal nets use layers above [lindex $allowed_layers end]"
+} elseif {$stage eq "final" && $routed_nets == 0} {
+  miss "the final layout has no routed signal net"
 } else {
-  pass "signal wires and pins on M1 to M7"
+  pass "$routed_nets routed signal nets and the pins on M1 to M7"
 }
 
 puts "check_floorplan: $misses misses"
