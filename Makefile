@@ -279,6 +279,13 @@ check-hold-bad:
 	fi
 	@grep "MISS hold buffer share" $(B)/reports/hold_bad.log || { tail -20 $(B)/reports/hold_bad.log; exit 1; }
 	@echo "hold_report failed on the extra hold buffers, as it must"
+	@if $(MAKE) --no-print-directory check-hold REPORT_DIR=$(B)/reports/bad \
+	    CHECK_PERTURB=tests/cases/domain_bad.tcl > $(B)/reports/hold_domain_bad.log 2>&1; then \
+	  echo "hold_report passed a layout with a flop clocked past the root muxes"; exit 1; \
+	fi
+	@grep "MISS shift .* from clk_orx to unknown have no former domain" $(B)/reports/hold_domain_bad.log \
+	  || { tail -20 $(B)/reports/hold_domain_bad.log; exit 1; }
+	@echo "hold_report failed on the flop of no former domain, as it must"
 
 check-crossings-bad:
 	@mkdir -p $(B)/reports/bad

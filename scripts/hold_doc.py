@@ -17,6 +17,14 @@ PAIR_ORDER = {
     "shift": [("scan_clk", "scan_clk")],
 }
 
+# Shift-mode capture paths by the former domains of launch and capture. Every
+# pair here must be found at every corner.
+DOMAINS = ("clk_dsp", "clk_slv", "clk_orx")
+DOMAIN_PAIRS = [("clk_dsp", "clk_dsp"), ("clk_slv", "clk_slv"), ("clk_orx", "clk_orx"),
+                ("clk_dsp", "clk_slv"), ("clk_slv", "clk_dsp"), ("clk_orx", "clk_dsp"),
+                ("clk_dsp", "clk_orx")]
+DOMAIN_ROWS = ("domain", "domain_macro")
+
 
 def read_fragments(report_dir):
     rows = {}
@@ -92,7 +100,7 @@ def slack_text(entry):
     if entry["worst_ps"] is None:
         return "-"
     text = f"{entry['worst_ps']:+.1f}"
-    if entry["row"] == "macro" or entry["worst_start_kind"] == "macro":
+    if entry["row"] in ("macro", "domain_macro") or entry["worst_start_kind"] == "macro":
         text += " (estimate)"
     return text
 
@@ -117,7 +125,7 @@ def table_row(label, entry):
 def corner_rows(mode, entries, exceptions):
     """Table rows of one mode at one corner, in the order of PAIR_ORDER."""
     by_key = {(entry["row"], entry["launch"], entry["capture"]): entry for entry in entries}
-    used = set()
+    used = {key for key in by_key if key[0] in DOMAIN_ROWS}
     rows = []
     pair_exceptions = {clocks: (reason, source) for kind, clocks, reason, source in exceptions if kind == "pair"}
 
@@ -160,6 +168,37 @@ def corner_rows(mode, entries, exceptions):
     if left:
         sys.exit(f"rows of mode {mode} that the report does not place: {left}")
     return rows
+
+
+def domain_rows(rows):
+    """Table rows of the shift-mode capture paths by former domain pair, one column per corner."""
+    found = {}
+    for corner in CORNERS:
+        for entry in rows["shift", corner]:
+            if entry["row"] not in DOMAIN_ROWS:
+                continue
+            if entry["launch"] not in DOMAINS or entry["capture"] not in DOMAINS:
+                sys.exit(f"shift mode at {corner}: {entry['endpoints']} endpoints of {entry['row']} from "
+                         f"{entry['launch']} to {entry['capture']} have no former domain")
+            found[entry["row"], entry["launch"], entry["capture"], corner] = entry
+    for launch, capture in DOMAIN_PAIRS:
+        for corner in CORNERS:
+            if ("domain", launch, capture, corner) not in found:
+                sys.exit(f"shift mode at {corner}: no capture paths found from former {launch} to {capture}")
+
+    keys = [("domain", launch, capture) for launch, capture in DOMAIN_PAIRS]
+    keys += sorted({key[:3] for key in found if key[:3] not in keys})
+    table = []
+    for row, launch, capture in keys:
+        entries = [found.get((row, launch, capture, corner)) for corner in CORNERS]
+        label = f"{launch} to {capture}" if row == "domain" else f"{launch} to macro inputs on {capture}"
+        counts = {entry["endpoints"] for entry in entries if entry}
+        endpoints = (f"{counts.pop()}" if len(counts) == 1 and all(entries)
+                     else ", ".join(str(entry["endpoints"]) if entry else "0" for entry in entries))
+        worst = entries[-1]
+        table.append([label, endpoints] + [slack_text(entry) if entry else "no path" for entry in entries]
+                     + [f"``{worst['worst_endpoint']}``" if worst else "-", str(worst["buffers"]) if worst else "-"])
+    return table
 
 
 def paragraph(text, width=76):
@@ -253,6 +292,14 @@ def risks(rows):
             sentence += (" The scan inputs of the flops keep their hold check in functional mode as well, and "
                          f"{len(scan_inputs)} of the functional pairs at FF have their worst endpoint on one.")
         text.append(sentence)
+
+    into_dsp = find(rows, "shift", "FF", "domain", "clk_orx", "clk_dsp")
+    into_orx = find(rows, "shift", "FF", "domain", "clk_dsp", "clk_orx")
+    if into_dsp and into_orx:
+        text.append(
+            f"Across the asynchronous boundary a capture cycle clocks both sides on scan_clk. At FF the "
+            f"clk_orx to clk_dsp paths hold with {slack_words(into_dsp)} over {into_dsp['endpoints']} endpoints "
+            f"and the clk_dsp to clk_orx paths with {slack_words(into_orx)} over {into_orx['endpoints']}.")
     return text
 
 
@@ -325,6 +372,24 @@ def main():
             out += [f"Mode {mode}:", ""]
             out += list_table(headers, corner_rows(mode, rows[mode, corner], exceptions[mode]),
                               widths=[22, 12, 36, 10, 8, 8])
+
+    out += ["Shift mode by former domain", "---------------------------", ""]
+    out += paragraph(
+        "In shift mode every register is clocked by scan_clk, so the paths between the functional clocks are "
+        "timed as ordinary paths on one clock, the same clock that a capture cycle runs on. The rows below "
+        "split the shift-mode capture paths by the former domain of the launching and the capturing "
+        "register, which is the functional clock whose root mux drives its clock pin. The domain is found "
+        "by tracing each clock pin back through the tree to the first root mux, and the functional-mode "
+        "sessions confirm that the trace names the clock that reaches every register there. Only functional "
+        "inputs count (register data inputs, clock-gate enables and macro inputs). Scan inputs, scan enables "
+        "and the lockup latches belong to the shift and are in the rows above.")
+    out += paragraph(
+        "Setup on these paths is checked against the 5,000 ps scan_clk period and is not a concern, so hold "
+        "is the check that matters. The asynchronous pairs have no hold check in functional mode, so these "
+        "are their only hold figures. Slacks are in ps, and the hold buffers are those whose worst endpoint "
+        "in shift mode is in the row, at FF.")
+    out += list_table(["Former launch to capture", "Endpoints", "SS", "TT", "FF", "Worst endpoint at FF",
+                       "Hold buffers"], domain_rows(rows), widths=[22, 9, 9, 9, 9, 34, 8])
 
     out += ["Risks", "-----", ""]
     for text in risks(rows):

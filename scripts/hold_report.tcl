@@ -116,6 +116,87 @@ if {[info exists ::env(CHECK_MODE)]} {
     return [expr {($early + $late) / 2.0}]
   }
 
+  # FORMER DOMAINS
+  # The former domain of a register or macro is the functional clock whose
+  # root mux drives its clock pin. The pin is followed back one driver at a
+  # time, through the one input of each tree cell that has an arc to its
+  # output (the CLK of a clock gate), to the first root mux. A pin that
+  # reaches no root mux is left unknown.
+  set root_pattern {^u_clock_reset/u_(dsp|slv|orx)_mux/}
+  array set net_domain {}
+  proc trace_domain {pin} {
+    global root_pattern net_domain
+    set nets {}
+    set domain unknown
+    while {[llength $nets] < 100} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+      set net_name [$net getName]
+      if {[info exists net_domain($net_name)]} {
+        set domain $net_domain($net_name)
+        break
+      }
+      lappend nets $net_name
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [sta::db_to_sta_pin $iterm]
+          break
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set inst [get_property $driver instance]
+      if {[regexp $root_pattern [get_full_name $inst] -> root]} {
+        set domain clk_$root
+        break
+      }
+      set inputs [get_pins -of_objects $inst -filter "direction == input"]
+      set arc_inputs [lmap input $inputs {expr {[llength [get_timing_edges -from $input -to $driver]] ? $input : [continue]}}]
+      if {[llength $arc_inputs] != 1} {
+        break
+      }
+      set pin [lindex $arc_inputs 0]
+    }
+    foreach net_name $nets {
+      set net_domain($net_name) $domain
+    }
+    return $domain
+  }
+
+  array set pin_domain {}
+  proc clock_pin_domain {pin} {
+    global pin_domain
+    set pin_name [get_full_name $pin]
+    if {![info exists pin_domain($pin_name)]} {
+      set pin_domain($pin_name) [trace_domain $pin]
+    }
+    return $pin_domain($pin_name)
+  }
+
+  # Macros have a write and a read clock, so the domain belongs to a clock
+  # pin, not to an instance. In functional mode the trace must name the
+  # clock that the constraints bring to every register and macro clock pin,
+  # or the shift rows by former domain would rest on a wrong partition.
+  set sink_pins [all_registers -clock_pins]
+  if {$mode eq "func"} {
+    set mismatches {}
+    foreach pin $sink_pins {
+      set traced [clock_pin_domain $pin]
+      set clocks [lsort -unique [lmap clock [get_property $pin clocks] {get_name $clock}]]
+      if {$clocks ne [expr {$traced eq "unknown" ? {} : $traced}]} {
+        lappend mismatches "[get_full_name $pin] traced to $traced, clocked by [expr {[llength $clocks] ? [join $clocks ,] : {none}}]"
+      }
+    }
+    if {[llength $mismatches]} {
+      error "[llength $mismatches] clock pins trace to another root mux than their clock:\n[join [lrange $mismatches 0 9] \n]"
+    }
+    puts "hold_report: $mode $corner former domains traced at [llength $sink_pins] clock pins agree with the clocks"
+  }
+
   # WORST HOLD BY ROW
   # A row is a launch and capture clock with the kind of path: between
   # registers (lockup latches apart), into a latch, into a macro, from an
@@ -172,10 +253,56 @@ if {[info exists ::env(CHECK_MODE)]} {
     error "no hold paths in mode $mode at $corner"
   }
 
+  # HOLD BY FORMER DOMAIN PAIR
+  # In shift mode every register is on scan_clk, so its capture paths are
+  # also taken per former launch domain and split by the former domain of
+  # the endpoint. Only functional inputs count: scan inputs and scan enables
+  # belong to the shift itself, and the lockup latches to the chains.
+  array set domain_worst {}
+  if {$mode eq "shift"} {
+    set domain_groups {}
+    foreach pin $sink_pins {
+      dict lappend domain_groups [clock_pin_domain $pin] $pin
+    }
+    foreach capture [all_clocks] {
+      dict for {launch_domain objects} $domain_groups {
+        set ends [find_timing_paths -path_delay min -from $objects -to $capture \
+          -group_path_count 1000000 -endpoint_path_count 1]
+        foreach end $ends {
+          set slack [get_property $end slack]
+          if {![string is double -strict $slack] || abs($slack) > 1e6} {
+            continue
+          }
+          set endpoint [get_property $end endpoint]
+          set end_kind [pin_kind $endpoint]
+          if {$end_kind ni {register macro} || [get_property $endpoint lib_pin_name] in {SI SE}} {
+            continue
+          }
+          set row [expr {$end_kind eq "macro" ? "domain_macro" : "domain"}]
+          set capture_domain [clock_pin_domain [get_property $end endpoint_clock_pin]]
+          set key "$row,$launch_domain,$capture_domain"
+          set end_name [get_full_name $endpoint]
+          if {[info exists row_ends($key)] && [dict exists $row_ends($key) $end_name]
+              && [lindex [dict get $row_ends($key) $end_name] 0] <= $slack} {
+            continue
+          }
+          set start [get_property $end startpoint]
+          dict set row_ends($key) $end_name [list $slack [get_full_name $start] [pin_kind $start] ""]
+          if {![info exists domain_worst($end_name)] || $slack < [lindex $domain_worst($end_name) 0]} {
+            set domain_worst($end_name) [list $slack $key]
+          }
+        }
+      }
+    }
+    puts "hold_report: $mode $corner former domains of [llength $sink_pins] clock pins:\
+      [join [lmap domain [lsort [dict keys $domain_groups]] {format "%s %d" $domain [llength [dict get $domain_groups $domain]]}] {, }]"
+  }
+
   # BUFFERS BY ROW
   # A hold buffer counts in the row of the worst endpoint that it reaches,
   # which is the path that it was put in for. One that reaches no timed
-  # endpoint is listed by the input ports behind it.
+  # endpoint is listed by the input ports behind it. In shift mode a buffer
+  # counts once more, in the former domain pair of its worst endpoint.
   array set row_buffers {}
   array set row_buffer_area {}
   lassign [hold_buffers $block] buffers
@@ -183,6 +310,8 @@ if {[info exists ::env(CHECK_MODE)]} {
     lassign $entry inst area
     set key ""
     set worst ""
+    set domain_key ""
+    set domain_slack ""
     set sta_inst [sta::db_to_sta_inst $inst]
     set outputs [get_pins -of_objects $sta_inst -filter "direction == output"]
     foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
@@ -190,6 +319,13 @@ if {[info exists ::env(CHECK_MODE)]} {
       if {[info exists end_worst($name)] && ($worst eq "" || [lindex $end_worst($name) 0] < $worst)} {
         lassign $end_worst($name) worst key
       }
+      if {[info exists domain_worst($name)] && ($domain_slack eq "" || [lindex $domain_worst($name) 0] < $domain_slack)} {
+        lassign $domain_worst($name) domain_slack domain_key
+      }
+    }
+    if {$domain_key ne ""} {
+      incr row_buffers($domain_key)
+      set row_buffer_area($domain_key) [expr {[info exists row_buffer_area($domain_key)] ? $row_buffer_area($domain_key) + $area : $area}]
     }
     if {$key eq ""} {
       set inputs [get_pins -of_objects $sta_inst -filter "direction == input"]
@@ -321,6 +457,37 @@ foreach mode $modes {
   }
 }
 
+# FORMER DOMAIN PAIRS
+# Every shift-mode capture path must fall in a pair of known former
+# domains, and each crossing of the functional clocks must be found again
+# at every corner. A pair that is missing means the trace failed, not that
+# the crossing has no paths.
+set required_pairs {
+  clk_dsp clk_dsp  clk_slv clk_slv  clk_orx clk_orx
+  clk_orx clk_dsp  clk_dsp clk_orx  clk_dsp clk_slv  clk_slv clk_dsp
+}
+set domain_misses {}
+foreach corner $corners {
+  set found {}
+  foreach fields $rows {
+    lassign $fields field_mode field_corner row launch capture endpoints
+    if {$field_mode ne "shift" || $field_corner ne $corner || $row ni {domain domain_macro}} {
+      continue
+    }
+    if {$launch ni {clk_dsp clk_slv clk_orx} || $capture ni {clk_dsp clk_slv clk_orx}} {
+      lappend domain_misses "MISS shift $corner: $endpoints endpoints of $row from $launch to $capture have no former domain"
+    }
+    if {$row eq "domain" && $endpoints > 0} {
+      lappend found "$launch $capture"
+    }
+  }
+  foreach {launch capture} $required_pairs {
+    if {"$launch $capture" ni $found} {
+      lappend domain_misses "MISS shift $corner: no capture paths found from former $launch to $capture"
+    }
+  }
+}
+
 # REPORT
 set verdict [expr {$share <= $share_limit ? "pass" : "fail"}]
 set stream [open $report_dir/hold.rst w]
@@ -355,9 +522,9 @@ puts $stream ""
 puts $stream "Worst hold slack by row"
 puts $stream "-----------------------"
 puts $stream ""
-set columns {6 6 7 8 8 9 7 6 10 7}
+set columns {6 6 12 8 8 9 7 6 10 7}
 set rule [join [lmap width $columns {string repeat = $width}]]
-set line_format "%-6s %-6s %-7s %-8s %-8s %9s %7s %6s %10s %7s"
+set line_format "%-6s %-6s %-12s %-8s %-8s %9s %7s %6s %10s %7s"
 puts $stream $rule
 puts $stream [format $line_format Mode Corner Row Launch Capture Endpoints Failing Near "Worst (ps)" Buffers]
 puts $stream $rule
@@ -365,6 +532,15 @@ foreach row $rows {
   puts $stream [format $line_format {*}[lrange $row 0 8] [lindex $row 14]]
 }
 puts $stream $rule
+puts $stream ""
+puts $stream "Rows domain and domain_macro are the shift-mode capture paths into"
+puts $stream "registers and macros, by the former domains of launch and capture."
+if {[llength $domain_misses]} {
+  puts $stream ""
+  foreach line $domain_misses {
+    puts $stream "- $line"
+  }
+}
 close $stream
 
 puts [format "hold buffers: %d named hold*, %d of HB* masters, %d in all, %.1f of %.1f um2, share %.2f%%" \
@@ -374,7 +550,15 @@ foreach row $rows {
   puts [format $line_format {*}[lrange $row 0 8] [lindex $row 14]]
 }
 puts "hold_report: written to $report_dir/hold.rst"
+set failed 0
 if {$share > $share_limit} {
   puts [format "MISS hold buffer share %.2f%% over %.0f%%" $share $share_limit]
+  set failed 1
+}
+foreach line $domain_misses {
+  puts $line
+  set failed 1
+}
+if {$failed} {
   exit 1
 }
