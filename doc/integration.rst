@@ -227,10 +227,153 @@ shifts every chain through the final netlist.
 - scan_mode is static. High, it selects scan_clk at every clock root and
   holds both resets inactive inside the block.
 - scan_en high shifts the chains and opens every clock gate.
-- Shift mode is scan_mode and scan_en both high, with scan_clk at up to
-  200 MHz. Functional mode is both low. Only these two modes are timed, and
-  each holds scan_en constant, so neither a capture cycle (scan_mode high,
-  scan_en low) nor a change of scan_en is covered by the block's sign-off.
+- Shift mode is scan_mode high, with scan_clk at up to 200 MHz. Functional
+  mode is scan_mode and scan_en both low. Only these two modes are timed.
+- In shift mode scan_en is not held. It takes the scan input budget (0 to
+  1,000 ps against the mean scan_clk arrival), so both values of every SE
+  pin and every clock-gate test enable are timed, and with them the change
+  of scan_en between the shift and the capture edge.
+
+Capture timing
+~~~~~~~~~~~~~~
+
+A capture cycle (scan_mode high, scan_en low) is timed by shift mode and
+needs no mode of its own. Every root mux passes scan_clk in both, so a
+capture edge reaches the registers through the same trees as a shift edge.
+The kit's scan flops (SDFHx*, SDFLx*) carry an unconditional setup and hold
+check on D beside the two qualified by !SE, and the clock gates (ICGx*) one
+on ENA beside the one qualified by !SE. Shift mode therefore times every
+functional path into a register, a clock gate or a macro on scan_clk,
+including the paths between the former clock domains. The unconditional
+check has the larger of the qualified values, so the figures below came out
+the same with scan_en held at 1, as release 1.0 timed it, and with scan_en
+free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Functional mode
+     - Shift mode, and so a capture cycle
+   * - Data into registers within a domain
+     - setup at the domain's period, and hold
+     - hold, and setup against 5,000 ps
+   * - clk_dsp to clk_slv and back
+     - setup and hold at 2:1
+     - hold on one clock, and setup against 5,000 ps
+   * - clk_orx to clk_dsp and back (synchronizers, FIFO words)
+     - one clk_dsp period at most, no hold
+     - hold on one clock, their only hold check, and setup against 5,000 ps
+   * - Clock-gate enables (ENA)
+     - setup and hold
+     - setup and hold
+   * - scan_en into SE pins and clock-gate test enables
+     - held at 0, not timed
+     - setup and hold within the scan input budget
+   * - Scan inputs (SI) and the lockup latch
+     - setup at the domain's period, and hold
+     - setup and hold
+   * - Macro inputs and outputs
+     - on the clock of each macro pin
+     - on scan_clk
+   * - Paths from the reset synchronizer outputs
+     - setup and hold
+     - none, since scan_mode holds the outputs inactive
+   * - rst_dsp_n and rst_orx_n
+     - bounded, no hold
+     - not timed (no input delay)
+   * - scan_mode
+     - held at 0
+     - held at 1
+
+Setup in a capture cycle is therefore checked only at the scan_clk period.
+The functional periods are timed in functional mode alone, from the
+functional roots. Above the root muxes the two modes differ (scan_clk
+reaches the clk_orx mux through two more inverters than the clk_dsp
+mux), so the capture hold margins are the shift-mode ones and not the
+functional ones. In a capture cycle clk_slv is scan_clk, so the 2:1 phase of clk_slv
+to clk_dsp does not exist, and a synchronizer's first stage is an ordinary
+flop on the clock of the register that feeds it. Neither mode times a
+change of scan_mode or a capture at a clock faster than scan_clk, and shift
+mode does not time the reset ports.
+
+The shift-mode hold check splits the capture paths by the former domain of
+launch and capture, which is the functional clock whose root mux drives
+each clock pin (``make check-hold``, rows domain and domain_macro). The
+figures are those of the R09 layout (commit 355688c), timed with both the
+release 1.0 constraints and the current ones, and this section was checked
+on that layout. Slacks are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Former launch to capture
+     - Endpoints
+     - Hold at SS
+     - Hold at FF
+   * - clk_dsp to clk_dsp
+     - 11,048
+     - +35.6
+     - +16.0
+   * - clk_slv to clk_slv
+     - 3,345
+     - +46.0
+     - +12.9
+   * - clk_orx to clk_orx
+     - 784
+     - +55.8
+     - +21.1
+   * - clk_dsp to clk_slv
+     - 101
+     - +209.2
+     - +86.7
+   * - clk_slv to clk_dsp
+     - 302
+     - +52.3
+     - +23.4
+   * - clk_orx to clk_dsp
+     - 102
+     - +76.4
+     - +25.9
+   * - clk_dsp to clk_orx
+     - 5
+     - +64.1
+     - +32.2
+   * - Macro inputs, clk_dsp and clk_slv
+     - 407 and 664
+     - +89.1 and +120.9
+     - +16.0 and +24.3 (estimates)
+
+These rest on the following lines:
+
+- The kit's Liberty for SDFHx1_ASAP7_75t_R gives pin D three
+  ``hold_rising`` and three ``setup_rising`` groups on CLK, with ``when``
+  ``(!SE * SI)``, ``(!SE * !SI)`` and none. ICGx1_ASAP7_75t_R gives ENA a
+  ``hold_rising`` and a ``setup_rising`` group with ``when : "!SE"`` and one
+  of each without. SDFLx1_ASAP7_75t_R has the same groups on the falling
+  edge.
+- ``report_edges`` from CLK to D of
+  ``u_orx_fifo/u_write_pointer_sync/stage_q[1]$_DFF_P_`` at FF with scan_en
+  held at 1 lists the unconditional ``CLK -> D hold`` (``^ -> v
+  7.32:5.82``) as enabled and both qualified ones as ``Disabled by
+  constant``.
+- ``report_checks -path_delay min`` to that flop's D in shift mode at FF
+  starts at ``u_orx_fifo/write_gray_q[1]$_DFFE_PP_`` on scan_clk and ends
+  ``32.4 slack (MET)`` after a library hold time of 7.3 ps. The same path
+  has ``4820.4 slack (MET)`` for setup.
+- ``report_checks -path_delay min`` to ``u_solver_cg/u_cell/ENA`` at FF
+  with scan_en held at 1 ends ``226.1 slack (MET)`` on a clock
+  gating-check endpoint clocked by scan_clk.
+- The 100 functional-mode clk_slv to clk_dsp endpoints that shift mode does
+  not time are all launched by
+  ``u_clock_reset/u_slv_reset_sync/stage_q[2]$_DFF_PP0_``, whose output
+  scan_mode overrides.
+
+With scan_en free, the R09 layout misses hold at one SE pin,
+``u_apply/products_q[1520]$_DFF_P_/SE``, which the scan_en port drives with
+no buffer: -48.3 ps at SS, -37.4 ps at TT and -33.8 ps at FF. Every clock-gate
+test enable holds, the worst by +248.6 ps at FF. The layout that follows
+release 1.0 must mend this pin.
 
 Resets
 ------
