@@ -334,8 +334,9 @@ check-cells-bad:
 	  echo "cell_report passed the bad floorplan"; exit 1; \
 	fi
 	@cat $(B)/reports/cells_bad.log
-	@test $$(grep -c "^MISS" $(B)/reports/cells_bad.log) -eq 3
-	@echo "cell_report failed on all three figures of the bad floorplan, as it must"
+	@test $$(grep -c "^MISS" $(B)/reports/cells_bad.log) -eq 4
+	@grep -q "^MISS Spare cells: .*(1 spares of" $(B)/reports/cells_bad.log
+	@echo "cell_report failed on all four figures of the bad floorplan, the spare share among them, as it must"
 
 # EQUIVALENCE
 include tools/equiv.mk

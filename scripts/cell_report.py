@@ -11,6 +11,11 @@ RATIO_TOLERANCE = 1.0  # percent of the ratio
 # Fill and decap are spacers in the kit's LEF, the taps are well taps
 SKIPPED_CLASSES = {"CORE SPACER", "CORE WELLTAP", "ENDCAP", "ENDCAP PRE", "ENDCAP POST"}
 
+# Spare cells are named spare_NN_<kind>_<k> by the flow, with one tie cell
+# spare_NN_tie an island; they are counted apart from the design's cells
+SPARE_NAME = re.compile(r"^spare_\d+_")
+SPARE_SHARE = (0.5, 2.0)  # percent of the standard-cell area, the specification's budget
+
 
 class ReportError(Exception):
     pass
@@ -84,7 +89,7 @@ def core_area(design, sites):
     return (max(xs) - min(xs)) * (max(ys) - min(ys))
 
 
-def classify(design, masters):
+def classify(design, masters, spares=None):
     cells, slvt, cell_area, macro_area = 0, 0, 0.0, 0.0
     for name, master in design["components"]:
         if master not in masters:
@@ -94,6 +99,8 @@ def classify(design, masters):
             macro_area += area
         elif kind in SKIPPED_CLASSES:
             continue
+        elif spares is not None and SPARE_NAME.match(name.replace("\\", "")):
+            spares.append((name, master, area))
         else:
             cells += 1
             cell_area += area
@@ -121,10 +128,17 @@ def main():
     utilization = 100.0 * (cell_area + macro_area) / core
 
     # SLVT SHARE
-    final_cells, slvt, final_area, _ = classify(final, masters)
+    # Over the design's cells; the spares are all RVT and would dilute it
+    spares = []
+    final_cells, slvt, final_area, _ = classify(final, masters, spares)
     if final_cells == 0:
         raise ReportError(f"{arguments.final} has no standard cells")
     slvt_share = 100.0 * slvt / final_cells
+
+    # SPARE CELLS
+    spare_area = sum(area for _, _, area in spares)
+    spare_share = 100.0 * spare_area / (final_area + spare_area)
+    spare_slvt = sum(master.endswith("_SL") for _, master, _ in spares)
 
     # OUTLINE
     width, height = final["die"]
@@ -141,6 +155,10 @@ def main():
         ("Outline ratio", f"{ratio:.4f}", f"die {width:.3f} x {height:.3f} um, {ratio_error:+.2f}% from 3:2",
          f"1.5 +- {RATIO_TOLERANCE:.0f}%", abs(ratio_error) <= RATIO_TOLERANCE),
     ]
+    rows.append(("Spare cells", f"{spare_share:.2f}%",
+                 f"{len(spares)} spares of {spare_area:.1f} um2 beside {final_cells} design cells of {final_area:.1f} um2,"
+                 f" {spare_slvt} SLVT", f"{SPARE_SHARE[0]}% to {SPARE_SHARE[1]}% of standard-cell area",
+                 SPARE_SHARE[0] <= spare_share <= SPARE_SHARE[1]))
     if floorplan["die"] != final["die"]:
         rows.append(("Outline kept", "no", f"floorplan die {floorplan['die'][0]:.3f} x {floorplan['die'][1]:.3f} um",
                      "same as floorplan", False))
@@ -153,7 +171,8 @@ def main():
             stream.write(f"{figure},{value},{detail},{limit},{verdict}\n")
             print(f"{'ok  ' if passed else 'MISS'} {figure}: {value} ({detail}; limit {limit})")
             misses += not passed
-    print(f"cell_report: {misses} misses, final standard-cell area {final_area:.1f} um2, table in {arguments.report}")
+    print(f"cell_report: {misses} misses, final standard-cell area {final_area:.1f} um2"
+          f" and {spare_area:.1f} um2 of spares, table in {arguments.report}")
     return 1 if misses else 0
 
 
