@@ -11,7 +11,7 @@ NETLIST ?= $(BUILD_DIR)/synth/$(DESIGN).v
 RTL_FILES := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/macros/*.v))
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
-PICTURE_STAGE ?= place
+PICTURE_STAGE ?= final
 
 export DESIGN THREADS BUILD_DIR SYNTH_DIR PLATFORM_DIR SDC NETLIST RTL_FILES
 
@@ -112,9 +112,10 @@ picture: doc/layout.png
 
 doc/layout.png: $(B)/$(PICTURE_STAGE)/$(DESIGN).odb flow/picture.tcl flow/picture_scale.py flow/lefs.tcl flow/settings.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/$(PICTURE_STAGE)/$(DESIGN).def PICTURE_PNG=$(B)/$(PICTURE_STAGE)/layout_full.png \
-	  $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(B)/$(PICTURE_STAGE)/picture.log
+	  PICTURE_BOXES=$(B)/$(PICTURE_STAGE)/spare_islands.txt $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(B)/$(PICTURE_STAGE)/picture.log
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture_scale.py \
-	  -rd source_png=$(B)/$(PICTURE_STAGE)/layout_full.png -rd target_png=$@ -rd target_width=800
+	  -rd source_png=$(B)/$(PICTURE_STAGE)/layout_full.png -rd boxes=$(B)/$(PICTURE_STAGE)/spare_islands.txt \
+	  -rd target_png=$@ -rd target_width=800
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is 300 kB or more"; exit 1; }
 
 # CHECKS
