@@ -56,7 +56,7 @@ def read_buffers(report_dir):
         entries = list(csv.DictReader(stream))
     kinds = [entry for entry in entries if entry["origin"] != "all"]
     totals = {entry["master"]: entry for entry in entries if entry["origin"] == "all"}
-    if "all" not in totals or "standard cells" not in totals:
+    if "all" not in totals or "standard cells" not in totals or "spare cells" not in totals:
         sys.exit(f"{path} lacks its totals")
     return kinds, totals
 
@@ -320,6 +320,8 @@ def main():
     hold_area = float(totals["all"]["area_um2"])
     cells = int(totals["standard cells"]["cells"])
     cell_area = float(totals["standard cells"]["area_um2"])
+    spare_cells = int(totals["spare cells"]["cells"])
+    spare_area = float(totals["spare cells"]["area_um2"])
     share = 100.0 * hold_area / cell_area
     failing = sum(entry["failing"] for entries in rows.values() for entry in entries)
 
@@ -345,12 +347,14 @@ def main():
     out += ["Hold buffers", "------------", ""]
     out += paragraph(
         "A hold buffer is an instance that a repair named hold*, whatever its cell, or any instance of a "
-        "hold buffer cell (HB*), whatever its name. The standard-cell area leaves out fill, decap and taps.")
+        "hold buffer cell (HB*), whatever its name. The standard-cell area leaves out fill, decap and taps, "
+        "and the spare cells for metal-only changes, which are counted apart and hold no hold buffer.")
     out += list_table(["Figure", "Value"], [
         ["Hold buffers", f"{hold_cells:,}"],
         ["Hold buffer area", f"{hold_area:,.1f} um2"],
         ["Standard cells", f"{cells:,}"],
         ["Standard-cell area", f"{cell_area:,.1f} um2"],
+        ["Spare cells, not counted above", f"{spare_cells:,} of {spare_area:,.1f} um2"],
         ["Share", f"{share:.2f}% (limit {SHARE_LIMIT:.0f}%, {'met' if share <= SHARE_LIMIT else 'missed'})"],
     ])
     kind_rows = []

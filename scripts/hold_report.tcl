@@ -18,18 +18,27 @@ foreach file [list $build_dir/final/$design.odb $build_dir/final/$design.spef] {
 # A hold buffer is an instance that a repair named hold*, or any instance of
 # a hold buffer master (HB*), whatever its name. The standard-cell area
 # counts every core cell but fill, decap and well taps, which are spacers and
-# taps in the LEF.
+# taps in the LEF, and but the spare cells (spare_NN_*), which are counted
+# apart.
 proc hold_buffers {block} {
+  global spare_cells spare_area
   set dbu [$block getDbUnitsPerMicron]
   set buffers {}
   set cell_area 0.0
   set cells 0
+  set spare_cells 0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
       continue
     }
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[regexp {^spare_[0-9]+_} [$inst getName]]} {
+      incr spare_cells
+      set spare_area [expr {$spare_area + $area}]
+      continue
+    }
     set cell_area [expr {$cell_area + $area}]
     incr cells
     set name [$inst getName]
@@ -428,6 +437,7 @@ foreach kind [lsort [array names kinds]] {
 }
 puts $stream [format "all,all,%d,%.2f" $hold_cells $hold_area]
 puts $stream [format "standard cells,all,%d,%.2f" $cells $cell_area]
+puts $stream [format "spare cells,all,%d,%.2f" $spare_cells $spare_area]
 close $stream
 
 # TIMING BY ROW
@@ -543,8 +553,8 @@ if {[llength $domain_misses]} {
 }
 close $stream
 
-puts [format "hold buffers: %d named hold*, %d of HB* masters, %d in all, %.1f of %.1f um2, share %.2f%%" \
-  $named $by_master $hold_cells $hold_area $cell_area $share]
+puts [format "hold buffers: %d named hold*, %d of HB* masters, %d in all, %.1f of %.1f um2, share %.2f%%; %d spare cells of %.1f um2 apart" \
+  $named $by_master $hold_cells $hold_area $cell_area $share $spare_cells $spare_area]
 puts [format $line_format mode corner row launch capture endpoints failing near worst_ps buffers]
 foreach row $rows {
   puts [format $line_format {*}[lrange $row 0 8] [lindex $row 14]]
