@@ -375,6 +375,104 @@ no buffer: -48.3 ps at SS, -37.4 ps at TT and -33.8 ps at FF. Every clock-gate
 test enable holds, the worst by +248.6 ps at FF. The layout that follows
 release 1.0 must mend this pin.
 
+Spare cells
+-----------
+
+The block carries 103 islands of spare cells for metal-only changes, on a
+grid of about 15 um over the core and in the channels between the macros
+(outlined in white in the layout picture). The specification derives the
+pitch and the set (Crestone-DPD specification, section Spare cells). The
+figures are those of run R12, read by ``make check-floorplan`` and ``make
+check-cells``: every register lies within 11.1 um of an island centre (the
+limit is 12 um), and the spares take 192.2 um2, 1.27% of the standard-cell
+area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (RVT)
+     - Each island
+     - In all
+     - Instance names
+   * - SDFHx1_ASAP7_75t_R
+     - 2
+     - 206
+     - spare_NN_sdfhx1_0, _1
+   * - NAND2x1_ASAP7_75t_R
+     - 2
+     - 206
+     - spare_NN_nand2x1_0, _1
+   * - NOR2x1_ASAP7_75t_R
+     - 2
+     - 206
+     - spare_NN_nor2x1_0, _1
+   * - INVx1_ASAP7_75t_R
+     - 2
+     - 206
+     - spare_NN_invx1_0, _1
+   * - AOI21x1_ASAP7_75t_R
+     - 1
+     - 103
+     - spare_NN_aoi21x1_0
+   * - OAI21x1_ASAP7_75t_R
+     - 1
+     - 103
+     - spare_NN_oai21x1_0
+   * - AO22x1_ASAP7_75t_R
+     - 1
+     - 103
+     - spare_NN_ao22x1_0
+   * - XOR2x1_ASAP7_75t_R
+     - 1
+     - 103
+     - spare_NN_xor2x1_0
+   * - BUFx2_ASAP7_75t_R
+     - 1
+     - 103
+     - spare_NN_bufx2_0
+   * - TIEHIx1_ASAP7_75t_R
+     - 1
+     - 103
+     - spare_NN_tiehix1_0
+   * - TIELOx1_ASAP7_75t_R (the island's tie)
+     - 1
+     - 103
+     - spare_NN_tie, driving spare_NN_tie_net
+   * - All
+     - 15
+     - 1,545
+     -
+
+NN runs from 00 to 102. Every spare input is on its island's
+spare_NN_tie_net, every output is open, and each spare flop's CLK is on
+the ungated root clock net of the domain of the nearest register, so that
+the flop is already a balanced sink of the tree. The floorplan check
+prints each island's centre. The spares and tie nets are marked
+dont_touch in the database.
+
+A metal-only change with a spare, in the final database:
+
+1. Pick the island nearest the logic to change, and in it the cells that
+   the change needs. A 2-input mux is an AO22x1 with an INVx1 on the
+   select; a constant is the TIEHIx1 or the island's tie net.
+2. Unset dont_touch on the cells used. Disconnect their inputs from the
+   tie net and connect them to the nets of the change; connect their
+   outputs to the loads, which are disconnected from their old drivers.
+   A spare flop keeps SE and SI on the tie net, so it stays outside the
+   scan chains, and its output is QN. Rename each used cell out of the
+   spare_ prefix (eco_NN_ and its kind, say), so that the floorplan check
+   counts the spares that remain and still fails on any spare that is
+   connected.
+3. Route incrementally: start an incremental global route, destroy the
+   wires of every net whose pins changed, end the incremental route and
+   detail-route. No cell moves, so the base layers stay as they were; a
+   GDS comparison of the layers up to the contacts shows it.
+4. Run the whole sign-off and the own checks again on the changed layout,
+   against the changed RTL.
+
+Signals route on M2 to M7 and the cells keep M1 to themselves, so a change
+alters V1 and the layers above.
+
 Resets
 ------
 

@@ -161,8 +161,9 @@ Hold uncertainty is 8 ps for every clock. Derates are 5% early and late on
 cells and nets, and 10% on the SRAM macros, which have a typical view only.
 
 - Modes are func (scan_mode = 0, scan_en = 0) and shift (scan_mode = 1,
-  scan_en = 1). Each root passes a clock mux that selects scan_clk in scan
-  mode, so shift mode has the single clock scan_clk and no generated clock.
+  scan_en free within the scan input budget, so that both of its values are
+  timed). Each root passes a clock mux that selects scan_clk in scan mode,
+  so shift mode has the single clock scan_clk and no generated clock.
 - The divider is one flop on the clk_dsp root. Its output passes the clk_slv
   root mux, and clk_slv is defined as a generated clock on that mux's
   output pin.
@@ -381,6 +382,115 @@ synchronizer's first stage. In shift mode the resets are held inactive by
 scan_mode and the clock gates are open through scan_en. The scan ports are
 timed on scan_clk with 1,000 ps of input and output delay, a fifth of the
 shift period, which leaves the test controller's routing most of the cycle.
+
+scan_en takes the same budget: it may change from 0 to 1,000 ps after the
+mean scan_clk arrival, and shift mode times its setup and hold at every
+scan flop's SE pin and every clock gate's test enable, both values of it,
+at SS, TT and FF. It drives 15,382 SE pins and the test enables of the
+three clock gates, so it is distributed by a buffered tree built after the placement repairs:
+leaves of BUFx4 clustered in square tiles of about 24 loads, the tiles
+clustered again in the same way, and one buffer beside the pin, so that
+the port sees one load. At 5,000 ps of period the tree's depth costs
+nothing; its use is to keep edges at the SE pins within the slew limit
+and to give each leaf a bounded, similar arrival. The repairs of the
+timing-driven placement are kept off the port's net until the tree is
+built, since they would otherwise make chains of buffers of their own.
+What shift mode times of a capture cycle is set out in the integration
+notes (Crestone-DPD integration notes, section Scan, Capture timing).
+
+Spare cells
+-----------
+
+Each front-end SoC places eight copies of the block, so a functional fix
+after tape-out that needs only metal masks saves the base layers of every
+die. The block therefore carries spare cells for metal-only changes. They
+are not part of the design's function: no spare drives a net, and every
+cell count of these documents gives them apart.
+
+Islands stand on a grid over the core, inserted after placement and its
+repairs and before the clock tree. The grid has ceil(core / 16.2 um)
+columns and rows, 13 by 9 on the 200.50 by 133.65 um core, so its step is
+15.42 by 14.85 um, and a point of the core lies at most
+hypot(7.71, 7.43) = 10.7 um from the nearest grid centre. A grid centre that
+falls on a macro or its halo moves to the nearest edge of that keep-out,
+which puts islands into the channels between the macro pairs and along the
+macro rows; one that would then lie outside the core or crowd another
+island is dropped. That leaves 103 islands of the 117 grid points. The
+limit is that every register lies within 12 um of an island centre, the
+distance at which a new M2 to M4 connection adds a few femtofarads and a
+few picoseconds, well inside the slack that a fix in a clk_dsp cycle
+needs. The pitch 16.2 um is sixty rows.
+
+Each island is one row of the following set, sized from what a small
+logic change needs where it happens:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (RVT)
+     - Count
+     - Width, um
+     - Use
+   * - SDFHx1
+     - 2
+     - 1.350
+     - a register stage or a two-bit state change; a scan flop, like every
+       flop of the block
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - 0.324
+     - gating terms of either polarity
+   * - INVx1
+     - 2
+     - 0.162
+     - polarity; with AO22 a 2-input mux
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - 0.432
+     - an enable or a clear added to an existing term
+   * - AO22x1
+     - 1
+     - 0.486
+     - a 2-input mux with one INVx1 (the kit has no mux cell)
+   * - XOR2x1
+     - 1
+     - 0.648
+     - a comparison or an inverted condition
+   * - BUFx2
+     - 1
+     - 0.270
+     - drive for a longer new wire, or delay on a hold path
+   * - TIEHIx1
+     - 1
+     - 0.162
+     - a constant 1
+   * - TIELOx1
+     - 1
+     - 0.162
+     - the island's tie: holds every spare input at 0, or gives a constant 0
+
+An island is 6.912 um wide and 1.866 um2, and 103 islands take 192 um2,
+1.3% of the design's standard-cell area (about 15,100 um2). The budget is
+0.5% to 2%; 1% is usual, and the reach of 12 um sets the island count, so
+the set per island stays small.
+
+- Every input is tied to the island's TIELOx1. Outputs float. A tied-low
+  input keeps each spare's output static and its leakage at one known
+  state.
+- The spare flops' clock pins sit on the ungated root clock net of the
+  domain of the nearest register. The tree is then built with them as
+  sinks, so connecting one later changes no load on the tree and needs no
+  clock rewiring, which a metal-only change could not balance. The cost is
+  206 more clock pins beside the design's 15,382 flops, 1.3% more
+  clock-pin power, with D, SI and SE held at 0 so that the flops never
+  change state. A flop with
+  its clock tied would need a new branch of the tree to be used.
+- The spares and their tie nets are kept (dont_touch) through timing
+  repair, resizing and fill; the spare flops are kept from the tree step
+  on, since the tree builder must first connect them.
+- The floorplan check reports the spares by kind and island and the
+  largest register-to-island distance, and fails on a missing island, a
+  spare output that drives a net, or an input off its island's tie.
 
 Port budgets
 ------------
