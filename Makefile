@@ -320,12 +320,18 @@ hold-report:
 
 # INTEGRATION FIGURES
 # The outline, pins, supply straps, port registers and scan chains that the
-# integration notes quote, and the insertion delays of the clock check
+# integration notes quote, the scan_en tree and slack at each corner, and the
+# insertion delays of the clock check
 integration-figures:
 	@mkdir -p $(REPORT_DIR)/integration
 	python3 scripts/scan_chains.py trace $(B)/final/$(DESIGN).v --chains $(REPORT_DIR)/integration/chains.txt
 	CHECK_REPORT_DIR=$(REPORT_DIR) CHAIN_FILE=$(REPORT_DIR)/integration/chains.txt timeout $(CHECK_TIMEOUT) \
 	  $(PNR) scripts/integration_report.tcl 2>&1 | tee $(REPORT_DIR)/integration.log
+	@for corner in $(CHECK_CORNERS); do \
+	  CHECK_CORNER=$$corner CHECK_REPORT_DIR=$(REPORT_DIR) timeout $(CHECK_TIMEOUT) $(PNR) scripts/scan_enable_report.tcl \
+	    > $(REPORT_DIR)/integration/scan_en_$$corner.log 2>&1 || { tail -5 $(REPORT_DIR)/integration/scan_en_$$corner.log; exit 1; }; \
+	  grep "^scan_en $$corner:" $(REPORT_DIR)/integration/scan_en_$$corner.log; \
+	done
 	$(MAKE) --no-print-directory check-clocks
 
 check-cells-bad:

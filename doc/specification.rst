@@ -387,14 +387,19 @@ scan_en takes the same budget: it may change from 0 to 1,000 ps after the
 mean scan_clk arrival, and shift mode times its setup and hold at every
 scan flop's SE pin and every clock gate's test enable, both values of it,
 at SS, TT and FF. It drives 15,382 SE pins and the test enables of the
-three clock gates, so it is distributed by a buffered tree built after the placement repairs:
-leaves of BUFx4 clustered in square tiles of about 24 loads, the tiles
-clustered again in the same way, and one buffer beside the pin, so that
-the port sees one load. At 5,000 ps of period the tree's depth costs
-nothing; its use is to keep edges at the SE pins within the slew limit
-and to give each leaf a bounded, similar arrival. The repairs of the
+three clock gates, so it is distributed by a buffered tree, built after
+the placement repairs: leaves of BUFx4 clustered in square tiles of about
+24 loads, the tiles clustered again in the same way, and one buffer
+beside the pin, so that the port sees one load. The repairs of the
 timing-driven placement are kept off the port's net until the tree is
 built, since they would otherwise make chains of buffers of their own.
+The later repairs resize and rebuffer the tree like any other net: in
+the final layout of run R12 it has 945 buffers and inverters in up to 10
+levels, with an even number of inverters to every load (``make
+integration-figures``). At 5,000 ps of period its depth costs nothing; its
+use is to keep the edges at the SE pins within the pins' 320 ps limit (231 ps at
+SS in R12) and to give each load a bounded arrival, which hold needs,
+since scan_en may change as early as the clock edge.
 What shift mode times of a capture cycle is set out in the integration
 notes (Crestone-DPD integration notes, section Scan, Capture timing).
 
