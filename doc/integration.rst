@@ -225,7 +225,10 @@ traces the final netlist. The scan shift testbench (``make check-scan``)
 shifts every chain through the final netlist.
 
 - scan_mode is static. High, it selects scan_clk at every clock root and
-  holds both resets inactive inside the block.
+  holds both resets inactive inside the block. It changes only while
+  clk_dsp, clk_orx and scan_clk are stopped, since the root muxes may pass
+  a short pulse while they switch, and a functional reset (rst_dsp_n and
+  rst_orx_n) follows every return to functional mode.
 - scan_en high shifts the chains and opens every clock gate.
 - Shift mode is scan_mode high, with scan_clk at up to 200 MHz. Functional
   mode is scan_mode and scan_en both low. Only these two modes are timed.
