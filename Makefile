@@ -102,7 +102,14 @@ $(B)/final/inputs.sha: flow/final.tcl flow/scenes.tcl flow/timing_report.tcl $(F
 $(B)/final/$(DESIGN).odb: $(B)/final/inputs.sha
 	$(PNR) flow/final.tcl 2>&1 | tee $(B)/final/final.log
 
-$(B)/final/$(DESIGN).gds: $(B)/final/$(DESIGN).odb flow/final_gds.py
+$(B)/final/$(DESIGN).def: $(B)/final/$(DESIGN).odb ;
+
+# The GDS has a hash of its own, so that a fresh checkout's file dates do not
+# write it again under a run that reads it
+$(B)/final/gds_inputs.sha: flow/final_gds.py $(B)/final/$(DESIGN).def FORCE
+	$(call input_hash,$(PLATFORM_DIR))
+
+$(B)/final/$(DESIGN).gds: $(B)/final/gds_inputs.sha
 	klayout -zz -r flow/final_gds.py \
 	  -rd def=$(B)/final/$(DESIGN).def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
 	  2>&1 | tee $(B)/final/gds.log
