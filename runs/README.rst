@@ -40,3 +40,7 @@ short record beside it. Figures come from the reports of the run named.
    * - R09, R10
      - r09_release_signoff.rst
      - make signoff and the release run on the release commit: SIGNOFF PASS
+   * - R11 to R13
+     - r11_spares_scan_en.rst
+     - Spare-cell islands and the scan_en tree; make signoff from a clean
+       checkout and the release run of release 1.1: SIGNOFF PASS
