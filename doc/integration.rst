@@ -9,7 +9,7 @@ ports, registers and behaviour are specified in the Crestone-DPD interface,
 and the structure and budgets are derived in the Crestone-DPD
 specification.
 
-Figures that come from the layout are those of run R08 (commit c7ccd05),
+Figures that come from the layout are those of run R12 (commit d21de83),
 the layout that ``make signoff`` rebuilt from a clean checkout and signed
 off, and must be renewed on every new layout. The commands below read build/final as it
 stands and write the tables that the figures are taken from:
@@ -96,32 +96,34 @@ domain, which is:
      - FF (ps)
    * - clk_dsp
      - clk_dsp
-     - 291.3 (269.1 to 309.5)
-     - 204.6 (190.7 to 220.5)
-     - 155.8 (146.5 to 170.1)
+     - 292.0 (276.9 to 312.3)
+     - 205.9 (196.9 to 222.9)
+     - 157.7 (151.8 to 173.2)
    * - clk_slv
      - clk_dsp
-     - 377.9 (350.7 to 388.3)
-     - 269.9 (252.3 to 277.5)
-     - 210.1 (197.5 to 216.2)
+     - 385.4 (365.4 to 401.0)
+     - 275.4 (265.8 to 288.1)
+     - 214.5 (208.0 to 225.9)
    * - clk_orx
      - clk_orx
-     - 185.0 (180.7 to 187.0)
-     - 134.2 (131.9 to 136.2)
-     - 105.7 (104.1 to 107.8)
-   * - scan_clk, shift mode
+     - 194.6 (190.6 to 199.1)
+     - 140.3 (137.6 to 144.8)
+     - 110.7 (107.7 to 115.2)
+   * - scan_clk, shift mode, at the clk_dsp registers
      - scan_clk
-     - 289.5 (256.6 to 310.2)
-     - 203.7 (184.2 to 220.9)
-     - 155.4 (143.6 to 170.2)
+     - 291.4 (276.3 to 311.7)
+     - 205.5 (196.5 to 222.5)
+     - 157.2 (151.4 to 172.8)
 
 Each entry is the mean over the domain's register clock pins with the
 earliest and latest in parentheses, from the clock check (``make
 check-clocks``, build/reports/clocks.csv). clk_slv counts from the
 clk_dsp port. Only clk_dsp registers face the TX ports and only clk_orx
 registers face the ORx ports, so clk_slv needs no balancing at the parent.
-In shift mode the three trees hang from scan_clk unbalanced to one another,
-which the lockup latch of the one chain that changes trees allows.
+In shift mode the three trees hang from scan_clk unbalanced to one another
+(over all 15,610 clock pins, 237.7 to 359.8 ps at SS), which the lockup
+latch of the one chain that changes trees allows. The spare flops are
+sinks of the root nets and count in these figures.
 
 The Liberty models give each clock port a minimum and maximum clock tree
 path over every sink behind it. For clk_dsp these include the clk_slv tree,
@@ -248,9 +250,9 @@ check on D beside the two qualified by !SE, and the clock gates (ICGx*) one
 on ENA beside the one qualified by !SE. Shift mode therefore times every
 functional path into a register, a clock gate or a macro on scan_clk,
 including the paths between the former clock domains. The unconditional
-check has the larger of the qualified values, so the figures below came out
-the same with scan_en held at 1, as release 1.0 timed it, and with scan_en
-free.
+check has the larger of the qualified values, so on the R09 layout of
+release 1.0 the capture figures came out the same with scan_en held at 1,
+as release 1.0 timed it, and with scan_en free, as now.
 
 .. list-table::
    :header-rows: 1
@@ -302,10 +304,9 @@ mode does not time the reset ports.
 
 The shift-mode hold check splits the capture paths by the former domain of
 launch and capture, which is the functional clock whose root mux drives
-each clock pin (``make check-hold``, rows domain and domain_macro). The
-figures are those of the R09 layout (commit 355688c), timed with both the
-release 1.0 constraints and the current ones, and this section was checked
-on that layout. Slacks are in ps.
+each clock pin (``make check-hold``, rows domain and domain_macro; the hold
+report gives the worst endpoint of each row). The figures are those of the
+R12 layout. Slacks are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -316,38 +317,39 @@ on that layout. Slacks are in ps.
      - Hold at FF
    * - clk_dsp to clk_dsp
      - 11,048
-     - +35.6
-     - +16.0
+     - +39.8
+     - +15.3
    * - clk_slv to clk_slv
      - 3,345
-     - +46.0
-     - +12.9
+     - +58.1
+     - +22.1
    * - clk_orx to clk_orx
      - 784
-     - +55.8
-     - +21.1
+     - +56.8
+     - +21.6
    * - clk_dsp to clk_slv
      - 101
-     - +209.2
-     - +86.7
+     - +128.9
+     - +53.9
    * - clk_slv to clk_dsp
      - 302
-     - +52.3
-     - +23.4
+     - +102.5
+     - +45.2
    * - clk_orx to clk_dsp
      - 102
-     - +76.4
-     - +25.9
+     - +74.8
+     - +28.3
    * - clk_dsp to clk_orx
      - 5
-     - +64.1
-     - +32.2
+     - +107.8
+     - +51.2
    * - Macro inputs, clk_dsp and clk_slv
      - 407 and 664
-     - +89.1 and +120.9
-     - +16.0 and +24.3 (estimates)
+     - +94.5 and +126.2
+     - +17.7 and +26.9 (estimates)
 
-These rest on the following lines:
+These rest on the following lines, read on the R09 layout of release 1.0,
+whose cells and constraints in these respects are those of R12:
 
 - The kit's Liberty for SDFHx1_ASAP7_75t_R gives pin D three
   ``hold_rising`` and three ``setup_rising`` groups on CLK, with ``when``
@@ -372,11 +374,37 @@ These rest on the following lines:
   ``u_clock_reset/u_slv_reset_sync/stage_q[2]$_DFF_PP0_``, whose output
   scan_mode overrides.
 
-With scan_en free, the R09 layout misses hold at one SE pin,
-``u_apply/products_q[1520]$_DFF_P_/SE``, which the scan_en port drives with
-no buffer: -48.3 ps at SS, -37.4 ps at TT and -33.8 ps at FF. Every clock-gate
-test enable holds, the worst by +248.6 ps at FF. The layout that follows
-release 1.0 must mend this pin.
+scan_en itself is timed in shift mode within the scan input budget. In
+R12 its tree of 945 buffers and inverters reaches the 15,382 SE pins and
+the 3 clock gates' test enables in up to 10 levels, and the worst slack
+from the port is (``make integration-figures``, build/reports/integration/
+scan_en_*.csv):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Worst transition at a load
+   * - SS
+     - +2,821.9
+     - +98.9
+     - 230.8
+   * - TT
+     - +3,180.3
+     - +72.1
+     - 151.3
+   * - FF
+     - +3,380.0
+     - +50.8
+     - 112.0
+
+The tester may change scan_en from 0 to 1,000 ps after the mean scan_clk
+arrival at the registers, in either direction, ahead of a shift or a
+capture edge. On the R09 layout of release 1.0, with scan_en free, one SE
+pin missed hold by up to 48.3 ps (run record R11 to R13); the tree mends
+it.
 
 Spare cells
 -----------
@@ -531,8 +559,8 @@ at the macros.
 
 The static drop is limited to 2% of the supply on each rail for the whole
 path from the bumps to the cells. Fed at its own pins, the block dropped
-1.02% (7.16 mV on VSS, 6.96 mV on VDD) at 127.4 mW in the sign-off ir and
-power checks of R08, so the parent's grid must hold its own drop up to the
+1.02% (7.16 mV on VSS, 6.96 mV on VDD) at 128.6 mW in the sign-off ir and
+power checks of R12, so the parent's grid must hold its own drop up to the
 block's pins within the remaining 0.98%. Both figures are estimates,
 because the macro power is an assumed figure, and they are renewed by the
 sign-off command's ir and power checks.
@@ -542,8 +570,8 @@ Macro timing
 
 The 14 register-file macros have a typical Liberty view only, which is
 used at every corner with a 10% derate each way. Every figure that rests
-on them is an estimate: the macro input hold (+16.0 ps on clk_dsp and
-+24.3 ps on clk_slv at FF, from the hold report), the read paths, and the
+on them is an estimate: the macro input hold (+17.7 ps on clk_dsp and
++26.9 ps on clk_slv at FF, from the hold report), the read paths, and the
 arcs of the timing models that pass through a macro. The kit has no layout
 for these macros, so their cells in the block's GDS hold no shapes, and
 the parent's GDS merge must not expect any.
@@ -607,7 +635,7 @@ several corners loaded the fast model took the slow clock-to-output.
      - TT
      - func, shift
      - write_sdc, one session each
-     - read_sdc on the netlist with the SPEF: worst hold +16.8 ps at TT in both modes, as in the hold report
+     - read_sdc on the netlist with the SPEF: worst hold +17.4 ps at TT in both modes, as in the hold report
 
 - The timing models leave out the input driving cells, since the parent
   drives the ports with its own cells and a model would count the driver

@@ -1,5 +1,141 @@
+Release note
+============
+
+Release 1.1
+-----------
+
+Release 1.1 of Crestone-DPD adds spare cells for metal-only changes after
+tape-out, times scan_en, and states what each mode times of a capture
+cycle. The RTL, the synthesized netlist (91,649 cells, byte-identical to
+release 1.0's) and the outline (206.982 by 137.970 um) are those of release
+1.0. From a clean checkout of commit d21de83, ``make signoff`` rebuilt the
+layout and passed it with the own checks (run R12), and ``signoff run
+signoff/crestone_dpd.toml --release`` passed it (run R13). The hold
+report, the integration figures and the views come from that build. The
+run record is runs/r11_spares_scan_en.rst.
+
+What changed since 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Spare cells: 103 islands of 15 cells (two scan flops, NAND2, NOR2 and
+  inverters, AOI21, OAI21, AO22, XOR2, BUFx2, TIEHI and the island's TIELO),
+  1,545 cells and 192.2 um2 in all, on a grid of about 15 um over the core
+  and in the macro channels. Every register lies within 11.1 um of an
+  island (limit 12 um). Inputs are tied low, outputs float, the spare
+  flops are clocked from their domain's root clock, and the cells are kept
+  through repair and fill. The specification derives the pitch and the set;
+  the integration notes list the inventory and the procedure of a
+  metal-only change. The floorplan check counts the spares by kind and
+  island and fails on a missing island or a connected spare; the cell and
+  hold checks count them apart.
+- scan_en: shift mode no longer holds it by case analysis. It has the scan
+  input budget (0 to 1,000 ps against the mean scan_clk arrival) and is
+  distributed by a buffered tree built after the placement repairs, so
+  both of its values are timed at every SE pin and clock-gate test enable
+  at SS, TT and FF (hold +98.9, +72.1 and +50.8 ps).
+- Capture timing: the integration notes state what shift mode times of a
+  capture cycle (every functional path on scan_clk, through the kit's
+  unconditional setup and hold checks on D and ENA) and what it does not,
+  and the hold report gives the shift-mode rows by former clock domain
+  pair.
+- The functional-mode bound on scan_in and scan_out holds for any netlist,
+  without a query for chain heads.
+- The project's equivalence run has a bad case (an inverted apply-array
+  product bit), which it must find, and tools/ records what it compares and
+  the synthesis warnings with the reasons that they are benign.
+- The layout picture outlines the spare islands.
+
+Figures
+~~~~~~~
+
+All figures are of the layout of R12; the full table is in the README and
+the comparison with release 1.0 in the run record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup, worst (func, SS)
+     - +24.5 ps
+   * - Hold, worst at SS / TT / FF (func; shift)
+     - +23.3 / +16.5 / +7.0 ps; +23.3 / +16.5 / +9.6 ps
+   * - scan_en setup and hold, worst at SS / TT / FF
+     - +2,821.9 / +3,180.3 / +3,380.0 ps and +98.9 / +72.1 / +50.8 ps
+   * - Insertion at SS, latest sink, clk_dsp / clk_slv / clk_orx
+     - 312.3 / 401.0 / 199.1 ps
+   * - Skew at SS, clk_dsp / clk_slv / clk_orx
+     - 35.4 / 35.6 / 8.5 ps
+   * - Hold buffers
+     - 1.45% of the design's standard-cell area
+   * - Cells
+     - 101,485 design cells (15,085.9 um2) and 1,545 spare cells (192.2 um2)
+   * - Start utilization, outline
+     - 66.58%, 3:2
+   * - Router and deck violations
+     - 0
+   * - Static IR drop, power (estimates)
+     - 1.02%, 128.6 mW
+   * - Mutants, coverage
+     - 29 of 30 and 19 of 20, 99.2% of lines and 98.0% of branches
+
+Known weaknesses and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The register-file macros have a typical timing view only, used at every
+  corner with a 10% derate, and an assumed power. Their read paths, their
+  input hold (+17.7 ps on clk_dsp and +26.9 ps on clk_slv at FF, from the
+  hold report), the power and the IR drop are estimates.
+- The sign-off RTL comparison proves each register's next state on its
+  own, but left 3,420 of 48,234 compare points in R12 (3,417 in R09) to
+  20,000 random cycles, not a proof: the products, squares and the sums
+  after them in the apply array, the Gram lanes, the basis generators, the
+  ORx aligner, the capture and the solver's FMA. The project's own
+  equivalence run (``make equiv``) proves the outputs and the register
+  file pins that those registers feed, with registers free, and its bad
+  case shows that it finds an inverted apply-array product bit. The same
+  fault in a Gram lane product was not decided within 857 s, and a run
+  with registers paired by name could not be set up, since the reference's
+  registers carry cell names. These next states are therefore not proven
+  one by one (tools/README.rst, section Equivalence).
+- The project's own equivalence run compares RTL and netlist with the rule
+  on clock-domain control left off, so glitches and crossings rest on the
+  sign-off command's equiv, crossings and structure checks and on the
+  bench.
+- Shift mode times a capture cycle only at the scan_clk period. The
+  functional periods are timed in functional mode alone, from the
+  functional roots; a change of scan_mode, the reset ports in shift mode
+  and a capture at a clock faster than scan_clk are not timed (integration
+  notes, section Capture timing).
+- The spares have not been used: no metal-only change has been tried on
+  this layout, and the procedure in the integration notes is untested. The
+  spare flops are outside the scan chains, so logic that a change builds on
+  them is not scan-tested. The gate-level simulation and the equivalence
+  runs do not exercise the spares, whose outputs drive nothing.
+- Two mutants survive that no port can show: the Gram clock gate held open
+  outside reset, and an infinite FMA operand a. The argument for each is in
+  the sign-off configuration.
+- The Gram engine's busy time (2,834 cycles) includes 18 cycles of this
+  design's hand-over, which the interface states and the bench pins, so a
+  change to the engine's timing must change both.
+- The timing models drop exceptions that end at a pin, such as the bound
+  on scan_out in functional mode, and may be tighter there than the
+  constraints. The abstract LEF carries the block's wiring as obstructions.
+- The hold-buffer count takes every HB cell, whatever its name, so the
+  share is an upper bound.
+- The sign-off command's DRC deck runs on a sample of the die's windows
+  (59 of 294 in R12); the router reported no violation on the whole die.
+
+Rebuilding
+~~~~~~~~~~
+
+On a machine with the tools and the kit named in the README, a clean
+checkout rebuilds the release with ``make signoff`` (layout, sign-off and
+own checks, about an hour) and ``make views`` (a few minutes more). The
+GDS differs between rebuilds only in its date records.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Crestone-DPD is cut from commit 355688c: an adaptive digital
 predistortion block for one transmit chain in ASAP7 at 1474.56 MHz, with
@@ -11,23 +147,8 @@ R10). The final netlist is byte-identical to that of commit c7ccd05 (run
 R08), on which the hold report, the integration notes and the views were
 made.
 
-Contents
---------
-
-- RTL (rtl/, 22 modules) and the register-file models (rtl/macros/).
-- The top-level testbench (tb/, twelve runs) with the case files of the
-  bit-accurate model (tests/cases/, model/).
-- Constraints for the functional and shift modes (constraints/).
-- The flow from synthesis to GDS with its ECO stage (flow/, tools/), the
-  own checks (scripts/, tests/) and the sign-off configuration (signoff/).
-- Documents: the specification, the interface, the design review, the
-  integration notes, the hold report and the run records.
-- Hand-off views, written by ``make views``: GDS, abstract LEF, Liberty for
-  func and shift at SS, TT and FF, the final netlist, SPEF, and the SDC of
-  both modes.
-
-Figures
--------
+Figures of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 All figures are of the layout judged in runs R08 to R10. The full table is
 in the README.
@@ -56,8 +177,8 @@ in the README.
    * - Mutants, coverage
      - 29 of 30 and 19 of 20, 99.2% of lines and 98.0% of branches
 
-Known weaknesses and estimates
-------------------------------
+Known weaknesses of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The register-file macros have a typical timing view only, used at every
   corner with a 10% derate, and an assumed power. Their read paths, their
@@ -84,10 +205,5 @@ Known weaknesses and estimates
 - The sign-off command's DRC deck runs on a sample of the die's windows
   (59 of 294 in R09); the router reported no violation on the whole die.
 
-Rebuilding
-----------
-
-On a machine with the tools and the kit named in the README, a clean
-checkout rebuilds the release with ``make signoff`` (layout, sign-off and
-own checks, about an hour) and ``make views`` (about a minute more). Three
-such rebuilds gave the same final netlist, byte for byte.
+The weaknesses of release 1.0 on capture cycles and scan_en are answered
+by release 1.1.
