@@ -419,7 +419,7 @@ columns and rows, 13 by 9 on the 200.50 by 133.65 um core, so its step is
 hypot(7.71, 7.43) = 10.7 um from the nearest grid centre. A grid centre that
 falls on a macro or its halo moves to the nearest edge of that keep-out,
 which puts islands into the channels between the macro pairs and along the
-macro rows; one that would then lie outside the core or crowd another
+macro rows. One that would then lie outside the core or crowd another
 island is dropped. That leaves 103 islands of the 117 grid points. The
 limit is that every register lies within 12 um of an island centre, the
 distance at which a new M2 to M4 connection adds a few femtofarads and a
@@ -439,8 +439,8 @@ logic change needs where it happens:
    * - SDFHx1
      - 2
      - 1.350
-     - a register stage or a two-bit state change; a scan flop, like every
-       flop of the block
+     - a register stage or a two-bit state change (a scan flop, like every
+       flop of the block)
    * - NAND2x1, NOR2x1
      - 2 each
      - 0.324
@@ -448,7 +448,7 @@ logic change needs where it happens:
    * - INVx1
      - 2
      - 0.162
-     - polarity; with AO22 a 2-input mux
+     - polarity, and with AO22 a 2-input mux
    * - AOI21x1, OAI21x1
      - 1 each
      - 0.432
@@ -476,8 +476,8 @@ logic change needs where it happens:
 
 An island is 6.912 um wide and 1.866 um2, and 103 islands take 192 um2,
 1.3% of the design's standard-cell area (about 15,100 um2). The budget is
-0.5% to 2%; 1% is usual, and the reach of 12 um sets the island count, so
-the set per island stays small.
+0.5% to 2%. About 1% is usual, and the reach of 12 um sets the island
+count, so the set per island stays small.
 
 - Every input is tied to the island's TIELOx1. Outputs float. A tied-low
   input keeps each spare's output static and its leakage at one known
@@ -488,10 +488,10 @@ the set per island stays small.
   clock rewiring, which a metal-only change could not balance. The cost is
   206 more clock pins beside the design's 15,382 flops, 1.3% more
   clock-pin power, with D, SI and SE held at 0 so that the flops never
-  change state. A flop with
-  its clock tied would need a new branch of the tree to be used.
+  change state. A flop with its clock tied would need a new branch of the
+  tree to be used.
 - The spares and their tie nets are kept (dont_touch) through timing
-  repair, resizing and fill; the spare flops are kept from the tree step
+  repair, resizing and fill. The spare flops are kept from the tree step
   on, since the tree builder must first connect them.
 - The floorplan check reports the spares by kind and island and the
   largest register-to-island distance, and fails on a missing island, a
