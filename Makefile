@@ -235,7 +235,7 @@ export LIBS_SS LIBS_TT LIBS_FF MACRO_LIBS
 
 include tools/checks.mk
 
-.PHONY: signoff checks checks-bad hold-report integration-figures $(CHECKS) $(addsuffix -bad,$(CHECKS))
+.PHONY: signoff checks checks-bad hold-report integration-figures integration-figures-bad $(CHECKS) $(addsuffix -bad,$(CHECKS))
 
 signoff: $(B)/final/$(DESIGN).gds
 	status=0; \
@@ -247,9 +247,9 @@ checks:
 	$(MAKE) -k $(CHECKS)
 
 checks-bad:
-	$(MAKE) -k $(addsuffix -bad,$(CHECKS))
+	$(MAKE) -k $(addsuffix -bad,$(CHECKS)) integration-figures-bad
 
-check-clocks check-hold check-crossings check-clocks-bad check-hold-bad check-crossings-bad integration-figures: THREADS = $(CHECK_THREADS)
+check-clocks check-hold check-crossings check-clocks-bad check-hold-bad check-crossings-bad integration-figures integration-figures-bad: THREADS = $(CHECK_THREADS)
 
 # One session for each mode and corner, then one that judges them all
 define timing_check
@@ -340,6 +340,16 @@ integration-figures:
 	  grep "^scan_en $$corner:" $(REPORT_DIR)/integration/scan_en_$$corner.log; \
 	done
 	$(MAKE) --no-print-directory check-clocks
+
+integration-figures-bad:
+	@mkdir -p $(B)/reports/bad
+	@if CHECK_CORNER=SS CHECK_REPORT_DIR=$(B)/reports/bad CHECK_PERTURB=tests/cases/scan_enable_bad.tcl \
+	    timeout $(CHECK_TIMEOUT) $(PNR) scripts/scan_enable_report.tcl > $(B)/reports/scan_enable_bad.log 2>&1; then \
+	  echo "scan_enable_report passed an inverted SE pin and a D pin on scan_en"; exit 1; \
+	fi
+	@grep -q "1 loads of scan_en see an odd number of inverters" $(B)/reports/scan_enable_bad.log
+	@grep -q "neither SE nor a clock gate's test enable: .*aborted_toggle_prev" $(B)/reports/scan_enable_bad.log
+	@echo "scan_enable_report failed on the inverted SE pin and the D pin on scan_en, as it must"
 
 check-cells-bad:
 	@mkdir -p $(B)/reports/bad

@@ -1,9 +1,6 @@
 # SCAN ENABLE FIGURES
 # One session a corner, in shift mode, where scan_en is free within the scan
-# input budget: the worst setup and hold slack from the port to any SE pin or
-# clock-gate test enable, the port's load, the depth and size of its tree and
-# the worst transition at its loads. A report for the integration notes, not
-# a check: it ends with an error only when it cannot read or time the layout.
+# input budget
 set flow_dir [file normalize flow]
 source $flow_dir/settings.tcl
 set corner $::env(CHECK_CORNER)
@@ -17,6 +14,10 @@ file mkdir $report_dir
 set lib_corners [list $corner]
 source $flow_dir/libraries.tcl
 read_db $build_dir/final/$design.odb
+if {[info exists ::env(CHECK_PERTURB)]} {
+  puts "perturbing the design by $::env(CHECK_PERTURB)"
+  source $::env(CHECK_PERTURB)
+}
 read_spef $build_dir/final/$design.spef
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
@@ -71,8 +72,9 @@ while {[llength $frontier] > 0} {
 if {[llength $loads] == 0} {
   error "scan_en reaches no load"
 }
+set faults {}
 if {$inverted} {
-  error "$inverted loads of scan_en see an odd number of inverters"
+  lappend faults "$inverted loads of scan_en see an odd number of inverters"
 }
 set se_pins 0
 set test_enables 0
@@ -88,7 +90,10 @@ foreach load $loads {
   }
 }
 if {[llength $other_loads] > 0} {
-  error "scan_en reaches pins that are neither SE nor a clock gate's test enable: [lrange $other_loads 0 9]"
+  lappend faults "scan_en reaches pins that are neither SE nor a clock gate's test enable: [lrange $other_loads 0 9]"
+}
+if {[llength $faults] > 0} {
+  error [join $faults "\n"]
 }
 set kinds {}
 foreach size [lsort [array names tree_kinds]] {
