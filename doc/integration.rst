@@ -415,8 +415,8 @@ grid of about 15 um over the core and in the channels between the macros
 pitch and the set (Crestone-DPD specification, section Spare cells). The
 figures are those of run R12, read by ``make check-floorplan`` and ``make
 check-cells``: every register lies within 11.1 um of an island centre (the
-limit is 12 um), and the spares take 192.2 um2, 1.27% of the standard-cell
-area.
+limit is 12 um), and the spares take 192.2 um2, 1.26% of the standard-cell
+area with them.
 
 .. list-table::
    :header-rows: 1
@@ -485,9 +485,9 @@ A metal-only change with a spare, in the final database:
 
 1. Pick the island nearest the logic to change, and in it the cells that
    the change needs. A 2-input mux is an AO22x1 with an INVx1 on the
-   select; a constant is the TIEHIx1 or the island's tie net.
+   select, and a constant is the TIEHIx1 or the island's tie net.
 2. Unset dont_touch on the cells used. Disconnect their inputs from the
-   tie net and connect them to the nets of the change; connect their
+   tie net and connect them to the nets of the change. Connect their
    outputs to the loads, which are disconnected from their old drivers.
    A spare flop keeps SE and SI on the tie net, so it stays outside the
    scan chains, and its output is QN. Rename each used cell out of the
