@@ -130,8 +130,38 @@ The sign-off RTL comparison again left compare points of the products to
 R13: release run
 ----------------
 
-``make views`` from a second clean checkout on the same build folder wrote
-the GDS again, since its rule then went by file date and the checkout's
-files were newer. The release run that had started on that build was
-stopped and started again after the views, and the GDS rule now has an
-input hash like every stage. See below for the result.
+``make views`` from a second clean checkout of a later commit (which
+changed no flow input) on the R12 build folder wrote the GDS again, since
+its rule then went by file date and the checkout's files were newer. The
+release run that had started on that build was stopped and started again
+once the views were written, and the GDS rule now has an input hash like
+every stage. The rewritten GDS differs from R12's only in its date records
+(BGNLIB and BGNSTR), which we read record by record, and two GDS written
+from the same DEF one after the other were byte-identical.
+
+The release run, ``signoff run signoff/crestone_dpd.toml --release -j 4``
+in the R12 checkout with its own output folder, then passed with nothing
+open. Its record check compared the 16 figures with runs/signoff.csv.
+Closing lines::
+
+  PASS  drc          3 of 3 items passed, 2511 s
+  PASS  mutants      2 of 2 items passed, 2731 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS crestone_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+From the same build, ``make views`` wrote every hand-off view and read each
+back (worst hold +17.4 ps at TT in both modes through the hand-off SDC),
+``make integration-figures`` and ``make hold-report RUN=R12`` renewed the
+integration figures and the hold report, and ``make equiv`` passed the
+proof and its bad case.
+
+Not checked
+-----------
+
+- No metal-only change has been tried with the spares, so the procedure in
+  the integration notes has not been run.
+- The DRC deck of the sign-off command ran on 59 of the die's 294 windows
+  in R12 and R13; the other windows were not checked by these runs.

@@ -10,3 +10,4 @@ R09,2026-12-24,355688c,signoff (make signoff from a clean checkout),8,101377,150
 R10,2026-12-24,355688c,signoff --release (R09 build),8,101377,15075,66.58,21.7,,,0,9.7,0,0,"SIGNOFF PASS with the release bars, 29 passed, record compared"
 R11,2026-12-24,b5ff38b,signoff --only logic timing gatesim placement (first layout with spares),8,101485,15086,66.58,24.5,,,0,7.0,0,0,"SIGNOFF PARTIAL, 15 of 15 passed; 1,545 spare cells (192 um2) apart from the cell and area figures; scan_en tree"
 R12,2026-12-24,d21de83,signoff (make signoff from a clean checkout),8,101485,15086,66.58,24.5,,,0,7.0,0,0,"SIGNOFF PASS, 28 passed, lock compared; own checks pass; 1,545 spare cells (192 um2) apart; scan_en hold +50.8 ps at FF"
+R13,2026-12-24,d21de83,signoff --release (R12 build),8,101485,15086,66.58,24.5,,,0,7.0,0,0,"SIGNOFF PASS with the release bars, 29 passed, record compared"
