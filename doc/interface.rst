@@ -246,8 +246,8 @@ K-1; addresses for k of K or more are unused.
    * - 0x0001
      - PARAM
      - RO
-     - 0x0108
-     - [15:8] version 1, [7:0] K
+     - 0x0108 in 1.1, 0x0208 in 1.2
+     - [15:8] version (1 in release 1.1, 2 in release 1.2), [7:0] K
    * - 0x0002
      - CTRL
      - RW
@@ -423,6 +423,42 @@ the block passes samples through unchanged. Every set resets to it.
    * - 7
      - RESULT_COMMITTED
      - A solver result was committed
+   * - 8
+     - TX_CLIPPED
+     - Stage 15 saturated the real or the imaginary part of an output sample (release 1.2; reads 0 in release 1.1)
+
+Every sticky bit is set in the cycle of its event and stays set until a
+COMMAND.CLEAR or a clk_dsp reset. CLEAR acts first, so an event in the
+decode cycle of a CLEAR leaves its bit set.
+
+TX_CLIPPED follows one sample slot. A sample is clipped when stage 15
+saturates its real or imaginary part, that is when (SI + 2048) >> 12 or
+(SQ + 2048) >> 12 lies outside -32768 to 32767 (Apply). The values -32768
+and 32767 themselves are not clipped. Command and empty slots never set
+the bit, whatever the apply array computes for them. For a clipped sample
+sampled at tx_in on edge m:
+
+- The sample is on tx_out_data from edge m+15, and TX_CLIPPED is set by
+  the same edge.
+- The decode cycle of a command sampled on edge n ends at edge n+1, so a
+  read of STATUS sampled on edge n returns TX_CLIPPED set exactly when
+  n >= m+15. The first answer that shows the bit is therefore on tx_out
+  from edge m+30, 15 cycles after the clipped sample. A read sampled on
+  edge m+14, whose decode cycle is the cycle in which the bit is set,
+  returns the bit's old value.
+- A CLEAR sampled on edge n clears the bit at edge n+1 unless a clipped
+  sample was sampled on edge m = n-14, whose setting edge n+1 it shares.
+  The bit is then set after edge n+1. A CLEAR sampled on edge m+15 or later
+  clears it.
+- One slot carries one command, so a CLEAR and a read never share a decode
+  cycle. With a CLEAR on edge n, a clipped sample on edge n-14 and a read
+  of STATUS on edge n+1, the read returns TX_CLIPPED set. With the read on
+  edge n instead and the CLEAR on edge n-1, the read returns the value
+  after the CLEAR. That is 0 for TX_CLIPPED unless a clipped sample
+  sampled on edge n-15 set the bit again at edge n.
+- rst_dsp_n clears the bit with the other STATUS bits, and samples in
+  flight at the reset never set it. A read of STATUS in the first command
+  slot after the release returns 0 in every bit.
 
 .. list-table:: STATE bits (live)
    :header-rows: 1

@@ -497,6 +497,174 @@ count, so the set per island stays small.
   largest register-to-island distance, and fails on a missing island, a
   spare output that drives a net, or an input off its island's tie.
 
+Release 1.2 change
+------------------
+
+Release 1.2 adds the output clip flag, STATUS bit 8 (TX_CLIPPED), and
+reads version 2 in PARAM (Crestone-DPD interface, section Registers). It is
+made as a metal-only change of the routed 1.1 database with spare cells, so
+the base layers of 1.1 stay valid. The frozen RTL, scripts and layout of
+1.1 are kept, and the change is a patch and a scripted stage on top.
+
+Logic
+~~~~~
+
+In the RTL the apply array gains a register beside y_out, clip_out, set
+when stage 15 saturates either part. The configuration block sets STATUS
+bit 8 from clip_out and sample_pipe[15] with the same sticky rule as the
+other bits, and its read mux returns bit 8 at STATUS and 0x0208 at PARAM.
+Synthesis of the patched RTL adds exactly two registers,
+u_apply/clip_out and u_config/status[8], and changes the cones of
+page_value_q[8] and page_value_q[9] (read stage A, bits 8 and 9 of the
+scalar page). No tool computes a functional patch, so the cones are mapped
+by hand onto spare cells and nets that 1.1 already has. Every existing net
+that the map uses was found by evaluating its cone in the 1.1 netlist, and
+the equivalence check against the patched synthesis proves the result.
+
+- Saturation. The 1.1 netlist already forms, for each part, the net that
+  is high when the seven top bits of the shifted sum agree, which selects
+  y_out's value (_033579_ for the real part, net2299 for the imaginary
+  part). clip_out's next state is the NAND of the two.
+- Sticky bit. With QN outputs only, status[8]'s next state is
+  rst_n AND (clip_out AND sample_pipe[15] OR NOT clear AND status[8]),
+  formed as NOR2, INVx1, OAI21 and an AO22 whose second pair stays on the
+  tie net, so that it is a 2-input AND.
+- Read mux. Bit 8 becomes (old bit 8 AND NOT offset=PARAM) OR
+  (offset=STATUS AND status[8]), a NAND2 and an OAI21. Bit 9 becomes
+  old bit 9 OR offset=PARAM, an INVx1 and a NAND2. The offset decodes and
+  the old bits are existing nets. At STATUS the old bit 8 is 0, and at
+  PARAM the old bits 9 and 8 are 0 and 1.
+
+Spare assignment
+~~~~~~~~~~~~~~~~
+
+Each part of the change goes to the island nearest its existing nets.
+The connection list, one pin a row with its function, is the change's
+source, and the stage and the floorplan check read it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island (centre, um)
+     - Cell
+     - Function
+     - Inputs
+   * - spare_33 (119, 40)
+     - nand2x1_0
+     - clip_out next state
+     - _033579_, net2299
+   * -
+     - sdfhx1_0
+     - clip_out
+     - D from the NAND2, SE and SI on the tie
+   * - spare_44 (88, 55)
+     - nor2x1_0
+     - clip in a sample slot
+     - clip_out (QN), sample_pipe[15] (QN, net _000045_)
+   * -
+     - invx1_0
+     - its inverse
+     - the NOR2
+   * -
+     - oai21x1_0
+     - bit kept or set
+     - clear_cmd (net7317), status[8] (QN), the INVx1
+   * -
+     - ao22x1_0
+     - reset applied
+     - rst_n (net4293), the OAI21; B1 and B2 on the tie
+   * -
+     - sdfhx1_0
+     - status[8]
+     - D from the AO22, SE and SI on the tie
+   * - spare_45 (104, 54)
+     - nand2x1_0
+     - old bit 8 outside PARAM, inverted
+     - _093463_, offset not PARAM (net2342)
+   * -
+     - oai21x1_0
+     - read bit 8
+     - offset not STATUS (net2345), status[8] (QN), the NAND2
+   * -
+     - invx1_0
+     - old bit 9, inverted
+     - _093604_
+   * -
+     - nand2x1_1
+     - read bit 9
+     - the INVx1, net2342
+
+Both flops are clocked from the leaf nets that the 1.1 tree built for them,
+so the tree and its balance do not change. Twelve spare cells are used and
+1,533 stay free. Where several nets carry the same function (the reset and
+the offset decodes are buffered into many copies), the copy was taken whose
+1.1 wiring stays on M2 to M5 and that lies nearest its island, because a
+rerouted net loses its old wiring and one with M6 or M7 would change those
+masks. A first trial with net3092, net2341 and _046135_ changed M6, M7
+and V6 (run record R14).
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+The nets that the change touches are rerouted and every other net is held.
+They are 11 new nets, the 9 existing nets that gain or lose a pin
+(_033579_, net2299, _000045_, net7317, net4293, _093463_, _093604_,
+net2342, net2345) and the tie nets of the three islands, whose used pins
+leave them: 23 nets, which is the bound on nets rerouted. The router moves
+neighbouring wires to make room unless they are held, so in the routing
+session every other net is made a special net whose shapes are fixed
+special wires, the 23 nets are routed on M2 to M5, and only their wiring is
+put back into the 1.1 DEF. Cells, fill and the clock tree are not touched.
+M6 to M9 and the vias V5 to V8 therefore keep every shape of 1.1. M1 and V1
+change, because each new pin connection lands a VIA12 on the cell's M1 pin,
+and M2 to M5 and V2 to V4 carry the new wires.
+
+Timing
+~~~~~~
+
+Every new path is a clk_dsp path of 678.17 ps with the same uncertainty
+and margins as 1.1. The budget is the 1.1 slack of the path that the
+change extends, less the delay of at most two spare gates (about 25 ps
+each at SS) and up to 50 um of new wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 1.1 slack at SS, ps
+     - New logic
+   * - si_shifted_q, sq_shifted_q to clip_out
+     - 153 (to y_out)
+     - NAND2 after the existing fits nets
+   * - clip_out, clear_cmd and rst_n to status[8]
+     - 177 (to status[7])
+     - 46 um of wire, NOR2, INVx1, OAI21, AO22
+   * - word_q (offset) to page_value_q[8]
+     - 127
+     - NAND2, OAI21
+   * - word_q (offset) to page_value_q[9]
+     - 133
+     - INVx1, NAND2
+
+Hold is safe by construction on these paths: each has at least two gates
+and several micrometres of wire between flops on nearby leaves. Spare
+buffers stay free for a hold or slew repair if sign-off asks for one.
+The figures of the routed change are in the run records (R14 onwards).
+
+Scan
+~~~~
+
+The two new flops are not stitched into a scan chain. Stitching would
+break two existing chain links and reroute them and a branch of the
+scan_en tree, and would change the chain lengths and the shift patterns
+that the tester holds for 1.1. With the chains unchanged, one test
+program serves both revisions. The cost is scan coverage of the change:
+the two flops cannot be loaded or observed by scan, so the faults of the
+twelve cells are left to the functional test. Faults on bits 8 and 9 of
+read stage A stay observable through page_value_q, which is in a chain,
+but its inputs from status[8] are not controllable by scan. A clip and a
+STATUS read in the production functional test cover the change.
+
 Port budgets
 ------------
 
