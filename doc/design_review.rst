@@ -194,3 +194,99 @@ findings L1 to L5.
        Gram gate held open outside
        reset cannot be reached from the ports; the argument for each is
        written in the sign-off configuration. Mutants 29 of 30 and 19 of 20
+
+Release 1.2 review
+------------------
+
+The plan of the metal-only change (specification, section Release 1.2
+change, with the interface text of STATUS bit 8) was reviewed in the same
+way, by a reviewer given only the requirements, the change request and
+the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Read as stating that stage 15 loads on edge m+15, the plan would set
+       TX_CLIPPED on edge m+16, one edge after the text says, and every
+       read and CLEAR relation would move by one.
+     - high
+     - No logic change: y_out and clip_out load on edge m+14 (stage s holds
+       the word from edge m+s-1), so the bit is set on edge m+15. The
+       interface text now states the stage timing it rests on.
+     - Bench run clip: reads sampled on edges m+14 (old value) and m+15
+       (set), CLEAR on m+14 (stays set) and m+15 (clears), on the patched
+       RTL and the change's netlist
+   * - E2
+     - The plan claimed that one scan test program serves both revisions,
+       but the captures of page_value_q[9:8] change at PARAM and STATUS, and
+       status[8] makes the STATUS capture unknown to ATPG.
+     - high
+     - The claim is withdrawn. The specification, section Scan of the
+       change, states that 1.2 needs its own patterns, with clip_out and
+       status[8] as non-scan cells and the STATUS capture of bit 8 masked.
+     - Specification text; the scan shift check on the change's netlist
+       (chains unchanged)
+   * - E3
+     - The functional test named in the plan (a clip and a read) misses a
+       CLEAR that is ignored, a reset that does not clear, a command slot
+       that sets the bit, bit 8 shown at every address and the bit 9 path.
+     - medium
+     - The specification lists the functional sequence that covers each,
+       and the stated scan loss is corrected (the spare_45 gates stay
+       testable).
+     - Bench run clip: each case of the sequence as a check of its own
+   * - E4
+     - Hold on status[8] through one OAI21 into page_value_q[8] was called
+       safe by construction, but two leaves of the tree with 35 ps of skew
+       at FF could leave it 5 to 20 ps short.
+     - medium
+     - Measured instead: +50.7 ps at FF on the routed change. A spare
+       BUFx2 of island 45 stays free for a repair.
+     - Metal-only stage report (run R15) and sign-off hold at FF
+       (run R16)
+   * - E5
+     - The setup budgets were rules of thumb, with a wire delay left out
+       and one row measured against another endpoint.
+     - medium
+     - One row per branch, with the 1.1 slack, the new logic and the
+       measured setup and hold.
+     - Metal-only stage report (R15) and sign-off slack (R16)
+   * - E6
+     - Each rerouted net gets new wiring on all its old branches, whose
+       paths had no budget.
+     - low
+     - The stage reports the worst path through every rerouted net in
+       every scene. The worst is +51.7 ps (clear_cmd to COMMITS).
+     - Metal-only stage report (R15) and sign-off slack (R16)
+   * - E7
+     - The plan counted twelve used spares, where the list has eleven.
+     - low
+     - Eleven used and 1,534 free.
+     - make check-floorplan on the change's layout (used and free by kind)
+   * - E8
+     - A repair with a spare buffer breaks the bound of 23 rerouted nets.
+     - low
+     - The bound is stated as 23 plus one net for each repair buffer and
+       one for each further island. No repair was needed.
+     - Sign-off goals (R16)
+   * - E9
+     - The record of the first routing trial names no change on V5, which
+       suggests that V5 was not compared.
+     - low
+     - That trial compared M6, M7 and V6 only. Later runs hold M6 to M9 and
+       V5 to V8 in the frozen check, and every layer is compared between
+       the two GDS files.
+     - Frozen check (R15, R16); make compare-masks (R16)
+   * - E10
+     - "Returns the bit exactly when n >= m+15" is false after a CLEAR.
+     - low
+     - Reworded: the first read that returns it, and later reads until a
+       CLEAR acts.
+     - Bench run clip

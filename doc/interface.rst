@@ -435,17 +435,19 @@ TX_CLIPPED follows one sample slot. A sample is clipped when stage 15
 saturates its real or imaginary part, that is when (SI + 2048) >> 12 or
 (SQ + 2048) >> 12 lies outside -32768 to 32767 (Apply). The values -32768
 and 32767 themselves are not clipped. Command and empty slots never set
-the bit, whatever the apply array computes for them. For a clipped sample
-sampled at tx_in on edge m:
+the bit, whatever the apply array computes for them. The word sampled at
+tx_in on edge m is held by pipeline stage s from edge m+s-1, so a clipped
+sample sampled on edge m is in stage 15 from edge m+14, and its clip is
+seen in the cycle from edge m+14 to edge m+15:
 
 - The sample is on tx_out_data from edge m+15, and TX_CLIPPED is set by
   the same edge.
-- The decode cycle of a command sampled on edge n ends at edge n+1, so a
-  read of STATUS sampled on edge n returns TX_CLIPPED set exactly when
-  n >= m+15. The first answer that shows the bit is therefore on tx_out
-  from edge m+30, 15 cycles after the clipped sample. A read sampled on
-  edge m+14, whose decode cycle is the cycle in which the bit is set,
-  returns the bit's old value.
+- The decode cycle of a command sampled on edge n ends at edge n+1. The
+  first read of STATUS that returns the bit is therefore the one sampled
+  on edge m+15, and its answer is on tx_out from edge m+30, 15 cycles
+  after the clipped sample. Later reads return it until a CLEAR acts. A
+  read sampled on edge m+14, whose decode cycle is the cycle in which the
+  bit is set, returns the bit's old value.
 - A CLEAR sampled on edge n clears the bit at edge n+1 unless a clipped
   sample was sampled on edge m = n-14, whose setting edge n+1 it shares.
   The bit is then set after edge n+1. A CLEAR sampled on edge m+15 or later

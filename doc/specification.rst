@@ -595,8 +595,8 @@ source, and the stage and the floorplan check read it.
      - the INVx1, net2342
 
 Both flops are clocked from the leaf nets that the 1.1 tree built for them,
-so the tree and its balance do not change. Twelve spare cells are used and
-1,533 stay free. Where several nets carry the same function (the reset and
+so the tree and its balance do not change. Eleven spare cells are used and
+1,534 stay free. Where several nets carry the same function (the reset and
 the offset decodes are buffered into many copies), the copy was taken whose
 1.1 wiring stays on M2 to M5 and that lies nearest its island, because a
 rerouted net loses its old wiring and one with M6 or M7 would change those
@@ -623,47 +623,82 @@ Timing
 ~~~~~~
 
 Every new path is a clk_dsp path of 678.17 ps with the same uncertainty
-and margins as 1.1. The budget is the 1.1 slack of the path that the
-change extends, less the delay of at most two spare gates (about 25 ps
-each at SS) and up to 50 um of new wire.
+and margins as 1.1. The budget of a branch is the 1.1 slack of the path
+that it extends, less about 25 ps for each spare gate at SS and the delay
+of its new wire, which an x1 driver gives about 1 ps per micrometre. The
+islands were chosen so that no new net is longer than about 50 um. The
+metal-only stage reports setup and hold at every pin that the change
+drives, and the worst path through each rerouted net, in every scene. The
+measured figures are those of the routed change (the flow's extraction,
+run R15).
 
 .. list-table::
    :header-rows: 1
 
-   * - Path
+   * - Branch
      - 1.1 slack at SS, ps
      - New logic
+     - Setup at SS, ps
+     - Hold at FF, ps
    * - si_shifted_q, sq_shifted_q to clip_out
      - 153 (to y_out)
-     - NAND2 after the existing fits nets
-   * - clip_out, clear_cmd and rst_n to status[8]
-     - 177 (to status[7])
+     - NAND2
+     - +154.6
+     - +92.5
+   * - clip_out, clear_cmd, rst_n to status[8]
+     - new start point, 177 (clear to status[7])
      - 46 um of wire, NOR2, INVx1, OAI21, AO22
+     - +292.1
+     - +76.0
    * - word_q (offset) to page_value_q[8]
      - 127
      - NAND2, OAI21
+     - +51.0
+     - +102.2
+   * - status[8] to page_value_q[8]
+     - new start point
+     - 16 um of wire, OAI21
+     - over +390
+     - +50.7
    * - word_q (offset) to page_value_q[9]
      - 133
      - INVx1, NAND2
+     - +63.6
+     - +96.2
 
-Hold is safe by construction on these paths: each has at least two gates
-and several micrometres of wire between flops on nearby leaves. Spare
-buffers stay free for a hold or slew repair if sign-off asks for one.
-The figures of the routed change are in the run records (R14 onwards).
+The shortest new path, status[8] through one OAI21 into page_value_q[8],
+joins two leaves of the tree, so its hold was measured, not assumed. The
+rerouted nets keep their old loads on new wiring. The worst setup through
+them is +51.7 ps (clear_cmd to the COMMITS counter, 95 ps in 1.1, since
+net7317 now also runs to island 44) and the worst hold +34.0 ps
+(sample_pipe[15]). The bound of 23 rerouted nets holds only without
+repair. Each spare buffer that a hold or slew repair needs adds one net,
+and one more if it comes from a fourth island, whose tie net then
+changes.
 
 Scan
 ~~~~
 
-The two new flops are not stitched into a scan chain. Stitching would
-break two existing chain links and reroute them and a branch of the
-scan_en tree, and would change the chain lengths and the shift patterns
-that the tester holds for 1.1. With the chains unchanged, one test
-program serves both revisions. The cost is scan coverage of the change:
-the two flops cannot be loaded or observed by scan, so the faults of the
-twelve cells are left to the functional test. Faults on bits 8 and 9 of
-read stage A stay observable through page_value_q, which is in a chain,
-but its inputs from status[8] are not controllable by scan. A clip and a
-STATUS read in the production functional test cover the change.
+The two new flops are not stitched into a scan chain. Stitching would cut
+two chain links and tap the scan_en tree, which adds at least five
+rerouted nets, new shift-mode hold paths and a new chain length, for two
+flops. The chains, their order and their lengths stay as in 1.1, so the
+scan shift check and the chain table are unchanged.
+
+What is lost is scan access to the two flops. clip_out and status[8] can be
+neither loaded nor observed by scan, so an ATPG run must treat them as
+non-scan cells. In capture, page_value_q[8] sees status[8] through the
+OAI21 when the offset is STATUS, which makes that capture unknown unless
+it is masked. The faults of clip_out, status[8] and their seven gates
+(spare_33 and spare_44) are then not scan-testable. The four gates of
+spare_45 lie between word_q and page_value_q, both scan flops, and stay
+testable, except for the OAI21 input from status[8]. The scan patterns of
+1.1 do not carry over in any case, since the captures of page_value_q[9:8]
+change at PARAM and STATUS. The functional test must then cover the change
+with this sequence: a clipped sample and a STATUS read (bit 8 set), a
+CLEAR and a read (clear), a command slot whose word would clip as a sample
+and a read (clear), a clipped sample then reads of ID and PARAM (bits 9:8
+read 11 and 10), and a reset and a read (clear).
 
 Port budgets
 ------------

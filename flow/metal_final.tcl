@@ -68,4 +68,28 @@ foreach scene $timing_scenes {
     }
   }
 }
+
+# REROUTED NETS
+# Every old branch of a changed net has new wiring, so the worst path
+# through each one is reported too
+set stream [open $metal_dir/changed_nets.txt]
+set changed_nets [split [string trim [read $stream]] \n]
+close $stream
+foreach scene $timing_scenes {
+  foreach delay {max min} {
+    foreach name $changed_nets {
+      if {[string match spare_*_tie_net $name]} {
+        continue
+      }
+      set path [lindex [find_timing_paths -corner $scene -path_delay $delay -through [get_nets $name]] 0]
+      if {$path eq ""} {
+        puts $report "$scene $delay through $name: no path"
+        continue
+      }
+      set line [format "%s %s through %s to %s: %s ps" $scene $delay $name \
+        [get_full_name [get_property $path endpoint]] [sta::format_time [$path slack] 1]]
+      puts $report $line
+    }
+  }
+}
 close $report
