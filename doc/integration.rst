@@ -481,28 +481,76 @@ the flop is already a balanced sink of the tree. The floorplan check
 prints each island's centre. The spares and tie nets are marked
 dont_touch in the database.
 
-A metal-only change with a spare, in the final database:
+Release 1.2 uses eleven of them (Crestone-DPD specification, section
+Release 1.2 change), listed in eco/eco1/connections.csv with the function
+of each pin. After the change the spares stand as follows.
 
-1. Pick the island nearest the logic to change, and in it the cells that
-   the change needs. A 2-input mux is an AO22x1 with an INVx1 on the
-   select, and a constant is the TIEHIx1 or the island's tie net.
-2. Unset dont_touch on the cells used. Disconnect their inputs from the
-   tie net and connect them to the nets of the change. Connect their
-   outputs to the loads, which are disconnected from their old drivers.
-   A spare flop keeps SE and SI on the tie net, so it stays outside the
-   scan chains, and its output is QN. Rename each used cell out of the
-   spare_ prefix (eco_NN_ and its kind, say), so that the floorplan check
-   counts the spares that remain and still fails on any spare that is
-   connected.
-3. Route incrementally: start an incremental global route, destroy the
-   wires of every net whose pins changed, end the incremental route and
-   detail-route. No cell moves, so the base layers stay as they were; a
-   GDS comparison of the layers up to the contacts shows it.
-4. Run the whole sign-off and the own checks again on the changed layout,
-   against the changed RTL.
+.. list-table::
+   :header-rows: 1
 
-Signals route on M2 to M7 and the cells keep M1 to themselves, so a change
-alters V1 and the layers above.
+   * - Cell
+     - Used
+     - Free
+     - Used in islands
+   * - SDFHx1_ASAP7_75t_R
+     - 2
+     - 204
+     - spare_33, spare_44
+   * - NAND2x1_ASAP7_75t_R
+     - 3
+     - 203
+     - spare_33, spare_45 (two)
+   * - NOR2x1_ASAP7_75t_R
+     - 1
+     - 205
+     - spare_44
+   * - INVx1_ASAP7_75t_R
+     - 2
+     - 204
+     - spare_44, spare_45
+   * - OAI21x1_ASAP7_75t_R
+     - 2
+     - 101
+     - spare_44, spare_45
+   * - AO22x1_ASAP7_75t_R
+     - 1
+     - 102
+     - spare_44
+   * - AOI21x1, XOR2x1, BUFx2, TIEHIx1
+     - 0
+     - 103 each
+     -
+   * - All but the tie cells
+     - 11
+     - 1,431
+     -
+
+A metal-only change, as release 1.2 makes it on the final database:
+
+1. Synthesize the changed RTL on its own and compare its cones with the
+   final netlist. Map each new register and gate onto a spare of the
+   island nearest its existing nets, and take each existing signal from a
+   net that the final netlist already has, choosing a copy whose wiring
+   stays below M6. Write one row per pin into the change's connection list.
+2. The metal-only stage reads the final DEF, puts each listed pin on its
+   net, and makes every other net a special net with its shapes as fixed
+   special wires, since the router would otherwise move neighbouring
+   wires. It routes the changed nets on M2 to M5 and puts only their wiring
+   back into the final DEF. Used spares keep their names, and their
+   unlisted pins (SE and SI of a flop, say) stay on the tie net. The
+   floorplan check accepts exactly the listed spares and fails on any
+   other connected spare.
+3. Run the whole sign-off on the changed layout against the changed RTL,
+   with the frozen check holding the base layers, the pins, the outline,
+   the clock tree and M6 to M9 with V5 to V8, and the own checks, and
+   compare the two GDS files layer by layer (``make compare-masks
+   ECO=eco1``).
+
+In release 1.2 that comparison finds 8 changed masks: V1, M2, V2, M3, V3,
+M4, V4 and M5. M1 is drawn again where the new VIA12s land, but its merged
+geometry is the same, since each landing lies inside a cell pin. Every
+base layer, M6, M7 and the vias V5 and V6 are unchanged, and the GDS has
+no M8 or M9 shapes.
 
 Resets
 ------

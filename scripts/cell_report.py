@@ -1,4 +1,6 @@
 import argparse
+import csv
+import os
 import re
 import sys
 
@@ -12,8 +14,11 @@ RATIO_TOLERANCE = 1.0  # percent of the ratio
 SKIPPED_CLASSES = {"CORE SPACER", "CORE WELLTAP", "ENDCAP", "ENDCAP PRE", "ENDCAP POST"}
 
 # Spare cells are named spare_NN_<kind>_<k> by the flow, with one tie cell
-# spare_NN_tie an island; they are counted apart from the design's cells
+# spare_NN_tie an island; they are counted apart from the design's cells,
+# except those that the connection list of a metal-only change (SPARE_USED)
+# puts to use, which are logic of the design
 SPARE_NAME = re.compile(r"^spare_\d+_")
+LIST_HEADER = ["instance", "pin", "net", "function"]
 SPARE_SHARE = (0.5, 2.0)  # percent of the standard-cell area, the specification's budget
 
 
@@ -42,6 +47,26 @@ def read_lefs(paths):
     if not masters:
         raise ReportError("no macros in the LEF files")
     return masters, sites
+
+
+def read_used_spares(path):
+    with open(path, newline="") as stream:
+        rows = list(csv.reader(stream))
+    if not rows or [field.strip() for field in rows[0]] != LIST_HEADER:
+        raise ReportError(f"{path}: header {rows[0] if rows else 'missing'}, expected {','.join(LIST_HEADER)}")
+    used = set()
+    connections = 0
+    for number, row in enumerate(rows[1:], 2):
+        if not row:
+            continue
+        if len(row) < len(LIST_HEADER) or not all(field.strip() for field in row[:3]):
+            raise ReportError(f"{path} line {number}: unparsed '{','.join(row)}'")
+        connections += 1
+        if row[0].startswith("spare_"):
+            used.add(row[0].strip())
+    if connections == 0:
+        raise ReportError(f"{path} lists no connections")
+    return used
 
 
 def read_def(path):
@@ -89,17 +114,18 @@ def core_area(design, sites):
     return (max(xs) - min(xs)) * (max(ys) - min(ys))
 
 
-def classify(design, masters, spares=None):
+def classify(design, masters, spares=None, used=frozenset()):
     cells, slvt, cell_area, macro_area = 0, 0, 0.0, 0.0
     for name, master in design["components"]:
         if master not in masters:
             raise ReportError(f"component {name} has the master {master}, which is in no LEF")
         area, kind = masters[master]
+        plain_name = name.replace("\\", "")
         if kind.startswith("BLOCK"):
             macro_area += area
         elif kind in SKIPPED_CLASSES:
             continue
-        elif spares is not None and SPARE_NAME.match(name.replace("\\", "")):
+        elif spares is not None and SPARE_NAME.match(plain_name) and plain_name not in used:
             spares.append((name, master, area))
         else:
             cells += 1
@@ -119,6 +145,12 @@ def main():
     masters, sites = read_lefs(arguments.lef)
     floorplan = read_def(arguments.floorplan)
     final = read_def(arguments.final)
+    used_list = os.environ.get("SPARE_USED", "")
+    used = read_used_spares(used_list) if used_list else set()
+    missing = used - {name.replace("\\", "") for name, _ in final["components"]}
+    if missing:
+        raise ReportError(f"{used_list} uses {len(missing)} spares that {arguments.final} lacks: "
+                          f"{', '.join(sorted(missing))}")
 
     # START UTILIZATION
     # Standard cells of the scan netlist and macros over the core, as the
@@ -130,7 +162,7 @@ def main():
     # SLVT SHARE
     # Over the design's cells; the spares are all RVT and would dilute it
     spares = []
-    final_cells, slvt, final_area, _ = classify(final, masters, spares)
+    final_cells, slvt, final_area, _ = classify(final, masters, spares, used)
     if final_cells == 0:
         raise ReportError(f"{arguments.final} has no standard cells")
     slvt_share = 100.0 * slvt / final_cells
@@ -155,9 +187,14 @@ def main():
         ("Outline ratio", f"{ratio:.4f}", f"die {width:.3f} x {height:.3f} um, {ratio_error:+.2f}% from 3:2",
          f"1.5 +- {RATIO_TOLERANCE:.0f}%", abs(ratio_error) <= RATIO_TOLERANCE),
     ]
-    rows.append(("Spare cells", f"{spare_share:.2f}%",
-                 f"{len(spares)} spares of {spare_area:.1f} um2 beside {final_cells} design cells of {final_area:.1f} um2,"
-                 f" {spare_slvt} SLVT", f"{SPARE_SHARE[0]}% to {SPARE_SHARE[1]}% of standard-cell area",
+    if used:
+        spare_detail = (f"{len(spares)} free spares of {spare_area:.1f} um2 beside {final_cells} design cells of"
+                        f" {final_area:.1f} um2 with {len(used)} used spares among them, {spare_slvt} SLVT")
+    else:
+        spare_detail = (f"{len(spares)} spares of {spare_area:.1f} um2 beside {final_cells} design cells of"
+                        f" {final_area:.1f} um2, {spare_slvt} SLVT")
+    rows.append(("Spare cells", f"{spare_share:.2f}%", spare_detail,
+                 f"{SPARE_SHARE[0]}% to {SPARE_SHARE[1]}% of standard-cell area",
                  SPARE_SHARE[0] <= spare_share <= SPARE_SHARE[1]))
     if floorplan["die"] != final["die"]:
         rows.append(("Outline kept", "no", f"floorplan die {floorplan['die'][0]:.3f} x {floorplan['die'][1]:.3f} um",
@@ -172,7 +209,7 @@ def main():
             print(f"{'ok  ' if passed else 'MISS'} {figure}: {value} ({detail}; limit {limit})")
             misses += not passed
     print(f"cell_report: {misses} misses, final standard-cell area {final_area:.1f} um2"
-          f" and {spare_area:.1f} um2 of spares, table in {arguments.report}")
+          f" and {spare_area:.1f} um2 of {'free ' if used else ''}spares, table in {arguments.report}")
     return 1 if misses else 0
 
 

@@ -441,7 +441,49 @@ if {$stage eq "place"} {
 # SPARES
 # Every island site of the floorplan holds its full set, every spare input
 # is on its island's tie net or, for a flop's clock, on a clock net, and no
-# spare output drives anything
+# spare output drives anything. A metal-only change names the spares that it
+# uses in the connection list of SPARE_USED: their listed pins must be on the
+# listed nets and the rest stay as above.
+set used_list [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+set listed_pins [dict create]
+set used_spares [dict create]
+if {$used_list ne ""} {
+  set stream [open $used_list]
+  set lines [split [string trimright [read $stream]] "\n"]
+  close $stream
+  if {[string trim [lindex $lines 0]] ne "instance,pin,net,function"} {
+    error "$used_list: header '[lindex $lines 0]', expected instance,pin,net,function"
+  }
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    set fields [split [string trimright $line "\r"] ,]
+    lassign $fields instance pin net_name
+    if {[llength $fields] < 4 || $instance eq "" || $pin eq "" || $net_name eq ""
+        || [regexp {[\s"]} "$instance$pin$net_name"]} {
+      error "$used_list line $number: unparsed '$line'"
+    }
+    if {[dict exists $listed_pins [list $instance $pin]]} {
+      error "$used_list line $number: $instance/$pin is listed twice"
+    }
+    dict set listed_pins [list $instance $pin] $net_name
+    if {[string match spare_* $instance]} {
+      dict set used_spares $instance 1
+    }
+  }
+  if {[dict size $listed_pins] == 0} {
+    error "$used_list lists no connections"
+  }
+
+  # A metal-only change keeps the placement of release 1.1, in which every
+  # spare is still free
+  if {$stage ne "final"} {
+    puts "spare list $used_list applies to the final layout, not to the $stage stage"
+    set listed_pins [dict create]
+    set used_spares [dict create]
+  }
+}
+
 if {$stage ne "floorplan"} {
   source $root/flow/spare_sites.tcl
   set spare_misses 0
@@ -457,6 +499,8 @@ if {$stage ne "floorplan"} {
   }
 
   set kind_totals [dict create]
+  set used_kinds [dict create]
+  set free_kinds [dict create]
   set centres {}
   dict for {island members} $islands {
     set kinds [dict create]
@@ -475,6 +519,11 @@ if {$stage ne "floorplan"} {
       set kind [string tolower [regsub {_ASAP7_75t_.*$} $master ""]]
       dict incr kinds $kind
       dict incr kind_totals $kind
+      if {[dict exists $used_spares [$inst getName]]} {
+        dict incr used_kinds $kind
+        continue
+      }
+      dict incr free_kinds $kind
       if {$stage ne "place" && ![$inst isDoNotTouch]} {
         miss "spare [$inst getName] is not kept from the repairs"
         incr spare_misses
@@ -502,6 +551,9 @@ if {$stage ne "floorplan"} {
     foreach inst $members {
       foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[dict exists $listed_pins [list [$inst getName] [[$iterm getMTerm] getName]]]} {
           continue
         }
         set net [$iterm getNet]
@@ -540,11 +592,56 @@ if {$stage ne "floorplan"} {
     }
     if {$tie_net ne "NULL"} {
       foreach load [$tie_net getITerms] {
+        set key [list [string map {\\ {}} [[$load getInst] getName]] [[$load getMTerm] getName]]
+        if {[dict exists $listed_pins $key] && [dict get $listed_pins $key] eq [$tie_net getName]} {
+          continue
+        }
         if {![string match "spare_${island}_*" [[$load getInst] getName]]} {
           miss "tie net of island spare_$island reaches [[$load getInst] getName]"
           incr spare_misses
         }
       }
+    }
+  }
+
+  # Listed connections
+  set listed_insts [dict create]
+  foreach key [dict keys $listed_pins] {
+    dict set listed_insts [lindex $key 0] ""
+  }
+  if {[dict size $listed_insts] > 0} {
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[dict exists $listed_insts $name]} {
+        dict set listed_insts $name $inst
+      }
+    }
+  }
+  dict for {instance inst} $listed_insts {
+    if {$inst eq ""} {
+      miss "listed instance $instance does not exist"
+      incr spare_misses
+    }
+  }
+  dict for {key listed} $listed_pins {
+    lassign $key instance pin
+    set inst [dict get $listed_insts $instance]
+    if {$inst eq ""} {
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      miss "listed pin $instance/$pin does not exist"
+      incr spare_misses
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      miss "listed pin $instance/$pin is on no net, the list puts it on $listed"
+      incr spare_misses
+    } elseif {[string map {\\ {}} [$net getName]] ne $listed} {
+      miss "listed pin $instance/$pin is on [$net getName], the list puts it on $listed"
+      incr spare_misses
     }
   }
 
@@ -564,12 +661,14 @@ if {$stage ne "floorplan"} {
     }
   }
 
-  # Distance from each register to the nearest island centre
+  # Distance from each register to the nearest island centre. A used spare
+  # flop is a register now; it sits inside an island, so the figure stays.
   set farthest 0.0
   set farthest_name ""
   foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [regexp {^spare_} [$inst getName]] || [regexp {^ICG} [[$inst getMaster] getName]]} {
+    set free_spare [expr {[regexp {^spare_} [$inst getName]] && ![dict exists $used_spares [$inst getName]]}]
+    if {$clock_pin eq "NULL" || $free_spare || [regexp {^ICG} [[$inst getMaster] getName]]} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -590,6 +689,19 @@ if {$stage ne "floorplan"} {
 
   set per_kind [join [lmap {kind count} $kind_totals {format "%s %d" $kind $count}] ", "]
   puts [format "spares: %d islands of %d sites, %s" [dict size $islands] [llength $sites] $per_kind]
+  set used_count [tcl::mathop::+ 0 {*}[dict values $used_kinds]]
+  set free_count [tcl::mathop::+ 0 {*}[dict values $free_kinds]]
+  set spare_count [expr {$used_count + $free_count}]
+  set used_line "spares used: $used_count of $spare_count"
+  set free_line "spares free: $free_count of $spare_count"
+  dict for {kind count} $kind_totals {
+    if {[dict exists $used_kinds $kind]} {
+      append used_line ", [dict get $used_kinds $kind] $kind"
+    }
+    append free_line ", [expr {[dict exists $free_kinds $kind] ? [dict get $free_kinds $kind] : 0}] $kind"
+  }
+  puts $used_line
+  puts $free_line
   foreach centre [lsort -index 0 $centres] {
     lassign $centre island x y
     puts [format "  island spare_%s at %.1f %.1f um: %d cells" $island [um $x] [um $y] [llength [dict get $islands $island]]]

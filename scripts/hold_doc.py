@@ -322,6 +322,7 @@ def main():
     cell_area = float(totals["standard cells"]["area_um2"])
     spare_cells = int(totals["spare cells"]["cells"])
     spare_area = float(totals["spare cells"]["area_um2"])
+    used_spares = totals.get("used spare cells")
     share = 100.0 * hold_area / cell_area
     failing = sum(entry["failing"] for entries in rows.values() for entry in entries)
 
@@ -345,16 +346,24 @@ def main():
         f"of {SHARE_LIMIT:.0f}%.")
 
     out += ["Hold buffers", "------------", ""]
-    out += paragraph(
-        "A hold buffer is an instance that a repair named hold*, whatever its cell, or any instance of a "
-        "hold buffer cell (HB*), whatever its name. The standard-cell area leaves out fill, decap and taps, "
-        "and the spare cells for metal-only changes, which are counted apart and hold no hold buffer.")
+    buffer_text = ("A hold buffer is an instance that a repair named hold*, whatever its cell, or any instance of a "
+                   "hold buffer cell (HB*), whatever its name. The standard-cell area leaves out fill, decap and taps, ")
+    spare_rows = [["Spare cells, not counted above", f"{spare_cells:,} of {spare_area:,.1f} um2"]]
+    if used_spares:
+        buffer_text += ("and the free spare cells for metal-only changes, which are counted apart and hold no hold "
+                        "buffer. The spares that the metal-only change uses are logic and count as standard cells.")
+        spare_rows = [["Free spare cells, not counted above", f"{spare_cells:,} of {spare_area:,.1f} um2"],
+                      ["Used spare cells, counted above",
+                       f"{int(used_spares['cells']):,} of {float(used_spares['area_um2']):,.1f} um2"]]
+    else:
+        buffer_text += "and the spare cells for metal-only changes, which are counted apart and hold no hold buffer."
+    out += paragraph(buffer_text)
     out += list_table(["Figure", "Value"], [
         ["Hold buffers", f"{hold_cells:,}"],
         ["Hold buffer area", f"{hold_area:,.1f} um2"],
         ["Standard cells", f"{cells:,}"],
         ["Standard-cell area", f"{cell_area:,.1f} um2"],
-        ["Spare cells, not counted above", f"{spare_cells:,} of {spare_area:,.1f} um2"],
+    ] + spare_rows + [
         ["Share", f"{share:.2f}% (limit {SHARE_LIMIT:.0f}%, {'met' if share <= SHARE_LIMIT else 'missed'})"],
     ])
     kind_rows = []

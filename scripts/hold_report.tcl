@@ -14,37 +14,70 @@ foreach file [list $build_dir/final/$design.odb $build_dir/final/$design.spef] {
   }
 }
 
+# USED SPARES
+# The connection list of a metal-only change (SPARE_USED) names the spares
+# that it puts to use
+set used_list [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+set used_spares [dict create]
+if {$used_list ne ""} {
+  set stream [open $used_list]
+  set lines [split [string trimright [read $stream]] "\n"]
+  close $stream
+  if {[string trim [lindex $lines 0]] ne "instance,pin,net,function" || [llength $lines] < 2} {
+    error "$used_list: no connections under the header instance,pin,net,function"
+  }
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    set fields [split [string trimright $line "\r"] ,]
+    if {[llength $fields] < 4 || [lindex $fields 0] eq "" || [lindex $fields 1] eq "" || [lindex $fields 2] eq ""} {
+      error "$used_list line $number: unparsed '$line'"
+    }
+    if {[string match spare_* [lindex $fields 0]]} {
+      dict set used_spares [lindex $fields 0] 1
+    }
+  }
+}
+
 # HOLD BUFFERS
 # A hold buffer is an instance that a repair named hold*, or any instance of
 # a hold buffer master (HB*), whatever its name. The standard-cell area
 # counts every core cell but fill, decap and well taps, which are spacers and
-# taps in the LEF, and but the spare cells (spare_NN_*), which are counted
-# apart.
+# taps in the LEF, and but the free spare cells (spare_NN_*), which are
+# counted apart. Used spares are logic of the design and count as cells.
 proc hold_buffers {block} {
-  global spare_cells spare_area
+  global spare_cells spare_area used_spares used_spare_cells used_spare_area used_list
   set dbu [$block getDbUnitsPerMicron]
   set buffers {}
   set cell_area 0.0
   set cells 0
   set spare_cells 0
   set spare_area 0.0
+  set used_spare_cells 0
+  set used_spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
       continue
     }
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-    if {[regexp {^spare_[0-9]+_} [$inst getName]]} {
+    set name [$inst getName]
+    if {[dict exists $used_spares $name]} {
+      incr used_spare_cells
+      set used_spare_area [expr {$used_spare_area + $area}]
+    } elseif {[regexp {^spare_[0-9]+_} $name]} {
       incr spare_cells
       set spare_area [expr {$spare_area + $area}]
       continue
     }
     set cell_area [expr {$cell_area + $area}]
     incr cells
-    set name [$inst getName]
     if {[string match hold* $name] || [string match HB* [$master getName]]} {
       lappend buffers [list $inst $area]
     }
+  }
+  if {$used_spare_cells != [dict size $used_spares]} {
+    error "$used_list uses [dict size $used_spares] spares, of which the layout holds $used_spare_cells"
   }
   return [list $buffers $cells $cell_area]
 }
@@ -438,6 +471,9 @@ foreach kind [lsort [array names kinds]] {
 puts $stream [format "all,all,%d,%.2f" $hold_cells $hold_area]
 puts $stream [format "standard cells,all,%d,%.2f" $cells $cell_area]
 puts $stream [format "spare cells,all,%d,%.2f" $spare_cells $spare_area]
+if {$used_list ne ""} {
+  puts $stream [format "used spare cells,all,%d,%.2f" $used_spare_cells $used_spare_area]
+}
 close $stream
 
 # TIMING BY ROW
@@ -553,8 +589,13 @@ if {[llength $domain_misses]} {
 }
 close $stream
 
-puts [format "hold buffers: %d named hold*, %d of HB* masters, %d in all, %.1f of %.1f um2, share %.2f%%; %d spare cells of %.1f um2 apart" \
-  $named $by_master $hold_cells $hold_area $cell_area $share $spare_cells $spare_area]
+if {$used_list eq ""} {
+  puts [format "hold buffers: %d named hold*, %d of HB* masters, %d in all, %.1f of %.1f um2, share %.2f%%; %d spare cells of %.1f um2 apart" \
+    $named $by_master $hold_cells $hold_area $cell_area $share $spare_cells $spare_area]
+} else {
+  puts [format "hold buffers: %d named hold*, %d of HB* masters, %d in all, %.1f of %.1f um2, share %.2f%%; %d free spare cells of %.1f um2 apart, %d used spares of %.1f um2 among the cells" \
+    $named $by_master $hold_cells $hold_area $cell_area $share $spare_cells $spare_area $used_spare_cells $used_spare_area]
+}
 puts [format $line_format mode corner row launch capture endpoints failing near worst_ps buffers]
 foreach row $rows {
   puts [format $line_format {*}[lrange $row 0 8] [lindex $row 14]]
