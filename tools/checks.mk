@@ -21,13 +21,14 @@ $(CHECK_DIR)/models/cells_%.v: $(KIT_MODELS)
 # netlist must shift it exactly
 SCAN_DIR = $(CHECK_DIR)/scan
 SCAN_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
+SCAN_BENCH ?= tests/scan/scan_shift_tb.sv
 
 define scan_shift
 	@mkdir -p $(1)
 	python3 scripts/scan_chains.py trace $(BUILD_DIR)/place/$(DESIGN).v --chains $(1)/chains.txt
 	python3 scripts/scan_chains.py bench $(1)/chains.txt --lengths $(1)/lengths.txt --checks $(1)/scan_stage_checks.svh
 	timeout $(SIM_TIMEOUT) $(SIM) $(SIM_CHECK_FLAGS) -nospecify +incdir+$(1) --top scan_shift_tb \
-	  $(CELL_MODELS) $(2) $(sort $(wildcard rtl/macros/*.v)) tests/scan/scan_shift_tb.sv \
+	  $(CELL_MODELS) $(2) $(sort $(wildcard rtl/macros/*.v)) $(SCAN_BENCH) \
 	  +chains=$(1)/lengths.txt > $(1)/sim.log 2>&1 || { tail -40 $(1)/sim.log; exit 1; }
 	grep -v warning $(1)/sim.log | tail -20
 	grep -q "^SCAN PASS" $(1)/sim.log
@@ -52,12 +53,14 @@ check-scan-bad: $(CELL_MODELS)
 # FOUR-STATE RESET
 RESET_DIR = $(CHECK_DIR)/reset
 RESET_FLAGS ?=
-DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RESET_BENCH ?= tests/reset/reset_x_tb.sv
+DESIGN_JSON ?= design.json
+DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 check-reset:
 	@mkdir -p $(RESET_DIR)
 	timeout $(SIM_TIMEOUT) $(SIM) $(SIM_CHECK_FLAGS) --top reset_x_tb $(addprefix -v ,$(KIT_MODELS)) \
-	  $(DESIGN_FILES) $(sort $(wildcard rtl/macros/*.v)) tests/reset/reset_x_tb.sv $(RESET_FLAGS) \
+	  $(DESIGN_FILES) $(sort $(wildcard rtl/macros/*.v)) $(RESET_BENCH) $(RESET_FLAGS) \
 	  > $(RESET_DIR)/sim.log 2>&1 || { tail -20 $(RESET_DIR)/sim.log; exit 1; }
 	tail -3 $(RESET_DIR)/sim.log
 	grep -q "^RESET PASS" $(RESET_DIR)/sim.log

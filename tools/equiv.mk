@@ -4,6 +4,7 @@
 # asynchronous to clk_dsp, the pulse and crossing guards are off
 # (control_rule), and crossings are left to the sign-off crossing check.
 EQUIV_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
+EQUIV_RTL ?= $(RTL_FILES)
 EQUIV_DIR ?= $(BUILD_DIR)/equiv
 EQUIV_WALL_S ?= 1800
 EQUIV_BAD_DIR ?= $(BUILD_DIR)/equiv_bad
@@ -17,8 +18,8 @@ equiv-proof: $(BUILD_DIR)/final/$(DESIGN).odb tools/equiv.sh tools/equiv_job.tmp
 	  EQUIV_SYNTH_NETLIST=$(BUILD_DIR)/synth/$(DESIGN).v \
 	  EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	  EQUIV_LIBS="$(LIBS_SS)" EQUIV_MACRO_LIBS="$(MACRO_LIBS)" \
-	  EQUIV_MACROS="$(MACRO_NAMES)" EQUIV_RTL="$(RTL_FILES)" EQUIV="$(EQUIV)" \
-	  bash tools/equiv.sh
+	  EQUIV_MACROS="$(MACRO_NAMES)" EQUIV_RTL="$(EQUIV_RTL)" EQUIV="$(EQUIV)" \
+	  SYNTH_RTL="$(SYNTH_RTL)" bash tools/equiv.sh
 
 # BAD CASE
 # The registers are free in the proof, so no register is a compare point.
