@@ -25,6 +25,30 @@ if {[llength $unrouted] > 0} {
 }
 check_antennas -report_file $metal_dir/antenna.rpt
 
+# SPARES
+# The DEF carries no dont_touch, so the free spares and every island's tie
+# net are kept again, as the start database kept them
+set stream [open $::env(METAL_CONNECTIONS)]
+gets $stream
+set used [dict create]
+while {[gets $stream line] >= 0} {
+  dict set used [lindex [split $line ,] 0] 1
+}
+close $stream
+set kept 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[0-9]+_} [$inst getName]] && ![dict exists $used [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+foreach net [$block getNets] {
+  if {[regexp {^spare_[0-9]+_tie_net$} [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+puts "metal: $kept free spare cells kept"
+
 # SAVE
 file mkdir $final_dir
 write_db $final_dir/$design.odb
