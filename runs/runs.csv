@@ -11,3 +11,6 @@ R10,2026-12-24,355688c,signoff --release (R09 build),8,101377,15075,66.58,21.7,,
 R11,2026-12-24,b5ff38b,signoff --only logic timing gatesim placement (first layout with spares),8,101485,15086,66.58,24.5,,,0,7.0,0,0,"SIGNOFF PARTIAL, 15 of 15 passed; 1,545 spare cells (192 um2) apart from the cell and area figures; scan_en tree"
 R12,2026-12-24,d21de83,signoff (make signoff from a clean checkout),8,101485,15086,66.58,24.5,,,0,7.0,0,0,"SIGNOFF PASS, 28 passed, lock compared; own checks pass; 1,545 spare cells (192 um2) apart; scan_en hold +50.8 ps at FF"
 R13,2026-12-24,d21de83,signoff --release (R12 build),8,101485,15086,66.58,24.5,,,0,7.0,0,0,"SIGNOFF PASS with the release bars, 29 passed, record compared"
+R14,2026-12-24,043d0b2,metal-only change trial (frozen equiv structure rtl),8,101485,15086,66.58,,,,,,0,0,"first connection list; frozen failed on M6 M7 V6 (net3092 net2341 _046135_ rerouted off M6 M7); equiv and structure passed; 23 nets rerouted"
+R15,2026-12-24,043d0b2,metal-only change trial (signoff --only layout logic timing),8,101496,15087,66.58,24.5,,,0,7.0,0,0,"nets with M2 to M5 wiring only; SIGNOFF PARTIAL 21 passed; frozen 14 of 14 with M6-M9 V5-V8 held; 8 masks changed; 0 cells added removed moved resized"
+R16,2026-12-24,4c2ef8f,signoff --record --only (eco1 on the working build),8,101496,15087,66.58,24.5,,,0,7.0,0,0,"two partial runs that recorded the rows of crestone_dpd_eco1 in runs/signoff.csv; every check passed"
