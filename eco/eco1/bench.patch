@@ -95,7 +95,7 @@ index 9392324..fd2c78e 100644
    the solve time before it places a swap against a result.
  - Two details cannot be seen at the ports at all, and the sign-off
 diff --git a/tb/crestone_dpd_tb.sv b/tb/crestone_dpd_tb.sv
-index 8f10aa3..d41b57d 100644
+index 8f10aa3..e261101 100644
 --- a/tb/crestone_dpd_tb.sv
 +++ b/tb/crestone_dpd_tb.sv
 @@ -55,6 +55,8 @@ module crestone_dpd_tb;
@@ -260,7 +260,7 @@ index 8f10aa3..d41b57d 100644
      return s;
    endfunction
  
-+  // A sample checked against the bench sets, with its input slot recorded in id_slot
++  // Marked sample, checked against the bench sets
 +  function automatic int push_sample(logic [31:0] data);
 +    slot_t s = make_slot(1'b1, 1'b0, data);
 +    s.mode = M_MODEL;
@@ -322,7 +322,7 @@ index 8f10aa3..d41b57d 100644
      expect_reg("GRAM_CYCLES cleared by reset", REG_GRAM_CYCLES, 16'h0000);
      handover_pair("minimum reset", host);
  
-@@ -2328,6 +2428,249 @@ module crestone_dpd_tb;
+@@ -2328,6 +2428,246 @@ module crestone_dpd_tb;
      $display("%s: GRAM_BUSY for %0d cycles", name, length);
    endtask
  
@@ -360,15 +360,14 @@ index 8f10aa3..d41b57d 100644
 +    repeat (count) void'(push_sample(32'h0));
 +  endfunction
 +
-+  // Words in flight must be spaced exactly, so every marked slot is compared with its intended place
++  // Slot spacing of a marked sequence
 +  function automatic void check_place(string name, int id, int reference, int offset);
 +    if (id_slot[id] != id_slot[reference] + offset) begin
 +      fail(name, $sformatf("a word went in slot %0d, not in slot %0d of the sequence", id_slot[id], id_slot[reference] + offset));
 +    end
 +  endfunction
 +
-+  // CLEAR, a lead sample and the sample under test, then a read of STATUS well after the bit is set. The CLEAR
-+  // is a zero tap, so the lead sample sees no older one.
++  // One clip vector after a CLEAR
 +  task automatic clip_vector(string name, logic [31:0] lead, logic [31:0] sample, longint want_i, longint want_q,
 +                             bit clipped);
 +    logic [3:0][31:0] window = {64'h0, lead, sample};
@@ -407,7 +406,7 @@ index 8f10aa3..d41b57d 100644
 +    settle();
 +  endtask
 +
-+  // A clipped sample of input edge m, then reads of STATUS in slots m+14 and m+15 and the output cycle of each
++  // Setting edge against STATUS reads
 +  task automatic clip_timing();
 +    int sample_id;
 +    int early_id;
@@ -430,7 +429,7 @@ index 8f10aa3..d41b57d 100644
 +    settle();
 +  endtask
 +
-+  // A CLEAR in the slots around the one whose decode cycle ends with the setting edge
++  // CLEAR around the setting edge
 +  task automatic clip_clear(string name, int clear_offset, logic [15:0] first_read, logic [15:0] late_read);
 +    int sample_id;
 +    int clear_id;
@@ -451,8 +450,7 @@ index 8f10aa3..d41b57d 100644
 +    settle();
 +  endtask
 +
-+  // Command and empty slots after a large sample, where a sample slot would clip. The sample after each one
-+  // follows a zero tap and stays small.
++  // Command and empty slots after a large sample
 +  task automatic clip_other_slots();
 +    logic [31:0] peak = sample_word(20000, -20000);
 +    if (apply_clips({64'h0, peak, 32'h0}, echo_set()) != 1'b1 || apply_clips({96'h0, peak}, echo_set())) begin
@@ -497,8 +495,7 @@ index 8f10aa3..d41b57d 100644
 +    settle();
 +  endtask
 +
-+  // Random samples, empty slots, CLEARs and STATUS reads, which the bench copy of the bit checks. Only a slot
-+  // after a full-range sample can clip.
++  // Random traffic against the bench copy
 +  task automatic clip_random(int count);
 +    for (int i = 0; i < count; i++) begin
 +      int pick = $urandom_range(99);
@@ -517,7 +514,7 @@ index 8f10aa3..d41b57d 100644
 +    settle();
 +  endtask
 +
-+  // rst_dsp_n alone while clipped samples are in flight, with the ORx stream running and COMMIT_REFUSED set too
++  // rst_dsp_n alone with clips in flight
 +  task automatic clip_dsp_reset();
 +    logic [31:0] peak = sample_word(-20000, 20000);
 +    logic [15:0] value;
@@ -572,7 +569,7 @@ index 8f10aa3..d41b57d 100644
    // MAIN
    initial begin
      model_reset();
-@@ -2337,7 +2680,6 @@ module crestone_dpd_tb;
+@@ -2337,7 +2677,6 @@ module crestone_dpd_tb;
        "identity": test_identity();
        "config": test_config();
        "swap": test_swap();
@@ -580,7 +577,7 @@ index 8f10aa3..d41b57d 100644
        "workload": test_workload();
        "learn_basic": test_learn_basic();
        "learn_host": test_learn_host();
-@@ -2346,6 +2688,7 @@ module crestone_dpd_tb;
+@@ -2346,6 +2685,7 @@ module crestone_dpd_tb;
        "orx_faults": test_orx_faults();
        "reset_min": test_reset_min();
        "reset_solve": test_reset_solve();
