@@ -195,6 +195,10 @@ METAL_DIR = $(B)/metal
 $(BASE_FINAL_DEF): FORCE
 	$(MAKE) --no-print-directory ECO= BUILD_DIR=$(BASE_DIR) $@
 
+# The mask comparison needs the GDS of release 1.1 as well
+$(BASE_DIR)/final/$(DESIGN).gds: FORCE
+	$(MAKE) --no-print-directory ECO= BUILD_DIR=$(BASE_DIR) $@
+
 $(METAL_DIR)/inputs.sha: flow/metal_route.tcl flow/metal_splice.py flow/metal_final.tcl flow/scenes.tcl flow/timing_report.tcl \
     $(FLOW_COMMON) $(SDC_FILES) $(ECO_DIR)/connections.csv $(BASE_FINAL_DEF) FORCE
 	$(call input_hash,$(PLATFORM_DIR))
@@ -389,7 +393,7 @@ signoff:
 else
 signoff: signoff-layout
 
-signoff-layout: $(B)/synth/$(DESIGN).v $(B)/src/design.json
+signoff-layout: $(B)/synth/$(DESIGN).v $(B)/src/design.json $(BASE_DIR)/final/$(DESIGN).gds
 endif
 
 # The sign-off run has a line of its own, apart from the sub-make, because
