@@ -250,21 +250,21 @@ the plan.
      - Measured instead: +50.7 ps at FF on the routed change. A spare
        BUFx2 of island 45 stays free for a repair.
      - Metal-only stage report (run R15) and sign-off hold at FF
-       (run R16)
+       (run R17)
    * - E5
      - The setup budgets were rules of thumb, with a wire delay left out
        and one row measured against another endpoint.
      - medium
      - One row per branch, with the 1.1 slack, the new logic and the
        measured setup and hold.
-     - Metal-only stage report (R15) and sign-off slack (R16)
+     - Metal-only stage report (R15) and sign-off slack (R17)
    * - E6
      - Each rerouted net gets new wiring on all its old branches, whose
        paths had no budget.
      - low
      - The stage reports the worst path through every rerouted net in
        every scene. The worst is +51.7 ps (clear_cmd to COMMITS).
-     - Metal-only stage report (R15) and sign-off slack (R16)
+     - Metal-only stage report (R15) and sign-off slack (R17)
    * - E7
      - The plan counted twelve used spares, where the list has eleven.
      - low
@@ -275,7 +275,7 @@ the plan.
      - low
      - The bound is stated as 23 plus one net for each repair buffer and
        one for each further island. No repair was needed.
-     - Sign-off goals (R16)
+     - Sign-off goals (R17)
    * - E9
      - The record of the first routing trial names no change on V5, which
        suggests that V5 was not compared.
@@ -283,7 +283,7 @@ the plan.
      - That trial compared M6, M7 and V6 only. Later runs hold M6 to M9 and
        V5 to V8 in the frozen check, and every layer is compared between
        the two GDS files.
-     - Frozen check (R15, R16); make compare-masks (R16)
+     - Frozen check (R15, R17); make compare-masks (R17)
    * - E10
      - "Returns the bit exactly when n >= m+15" is false after a CLEAR.
      - low

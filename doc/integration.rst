@@ -11,8 +11,11 @@ specification.
 
 Figures that come from the layout are those of run R12 (commit d21de83),
 the layout that ``make signoff`` rebuilt from a clean checkout and signed
-off, and must be renewed on every new layout. The commands below read build/final as it
-stands and write the tables that the figures are taken from:
+off, and must be renewed on every new layout. Release 1.2 changes only
+wiring below M6 (section Spare cells), so the outline, pins, straps, scan
+chains and tree of R12 are those of release 1.2 as well. The commands
+below read build/final as it stands, or build/eco1/final with
+``ECO=eco1``, and write the tables that the figures are taken from:
 
 - ``make integration-figures``: outline, pins, supply straps, scan chains,
   and the insertion delays by way of the clock check

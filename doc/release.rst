@@ -1,6 +1,116 @@
 Release note
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 of Crestone-DPD adds the output clip flag, STATUS bit 8
+(TX_CLIPPED), and reads version 2 in PARAM. It is a metal-only change of
+the release 1.1 layout: eleven spare cells are rewired and no cell is
+added, removed, moved or resized. The 1.1 RTL, scripts and layout are
+kept, so ``make`` still rebuilds release 1.1, and the change is a patch
+(eco/eco1) and a scripted stage on the 1.1 database. From a clean checkout
+of commit bcf966f, ``make signoff SIGNOFF_LAYOUTS=eco1`` rebuilt the 1.1
+layout, built the change and passed it with the own checks (run R17), and
+``signoff run signoff/crestone_dpd_eco1.toml --release`` passed it on the
+same build (run R18). The views, the hold report
+(doc/hold_report_eco1.rst) and the mask comparison come from that build.
+Release 1.1 was not signed off again at this commit: its design, scripts
+and layout are unchanged, and the 1.1 final DEF that R17 rebuilt is
+byte-identical to that of R12. The run record is
+runs/r14_metal_change.rst.
+
+What changed since 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+- STATUS bit 8, TX_CLIPPED, is set when stage 15 saturates either part of
+  an output sample, by the edge that puts the sample on tx_out_data, and
+  is cleared by COMMAND.CLEAR and by the clk_dsp reset. The first STATUS
+  read that returns it is sampled 15 cycles after the clipped sample
+  (Crestone-DPD interface, section Registers).
+- PARAM reads 0x0208. Every other register, the latency of 16 cycles and
+  the throughput are as in 1.1.
+- The change uses two spare flops and nine spare gates in islands 33, 44
+  and 45, and 23 rerouted nets, routed on M2 to M5 with every other net
+  held. 8 masks change: V1, M2, V2, M3, V3, M4, V4 and M5. Every base
+  layer, M6, M7, V5 and V6 are those of 1.1.
+- The two new flops are not in a scan chain. Release 1.2 needs scan
+  patterns of its own, with them as non-scan cells (specification, section
+  Release 1.2 change).
+- The floorplan check reports spares as used and free by kind and accepts
+  exactly the listed ones; the cell and hold checks count used spares as
+  design cells.
+
+Figures
+~~~~~~~
+
+All figures of release 1.2 are of the layout of R17; the comparison with release 1.1 is
+in the run record (runs/r14_metal_change.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+   * - Setup, worst (func, SS)
+     - +24.5 ps
+     - +24.5 ps
+   * - Hold, worst at SS / TT / FF (func; shift)
+     - +23.3 / +16.5 / +7.0 ps; +23.3 / +16.5 / +9.6 ps
+     - the same
+   * - New paths, setup at SS and hold at FF (flow's extraction)
+     - at least +51.0 ps and +50.7 ps
+     -
+   * - Cells added, removed, moved, resized; nets rerouted
+     - 0, 0, 0, 0; 23 (bound 23)
+     -
+   * - Masks changed
+     - V1, M2, V2, M3, V3, M4, V4, M5
+     -
+   * - Spare cells used, free (tie cells included)
+     - 11, 1,534
+     - 0, 1,545
+   * - Insertion at SS, latest sink, clk_dsp / clk_slv / clk_orx
+     - 317.9 / 406.0 / 202.5 ps (extracted from the DEF)
+     - 312.3 / 401.0 / 199.1 ps
+   * - Skew at SS, clk_dsp / clk_slv / clk_orx
+     - 37.1 / 35.8 / 9.2 ps (extracted from the DEF)
+     - 35.4 / 35.6 / 8.5 ps
+   * - Hold buffers
+     - 1.44% of the design's standard-cell area
+     - 1.45%
+   * - Router and deck violations
+     - 0
+     - 0
+   * - Static IR drop, power (estimates)
+     - 1.02%, 128.6 mW
+     - 1.02%, 128.6 mW
+   * - Mutants, coverage
+     - 29 of 30 and 19 of 20, 99.3% of lines and 98.0% of branches
+     - 29 of 30 and 19 of 20, 99.2% and 98.0%
+
+The clock figures of the two columns come from different extractions of
+the same tree. Release 1.1's SPEF was extracted by its final stage from
+the database, the change's from its DEF. Extracting the 1.1 DEF in the
+same way gives exactly the change's figures, and the sign-off command,
+which extracts both from the DEF, gives clock arrivals within 0.03 ps.
+
+Known weaknesses and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.1 stand, except that the spares are now used and the
+procedure of a metal-only change has been run once. In addition:
+
+- clip_out and status[8] are not scan-testable, and the capture of
+  page_value_q[8] at offset STATUS must be masked by ATPG. The change is
+  covered by the functional sequence in the specification.
+- The sign-off RTL comparison of the change leaves 3,421 compare points to
+  random cycles (3,420 in 1.1).
+- The mask comparison counts M1 as redrawn, not changed: its merged
+  geometry is equal, but the sign-off frozen check sees new VIA12 shapes
+  on it, so M1 is not among the held layers.
+
 Release 1.1
 -----------
 

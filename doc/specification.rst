@@ -409,8 +409,10 @@ Spare cells
 Each front-end SoC places eight copies of the block, so a functional fix
 after tape-out that needs only metal masks saves the base layers of every
 die. The block therefore carries spare cells for metal-only changes. They
-are not part of the design's function: no spare drives a net, and every
-cell count of these documents gives them apart.
+are not part of the design's function until a change uses them: in
+release 1.1 no spare drives a net, and every cell count of these documents
+gives the free spares apart. Release 1.2 uses eleven (section Release 1.2
+change).
 
 Islands stand on a grid over the core, inserted after placement and its
 repairs and before the clock tree. The grid has ceil(core / 16.2 um)
@@ -495,7 +497,9 @@ count, so the set per island stays small.
   on, since the tree builder must first connect them.
 - The floorplan check reports the spares by kind and island and the
   largest register-to-island distance, and fails on a missing island, a
-  spare output that drives a net, or an input off its island's tie.
+  spare output that drives a net, or an input off its island's tie. For a
+  change it reports the spares as used and free by kind, and accepts only
+  the spares of the change's connection list, wired as listed.
 
 Release 1.2 change
 ------------------

@@ -44,3 +44,8 @@ short record beside it. Figures come from the reports of the run named.
      - r11_spares_scan_en.rst
      - Spare-cell islands and the scan_en tree; make signoff from a clean
        checkout and the release run of release 1.1: SIGNOFF PASS
+   * - R14 to R18
+     - r14_metal_change.rst
+     - The release 1.2 metal-only change: the choice of nets that keeps M6
+       and M7, the recorded figures, make signoff of the change from a clean
+       checkout and its release run

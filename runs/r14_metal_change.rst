@@ -124,3 +124,100 @@ M7, V5 and V6 are unchanged.
 Hold needed no repair. The shortest new path, status[8] through one
 OAI21 into page_value_q[8], holds by 50.7 ps at FF, which answers the
 review's doubt about it (design review, item E4).
+
+R16: recording the change's figures
+-----------------------------------
+
+The change's configuration, signoff/crestone_dpd_eco1.toml, had no rows
+in runs/signoff.csv. Two partial runs with --record on the working build
+at commit 4c2ef8f wrote them: every check but the function group
+(24 passed), then bench, coverage, mutants and gate simulation (4 passed).
+Mutants caught 29 of 30 and 19 of 20, with the two survivors of release
+1.1, and coverage reached 99.25% of lines and 97.96% of branches on the
+patched RTL. The default draw of mutants contains none of the new logic,
+so 37 mutants of it were planted by hand in a copy of the patched RTL and
+run through all twelve bench runs: 36 failed a run, several only the clip
+run. The survivor ignores bit 21 of the shifted sum, which no input can
+reach at K = 8, since the shifted sum stays within +-2^20.
+
+R17: make signoff of the change from a clean checkout
+-----------------------------------------------------
+
+``make signoff SIGNOFF_LAYOUTS=eco1 SIGNOFF_FLAGS=--record`` ran in a
+clean clone of bcf966f with an empty build. It rebuilt the 1.1 layout,
+whose final DEF is byte-identical to that of R12, patched and synthesized
+the sources, and ran the metal-only stage, whose DEF is byte-identical to
+that of R15. The sign-off gave SIGNOFF PASS, 29 checks passed and the
+lock compared, and added the row tx_latency_spread_cycles, which the
+partial runs of R16 could not give.
+
+::
+
+   PASS  frozen       14 of 14 items passed
+   PASS  goals        10 of 10 items passed
+   figures: ... setup_slack_ns=0.024537 hold_slack_ns=0.007013 tx_latency_spread_cycles=0
+   SIGNOFF PASS crestone_dpd_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The own checks passed: clocks (0 misses), hold (share 1.44%), cells (SLVT
+13.01%, 1,534 free spares), scan shift, four-state reset, crossing
+sources and the floorplan check at all three stages. The mask comparison
+failed, because the change's build had made the 1.1 DEF but not the 1.1
+GDS:
+
+::
+
+   compare_masks: error: cannot read build/final/crestone_dpd.gds: no such file
+
+Commit 1b15935 makes the 1.1 GDS a prerequisite of the change's
+sign-off. With that Makefile, the 1.1 GDS was built in the same clone and
+``make compare-masks ECO=eco1`` was run on the R17 build.
+
+Clock figures of the own check against R12 (SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - R12 insertion, skew
+     - R17 insertion, skew
+     - 1.1 DEF extracted as the change
+   * - clk_dsp
+     - 312.3, 35.4 ps
+     - 317.9, 37.1 ps
+     - 317.9, 37.1 ps
+   * - clk_slv
+     - 401.0, 35.6 ps
+     - 406.0, 35.8 ps
+     - 406.0, 35.8 ps
+   * - clk_orx
+     - 199.1, 8.5 ps
+     - 202.5, 9.2 ps
+     - 202.5, 9.2 ps
+
+The change's SPEF is extracted from its DEF, release 1.1's by its final
+stage from the database. The last column is the unchanged 1.1 DEF read
+and extracted by the same commands as the change (func, SS only), so the
+difference is the extraction input, not the tree. The sign-off command's
+own extraction gives clock arrivals of R12 and R15 within 0.03 ps.
+
+On the R17 build with 1b15935, the mask comparison read the two GDS files
+in 29 s:
+
+::
+
+   redrawn, same geometry: 19/0 M1 drawing
+   masks changed: 8 of 39 layers: 20/0 M2 drawing, 21/0 V1 drawing, 25/0 V2 drawing,
+     30/0 M3 drawing, 35/0 V3 drawing, 40/0 M4 drawing, 45/0 V4 drawing, 50/0 M5 drawing
+
+``make views ECO=eco1`` and ``make hold-report ECO=eco1 RUN=R17`` ran on
+the same build. Every view was read back (six timing models of 204 pins,
+the LEF with 81% of each supply pin free of M7, the netlist with each
+mode's SDC and the SPEF, worst hold 17.0 ps at TT, and the GDS), and the
+hold report (doc/hold_report_eco1.rst) finds no failing endpoint and a
+hold-buffer share of 1.44%.
+
+Not run: the sign-off of release 1.1 at this commit (its design, scripts
+and layout are unchanged, and R12 and R13 stand for it), a whole CI run
+after the bench patch (the CI steps of the change passed one by one on the
+working build), and the whole make signoff in a single call, which was
+split by SIGNOFF_LAYOUTS to fit the time of the release.

@@ -29,4 +29,5 @@ crestone_dpd_eco1,power_mw,128.642
 crestone_dpd_eco1,setup_slack_ns,0.024537
 crestone_dpd_eco1,synth_cells,91790
 crestone_dpd_eco1,timed_endpoints,79086
+crestone_dpd_eco1,tx_latency_spread_cycles,0
 crestone_dpd_eco1,wire_length_um,616227

@@ -7,57 +7,71 @@ four taps, K = 8 of 24 kernels selected) to one sample per clock, and learns
 its coefficients in the background by indirect learning: it captures the
 observed PA output, accumulates the Gram matrix on a divided clock and
 solves it by a binary32 Cholesky factorization. The block holds about
-92,000 synthesized cells (101,485 after layout), 14 register-file macros
-and 1,545 spare cells for metal-only changes.
+92,000 synthesized cells (101,496 after layout, eleven of them spare cells
+used by the release 1.2 change), 14 register-file macros and 1,534 free
+spare cells for metal-only changes.
 
-![Placed and routed layout, spare-cell islands outlined in white](doc/layout.png)
+![Placed and routed layout of release 1.1, spare-cell islands outlined in white; release 1.2 adds 558 um of wiring on M2 to M5](doc/layout.png)
 
-**Status.** Release 1.1, signed off at commit d21de83. `make signoff` from
-a clean checkout of that commit rebuilt the layout and gave SIGNOFF PASS
-(run R12, 28 checks passed, the rest not applicable, the lock compared),
-the project's own checks (`make checks`) passed on it, and `signoff run
-signoff/crestone_dpd.toml --release` on the same build gave SIGNOFF PASS
-(run R13). Release 1.1 adds 103 islands of spare cells for metal-only
-changes, times scan_en in shift mode, and states what each mode times of a
-capture cycle; the RTL, the synthesized netlist and the outline are those
-of release 1.0 (commit 355688c, runs R09 and R10). RTL is frozen at
-4721d3e with one later change from the closure review: the hold registers
-of the clk_dsp to clk_slv crossing with their load-phase flop and
-assertions (design review, item L1). [signoff/pending](signoff/pending) is
-empty. `signoff` is the sign-off command installed on the build machine;
-the tools behind synthesis, layout, simulation and equivalence are named in
+**Status.** Release 1.2, signed off at commit bcf966f. It adds the
+output clip flag (STATUS bit 8, TX_CLIPPED) and reads version 2 in PARAM,
+as a metal-only change of the release 1.1 layout made with eleven spare
+cells: no cell is added, removed, moved or resized, and 8 masks change
+(V1, M2 to M5 and V2 to V4). The 1.1 RTL, scripts and layout are kept, and
+`make` still rebuilds release 1.1. The change is a patch and a connection
+list in [eco/eco1](eco/eco1) and the metal-only stage in flow/, built with
+`make ECO=eco1`. From a clean checkout of that commit, `make signoff
+SIGNOFF_LAYOUTS=eco1` rebuilt the 1.1 layout (its final DEF byte-identical
+to that of R12), built the change and gave SIGNOFF PASS with the own
+checks passing (run R17), and `signoff run signoff/crestone_dpd_eco1.toml
+--release` on the same build gave SIGNOFF PASS (run R18). Release 1.1
+itself stands on its own runs (R12 and R13), since its design, scripts
+and rebuilt layout are unchanged; the sign-off of 1.1 was not run again at
+this commit. Later commits change only comments of the bench patch,
+documents and run records. [signoff/pending](signoff/pending) is empty.
+`signoff` is the sign-off command installed on the build machine; the
+tools behind synthesis, layout, simulation and equivalence are named in
 [tools/](tools/README.rst).
 
 ## Targets
 
+The figures are those of the release 1.2 layout; release 1.1's are in the
+[release note](doc/release.rst).
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_dsp, clk_slv, clk_orx at frequency, setup | no violation | +24.5 ps worst (func, SS) | sign-off slack, R12 |
-| Hold, func, SS / TT / FF | no violation | +23.3 / +16.5 / +7.0 ps | sign-off slack, R12 |
-| Hold, shift, SS / TT / FF | no violation | +23.3 / +16.5 / +9.6 ps | sign-off slack, R12 |
-| scan_en in shift mode, SS / TT / FF | no violation | setup +2,821.9 / +3,180.3 / +3,380.0 ps, hold +98.9 / +72.1 / +50.8 ps | make integration-figures, R12 |
-| Hold buffers | at most 7% of cell area | 1.45% (218.0 um2) | make checks, R12 |
-| Skew per domain (SS) | at most 60 ps | clk_dsp 35.4, clk_slv 35.6, clk_orx 8.5 ps | make checks, R12 |
-| Insertion delay (SS), latest sink | 380 / 450 / 380 ps | clk_dsp 312.3, clk_slv 401.0, clk_orx 199.1 ps | make checks, R12 |
-| TX latency, spread over runs | at most 17 cycles, spread 0 | 16 cycles, spread 0 | bench, R12 |
-| Throughput | 1 sample a cycle | 1.0 | bench workload, R12 |
-| Outline | die 28,550 to 28,565 um2, 3:2 | 206.982 x 137.970 um (28,557 um2), 1.5002 | sign-off goals, make checks, R12 |
-| Starting utilization | 66% | 66.58% on the frozen outline | make checks, R12 |
-| SLVT share | at most 25% of cells | 13.01% of the design's cells | make checks, R12 |
-| Spare cells | every register within 12 um of an island; 0.5% to 2% of cell area | 103 islands, 11.1 um at most; 1,545 cells, 192.2 um2 (1.26%) | make check-floorplan, make checks, R12 |
-| Signal layers | M1 to M7 | M2 to M7 routed, 0 violations | sign-off routing, R12 |
-| Static IR drop | at most 2% per rail | 1.02% (7.16 mV), estimate | sign-off ir, R12 |
-| Power (workload, TT) | none | 128.6 mW, estimate | sign-off power, R12 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants, R12 |
-| Coverage | 90% lines and branches | 99.2% lines, 98.0% branches | sign-off coverage, R12 |
+| clk_dsp, clk_slv, clk_orx at frequency, setup | no violation | +24.5 ps worst (func, SS) | sign-off slack, R17 |
+| Hold, func, SS / TT / FF | no violation | +23.3 / +16.5 / +7.0 ps | sign-off slack, R17 |
+| Hold, shift, SS / TT / FF | no violation | +23.3 / +16.5 / +9.6 ps | sign-off slack, R17 |
+| Metal-only change | no cell added, removed, moved or resized; M6, M7 and their vias held | 0, 0, 0, 0; M6 to M9 and V5 to V8 unchanged | sign-off frozen, R17 |
+| Nets rerouted | at most 23 (specification) | 23 | sign-off goals, R17 |
+| Masks changed | base layers, M6, M7 and their vias unchanged | V1, M2, V2, M3, V3, M4, V4, M5 | make compare-masks ECO=eco1, R17 |
+| Spare cells | listed ones used, the rest tied | 11 used, 1,534 free (tie cells included) | make check-floorplan ECO=eco1, R17 |
+| Hold buffers | at most 7% of cell area | 1.44% (218.0 um2) | make checks ECO=eco1, R17 |
+| Skew per domain (SS) | at most 60 ps | clk_dsp 37.1, clk_slv 35.8, clk_orx 9.2 ps | make checks ECO=eco1, R17 |
+| Insertion delay (SS), latest sink | 380 / 450 / 380 ps | clk_dsp 317.9, clk_slv 406.0, clk_orx 202.5 ps | make checks ECO=eco1, R17 |
+| TX latency, spread over runs | at most 17 cycles, spread 0 | 16 cycles, spread 0 | bench, R17 |
+| Throughput | 1 sample a cycle | 1.0 | bench workload, R17 |
+| Outline | die 28,550 to 28,565 um2, 3:2 | 206.982 x 137.970 um (28,557 um2), 1.5002 | sign-off goals, make checks, R17 |
+| SLVT share | at most 25% of cells | 13.01% of the design's cells | make checks ECO=eco1, R17 |
+| Signal layers | M1 to M7 | M2 to M7 routed, 0 violations | sign-off routing, R17 |
+| Static IR drop | at most 2% per rail | 1.02% (7.16 mV), estimate | sign-off ir, R17 |
+| Power (workload, TT) | none | 128.6 mW, estimate | sign-off power, R17 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants, R17 |
+| Coverage | 90% lines and branches | 99.3% lines, 98.0% branches | sign-off coverage, R17 |
 
-Every figure comes from the layout that run R12 rebuilt from a clean
-checkout of commit d21de83 and judged, and that R13 judged again with the
-release bars. Cell counts and areas give the spare cells apart: the design
-has 101,485 cells of 15,085.9 um2 besides them. Figures that involve the
-register-file macros rest on their typical-only timing view and an assumed
-macro power, and are estimates. The known weaknesses are listed in the
-[release note](doc/release.rst); release 1.0's figures are kept there.
+Every figure comes from the layout that run R17 rebuilt from a clean
+checkout of commit bcf966f and judged, and that R18 judged again with the release bars. Cell counts
+give the free spare cells apart; the eleven used spares count among the
+design's cells. Figures that involve the register-file macros rest on
+their typical-only timing view and an assumed macro power, and are
+estimates. The skew and insertion of the own clock check are read from
+the change's SPEF, which is extracted from its DEF, and are 0.7 to 5.6 ps
+above release 1.1's, which was extracted from the final database.
+Extracting the 1.1 DEF in the same way gives exactly the change's figures,
+and the sign-off command's own extraction gives clock arrivals within
+0.03 ps of release 1.1, so the clock tree did not move (run record R14 to
+R18). The known weaknesses are listed in the [release note](doc/release.rst).
 
 ## Documents
 
@@ -65,8 +79,8 @@ macro power, and are estimates. The known weaknesses are listed in the
 - [Interface](doc/interface.rst): ports, registers, number formats, behaviour
 - [Design review](doc/design_review.rst): the review findings and what covers them
 - [Integration notes](doc/integration.rst): views, placement, clocks, scan, power
-- [Hold report](doc/hold_report.rst): hold by corner, mode and clock pair, hold buffers (generated)
-- [Release note](doc/release.rst): what releases 1.1 and 1.0 contain, their figures and known weaknesses
+- [Hold report](doc/hold_report_eco1.rst): hold by corner, mode and clock pair, hold buffers, of release 1.2 (generated; [release 1.1](doc/hold_report.rst))
+- [Release note](doc/release.rst): what releases 1.2, 1.1 and 1.0 contain, their figures and known weaknesses
 - [Run records](runs/README.rst): the runs that decided something
 - [Tools](tools/README.rst): the tools behind synthesis, layout, simulation and equivalence
 
@@ -88,9 +102,14 @@ in [tools/README.rst](tools/README.rst), all installed on the build machine.
 | `make check-floorplan` | Outline, macros, pins, spare islands and routing layers at the floorplan, place and final stages |
 | `make equiv` | The project's own equivalence proof of RTL and final netlist, then its bad case |
 | `make checks` | The project's own checks on the final layout |
-| `make signoff` | The layout if needed, the whole sign-off run, then the project's own checks |
+| `make signoff` | Release 1.1 and then the release 1.2 change: for each, the layout if needed, the whole sign-off run and the project's own checks (`SIGNOFF_LAYOUTS=base` or `eco1` for one) |
 | `make checks-bad` | Each own check on its planted bad case, which it must fail |
 | `make ci` | The test command that CI runs |
+| `make <target> ECO=eco1` | The same target on the release 1.2 change, in build/eco1: `src` and `synth` (the patched sources and their synthesis), `final` (the metal-only stage and GDS), `signoff`, `checks`, `check-floorplan`, `compare-masks`, `views`, `hold-report`, `integration-figures`, `equiv` |
 
 Each stage reruns only when the content of its inputs changes. CI runs
-`bash .ci/run`, which installs its packages and calls `make ci`.
+`bash .ci/run`, which installs its packages and calls `make ci`. For the
+change, CI applies the patches and runs the lock, design, bench, mutants
+and coverage checks of its configuration; its layout, the frozen check,
+the rest of its sign-off, its own checks and the mask comparison run only
+in `make signoff`.
