@@ -11,7 +11,9 @@ added, removed, moved or resized. The 1.1 RTL, scripts and layout are
 kept, so ``make`` still rebuilds release 1.1, and the change is a patch
 (eco/eco1) and a scripted stage on the 1.1 database. From a clean checkout
 of commit bcf966f, ``make signoff SIGNOFF_LAYOUTS=eco1`` rebuilt the 1.1
-layout, built the change and passed it with the own checks (run R17), and
+layout, built the change and passed it (run R17), with every own check but
+the mask comparison, which needed the Makefile fix of commit 1b15935 and
+then passed on the same build, and
 ``signoff run signoff/crestone_dpd_eco1.toml --release`` passed it on the
 same build (run R18). The views, the hold report
 (doc/hold_report_eco1.rst) and the mask comparison come from that build.

@@ -22,13 +22,16 @@ cells: no cell is added, removed, moved or resized, and 8 masks change
 list in [eco/eco1](eco/eco1) and the metal-only stage in flow/, built with
 `make ECO=eco1`. From a clean checkout of that commit, `make signoff
 SIGNOFF_LAYOUTS=eco1` rebuilt the 1.1 layout (its final DEF byte-identical
-to that of R12), built the change and gave SIGNOFF PASS with the own
-checks passing (run R17), and `signoff run signoff/crestone_dpd_eco1.toml
---release` on the same build gave SIGNOFF PASS (run R18). Release 1.1
+to that of R12), built the change and gave SIGNOFF PASS (run R17). Its own
+checks passed but the mask comparison, which found no 1.1 GDS in that
+build. Commit 1b15935 makes the change's sign-off build it, and the
+comparison then passed on the same build. `signoff run
+signoff/crestone_dpd_eco1.toml --release` on that build gave SIGNOFF PASS
+(run R18). Release 1.1
 itself stands on its own runs (R12 and R13), since its design, scripts
 and rebuilt layout are unchanged; the sign-off of 1.1 was not run again at
 this commit. Later commits change only comments of the bench patch,
-documents and run records. [signoff/pending](signoff/pending) is empty.
+that Makefile rule, documents and run records. [signoff/pending](signoff/pending) is empty.
 `signoff` is the sign-off command installed on the build machine; the
 tools behind synthesis, layout, simulation and equivalence are named in
 [tools/](tools/README.rst).
