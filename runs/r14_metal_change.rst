@@ -221,3 +221,15 @@ and layout are unchanged, and R12 and R13 stand for it), a whole CI run
 after the bench patch (the CI steps of the change passed one by one on the
 working build), and the whole make signoff in a single call, which was
 split by SIGNOFF_LAYOUTS to fit the time of the release.
+
+R18: the release run
+--------------------
+
+``signoff run signoff/crestone_dpd_eco1.toml --release`` on the R17 build
+compared the figures with the rows that R16 and R17 recorded:
+
+::
+
+   PASS  frozen       14 of 14 items passed
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS crestone_dpd_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -15,3 +15,4 @@ R14,2026-12-24,043d0b2,metal-only change trial (frozen equiv structure rtl),8,10
 R15,2026-12-24,043d0b2,metal-only change trial (signoff --only layout logic timing),8,101496,15087,66.58,24.5,,,0,7.0,0,0,"nets with M2 to M5 wiring only; SIGNOFF PARTIAL 21 passed; frozen 14 of 14 with M6-M9 V5-V8 held; 8 masks changed; 0 cells added removed moved resized"
 R16,2026-12-24,4c2ef8f,signoff --record --only (eco1 on the working build),8,101496,15087,66.58,24.5,,,0,7.0,0,0,"two partial runs that recorded the rows of crestone_dpd_eco1 in runs/signoff.csv; every check passed"
 R17,2026-12-24,bcf966f,signoff (make signoff SIGNOFF_LAYOUTS=eco1 from a clean checkout),8,101496,15087,66.58,24.5,,,0,7.0,0,0,"SIGNOFF PASS, 29 passed, lock compared; 1.1 and change DEFs byte-identical to R12 and R15; own checks pass but compare-masks (no 1.1 GDS, fixed in 1b15935, then 8 masks changed)"
+R18,2026-12-24,bcf966f,signoff --release (eco1; R17 build),8,101496,15087,66.58,24.5,,,0,7.0,0,0,"SIGNOFF PASS with the release bars, 30 passed, record compared"
