@@ -217,10 +217,13 @@ hold report (doc/hold_report_eco1.rst) finds no failing endpoint and a
 hold-buffer share of 1.44%.
 
 Not run: the sign-off of release 1.1 at this commit (its design, scripts
-and layout are unchanged, and R12 and R13 stand for it), a whole CI run
-after the bench patch (the CI steps of the change passed one by one on the
-working build), and the whole make signoff in a single call, which was
+and layout are unchanged, and R12 and R13 stand for it), and the whole make signoff in a single call, which was
 split by SIGNOFF_LAYOUTS to fit the time of the release.
+
+CI: ``.ci/run`` on a fresh clone of 9bddab3, with HOME unset, passed all
+8 steps in about 27 minutes (ci-function 211 s, ci-eco1 235 s, final
+295 s, ci-early 285 s, check-floorplan 3 s, check-floorplan-bad 2 s,
+ci-layout 378 s, equiv 209 s).
 
 R18: the release run
 --------------------
