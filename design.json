@@ -68,7 +68,6 @@
       "+test=identity",
       "+test=config",
       "+test=swap",
-      "+test=symbols",
       "+test=workload",
       "+test=learn_basic",
       "+test=learn_sweep +orx_phase_ps=1700",
@@ -76,7 +75,8 @@
       "+test=learn_reject",
       "+test=orx_faults",
       "+test=reset_min",
-      "+test=reset_solve +orx_phase_ps=900"
+      "+test=reset_solve +orx_phase_ps=900",
+      "+test=clip"
     ]
   },
   "spec": "doc/interface.rst",

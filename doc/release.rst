@@ -1,6 +1,22 @@
 Release note
 ============
 
+Main after release 1.2
+----------------------
+
+The release 1.2 change is folded into the RTL: the patches of eco/eco1
+(RTL, model, bench and case files) are applied to rtl/, model/, tb/,
+tests/cases and design.json, so the TX_CLIPPED logic is synthesized with
+the rest and every spare cell is free again. The change's own build (the
+patches, its sign-off configuration, the metal-only stage and
+``make ECO=eco1``) is retired from main. PARAM still reads 0x0208.
+
+- Release 1.1: commit d21de83, ``make signoff`` from a clean checkout
+  (runs R12 and R13).
+- Release 1.2: commit bcf966f, ``make signoff SIGNOFF_LAYOUTS=eco1`` from
+  a clean checkout, then ``signoff run signoff/crestone_dpd_eco1.toml
+  --release`` (runs R17 and R18); commits up to 5fed26d add records only.
+
 Release 1.2
 -----------
 

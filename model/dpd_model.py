@@ -3,7 +3,7 @@ LATENCY = 16
 GUARD_SLOTS = 12
 
 ID_VALUE = 0xD7C1
-VERSION = 1
+VERSION = 2
 
 # STATUS BITS
 COMMIT_REFUSED = 0x01
@@ -14,6 +14,7 @@ RESULT_REJECTED = 0x10
 FIFO_RESTART = 0x20
 CAPTURE_ABORTED = 0x40
 RESULT_COMMITTED = 0x80
+TX_CLIPPED = 0x100
 
 # COMMAND BITS
 CMD_COMMIT = 0x1
@@ -87,13 +88,22 @@ def select(cands, sel):
 
 
 # APPLY
-def apply_kernels(kern, coef):
+def apply_sums(kern, coef):
+    """Both parts after rounding and shift, before stage 15 saturates them."""
     si = 0
     sq = 0
     for (a, b), (p, q) in zip(kern, coef):
         si += p * a - q * b
         sq += p * b + q * a
-    return (sat16((si + 2048) >> 12), sat16((sq + 2048) >> 12))
+    return ((si + 2048) >> 12, (sq + 2048) >> 12)
+
+
+def clipped(sums):
+    return any(part != sat16(part) for part in sums)
+
+
+def apply_kernels(kern, coef):
+    return tuple(sat16(part) for part in apply_sums(kern, coef))
 
 
 def apply_set(taps, sel, coef):
@@ -171,6 +181,9 @@ class TxModel:
         self.symbol_length = 0
         self.symbol_index = 0
         self.period_changed = False
+
+        # slots in which a clipped sample sets TX_CLIPPED
+        self.clip_slots = []
 
         # solver requests by slot
         self.requests = {}
@@ -402,6 +415,9 @@ class TxModel:
         """One input slot; returns (valid, flag, data) of its output slot."""
         self.boundary = self._timer()
         self.swapped = False
+        while self.clip_slots and self.clip_slots[0] <= self.slot:
+            self.status |= TX_CLIPPED
+            self.clip_slots.pop(0)
         if self.boundary and self.pending:
             self.active = 1 - self.active
             self.pending = 0
@@ -414,7 +430,11 @@ class TxModel:
 
         if is_sample:
             bank = self.banks[self.active]
-            result = (1, 0, pack_sample(apply_set(self.taps, bank.sel, bank.coef)))
+            sums = apply_sums(select(candidates(self.taps), bank.sel), bank.coef)
+            # TX_CLIPPED is set by the edge that puts the sample on tx_out, one slot before its output slot.
+            if clipped(sums):
+                self.clip_slots.append(self.slot + LATENCY - 1)
+            result = (1, 0, pack_sample(tuple(sat16(part) for part in sums)))
         elif valid:
             op = (data >> 30) & 3
             address = (data >> 16) & 0x3FFF

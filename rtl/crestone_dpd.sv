@@ -44,6 +44,7 @@ module crestone_dpd #(
   logic [K-1:0][31:0]    tx_kern;
   logic                  tx_kern_index;
   logic [31:0]           tx_y;
+  logic                  tx_clip;
   logic [31:0]           dac_sample;
   logic                  dac_valid_unused;
 
@@ -185,6 +186,7 @@ module crestone_dpd #(
     .sample_out             (tx_sample),
     .index_out              (tx_index),
     .y_in                   (tx_y),
+    .clip_in                (tx_clip),
     .dac_out                (dac_sample),
     .dac_valid              (dac_valid_unused),
     .sel_bank0              (sel_bank0),
@@ -247,7 +249,8 @@ module crestone_dpd #(
     .index_in (tx_kern_index),
     .coef0    (coef_bank0),
     .coef1    (coef_bank1),
-    .y_out    (tx_y)
+    .y_out    (tx_y),
+    .clip_out (tx_clip)
   );
 
   // ORX PATH

@@ -7,7 +7,8 @@ module dpd_apply #(
   input  logic               index_in,
   input  logic [K-1:0][27:0] coef0,
   input  logic [K-1:0][27:0] coef1,
-  output logic [31:0]        y_out
+  output logic [31:0]        y_out,
+  output logic               clip_out
 );
 
   localparam int GROUP      = 4;
@@ -152,8 +153,16 @@ module dpd_apply #(
     end
   endfunction
 
+  function automatic logic saturates(input logic [SUM_WIDTH-13:0] shifted);
+    logic [SUM_WIDTH-28:0] top;
+
+    top = shifted[SUM_WIDTH-13:15];
+    return !(&top || !(|top));
+  endfunction
+
   always_ff @(posedge clk) begin
     y_out <= {saturate(si_shifted_q), saturate(sq_shifted_q)};
+    clip_out <= saturates(si_shifted_q) || saturates(sq_shifted_q);
   end
 
 endmodule

@@ -50,6 +50,7 @@ package dpd_tb_pkg;
   localparam int FIFO_RESTART      = 5;
   localparam int CAPTURE_ABORTED   = 6;
   localparam int RESULT_COMMITTED  = 7;
+  localparam int TX_CLIPPED        = 8;
 
   // STATE BITS
   localparam int PENDING      = 0;
@@ -144,8 +145,9 @@ package dpd_tb_pkg;
     return {sat16(ki), sat16(kq)};
   endfunction
 
-  // taps[0] is the sample of the slot, taps[t] the one t slots earlier
-  function automatic logic [31:0] apply_set(logic [3:0][31:0] taps, coef_set_t set);
+  // taps[0] is the sample of the slot, taps[t] the one t slots earlier. Both parts come after rounding and
+  // shift, before stage 15 saturates them.
+  function automatic void apply_sums(logic [3:0][31:0] taps, coef_set_t set, output longint part_si, output longint part_sq);
     longint sum_i = 0;
     longint sum_q = 0;
     for (int k = 0; k < LANES; k++) begin
@@ -160,7 +162,30 @@ package dpd_tb_pkg;
         sum_q += p * b + q * a;
       end
     end
-    return {sat16((sum_i + 2048) >>> 12), sat16((sum_q + 2048) >>> 12)};
+    part_si = (sum_i + 2048) >>> 12;
+    part_sq = (sum_q + 2048) >>> 12;
+  endfunction
+
+  function automatic logic [31:0] apply_set(logic [3:0][31:0] taps, coef_set_t set);
+    longint part_si;
+    longint part_sq;
+    apply_sums(taps, set, part_si, part_sq);
+    return {sat16(part_si), sat16(part_sq)};
+  endfunction
+
+  function automatic bit clips16(longint value);
+    return value > 32767 || value < -32768;
+  endfunction
+
+  function automatic bit apply_clips(logic [3:0][31:0] taps, coef_set_t set);
+    longint part_si;
+    longint part_sq;
+    apply_sums(taps, set, part_si, part_sq);
+    return clips16(part_si) || clips16(part_sq);
+  endfunction
+
+  function automatic logic [31:0] sample_word(longint i, longint q);
+    return {16'(i), 16'(q)};
   endfunction
 
   function automatic longint magnitude2(logic [31:0] sample);

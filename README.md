@@ -13,25 +13,20 @@ spare cells for metal-only changes.
 
 ![Placed and routed layout of release 1.1, spare-cell islands outlined in white; release 1.2 adds 558 um of wiring on M2 to M5](doc/layout.png)
 
-**Status.** Release 1.2, signed off at commit bcf966f. It adds the
-output clip flag (STATUS bit 8, TX_CLIPPED) and reads version 2 in PARAM,
-as a metal-only change of the release 1.1 layout made with eleven spare
-cells: no cell is added, removed, moved or resized, and 8 masks change
-(V1, M2 to M5 and V2 to V4). The 1.1 RTL, scripts and layout are kept, and
-`make` still rebuilds release 1.1. The change is a patch and a connection
-list in [eco/eco1](eco/eco1) and the metal-only stage in flow/, built with
-`make ECO=eco1`. From a clean checkout of that commit, `make signoff
-SIGNOFF_LAYOUTS=eco1` rebuilt the 1.1 layout (its final DEF byte-identical
-to that of R12), built the change and gave SIGNOFF PASS (run R17). Its own
-checks passed but the mask comparison, which found no 1.1 GDS in that
-build. Commit 1b15935 makes the change's sign-off build it, and the
-comparison then passed on the same build. `signoff run
-signoff/crestone_dpd_eco1.toml --release` on that build gave SIGNOFF PASS
-(run R18). Release 1.1
-itself stands on its own runs (R12 and R13), since its design, scripts
-and rebuilt layout are unchanged; the sign-off of 1.1 was not run again at
-this commit. Later commits change only comments of the bench patch,
-that Makefile rule, documents and run records. [signoff/pending](signoff/pending) is empty.
+**Status.** Main now holds release 1.2's function as ordinary RTL: the
+TX_CLIPPED logic of the 1.2 change (STATUS bit 8, PARAM 0x0208) is part of
+rtl/, model/, tb/ and tests/cases, and the metal-only build of that change
+is retired. Release 2.0, clock gating for power on the same outline, is
+in progress on this function; until it is signed off, the figures below
+are those of release 1.2. Both earlier releases stay reproducible from
+their commits:
+
+| Release | Commit | Rebuild and sign-off from a clean checkout | Runs |
+|---|---|---|---|
+| 1.1 | d21de83 | `make signoff` | R12, R13 (`--release`) |
+| 1.2 | bcf966f (records up to 5fed26d) | `make signoff SIGNOFF_LAYOUTS=eco1` | R17, R18 (`--release`) |
+
+[signoff/pending](signoff/pending) is empty.
 `signoff` is the sign-off command installed on the build machine; the
 tools behind synthesis, layout, simulation and equivalence are named in
 [tools/](tools/README.rst).
@@ -82,7 +77,7 @@ R18). The known weaknesses are listed in the [release note](doc/release.rst).
 - [Interface](doc/interface.rst): ports, registers, number formats, behaviour
 - [Design review](doc/design_review.rst): the review findings and what covers them
 - [Integration notes](doc/integration.rst): views, placement, clocks, scan, power
-- [Hold report](doc/hold_report_eco1.rst): hold by corner, mode and clock pair, hold buffers, of release 1.2 (generated; [release 1.1](doc/hold_report.rst))
+- [Hold report](doc/hold_report.rst): hold by corner, mode and clock pair, hold buffers (generated; release 1.2's is doc/hold_report_eco1.rst at commit 5fed26d)
 - [Release note](doc/release.rst): what releases 1.2, 1.1 and 1.0 contain, their figures and known weaknesses
 - [Run records](runs/README.rst): the runs that decided something
 - [Tools](tools/README.rst): the tools behind synthesis, layout, simulation and equivalence
@@ -105,14 +100,9 @@ in [tools/README.rst](tools/README.rst), all installed on the build machine.
 | `make check-floorplan` | Outline, macros, pins, spare islands and routing layers at the floorplan, place and final stages |
 | `make equiv` | The project's own equivalence proof of RTL and final netlist, then its bad case |
 | `make checks` | The project's own checks on the final layout |
-| `make signoff` | Release 1.1 and then the release 1.2 change: for each, the layout if needed, the whole sign-off run and the project's own checks (`SIGNOFF_LAYOUTS=base` or `eco1` for one) |
+| `make signoff` | The layout if needed, the whole sign-off run and the project's own checks |
 | `make checks-bad` | Each own check on its planted bad case, which it must fail |
 | `make ci` | The test command that CI runs |
-| `make <target> ECO=eco1` | The same target on the release 1.2 change, in build/eco1: `src` and `synth` (the patched sources and their synthesis), `final` (the metal-only stage and GDS), `signoff`, `checks`, `check-floorplan`, `compare-masks`, `views`, `hold-report`, `integration-figures`, `equiv` |
 
 Each stage reruns only when the content of its inputs changes. CI runs
-`bash .ci/run`, which installs its packages and calls `make ci`. For the
-change, CI applies the patches and runs the lock, design, bench, mutants
-and coverage checks of its configuration; its layout, the frozen check,
-the rest of its sign-off, its own checks and the mask comparison run only
-in `make signoff`.
+`bash .ci/run`, which installs its packages and calls `make ci`.
