@@ -228,7 +228,163 @@ is shaped as follows.
 - Tree roots, and the first buffer behind each gate, are BUFx16f. The tree
   uses BUFx12 and BUFx8 only and aims at 55 ps edges at SS, which is under
   the 60 ps clock-pin limit at TT and saves one level.
-- Each macro clock pin (25 fF) has a BUFx12 of its own.
+- Each macro clock pin (25 fF) has a BUFx12 of its own, or its own clock
+  gate where it is gated (section Clock gating).
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 2.0 gates the clocks of macros and register banks whose contents
+do not change, on the function of release 1.2. The power report of release
+1.2 on the workload (learning idle) showed about 38 mW spent on clocking
+macros and registers that hold their value: the five history and target
+RAMs (3.97 mW each, for a write clock that ticks every cycle), the delay
+RAM (7.95 mW, both clocks), and the registers of the ORx pipeline,
+u_config and u_capture.
+
+Every gate is a dpd_clock_gate (the kit's ICG cell), written in the RTL.
+The rules are:
+
+- Each enable is one register of the gated clock's domain, so the gate's
+  latch sees a settled level and the enable path is a single register to
+  the gate.
+- A gate opens for every edge at which a register behind it could load a
+  new value, so the function is exactly that of release 1.2. Where the load
+  condition itself is not a register, the gate uses a register that covers
+  it and the registers keep their own load enables.
+- Each gate clocks one macro port, or at least 32 register bits.
+- Each gate's test enable is scan_en.
+
+The synthesis tool's clock-gating inference was tried at a minimum of 16
+bits. It gated 1,614 bits, most of them in the ORx FIFO, whose write enables
+come from the orx_valid port, and left u_config's enables ungated as late at
+the synthesis estimate. It is not used: the enables would not be registers,
+and the flow would have to wire the inferred gates' test enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Loads
+     - Enable
+     - Saving on the workload
+   * - u_capture/u_history_ram[i].u_wcg, u_target_wcg
+     - clk_dsp
+     - wclk of history RAM i and of the target RAM
+     - row_we_q, the RAMs' write enable
+     - 19.9 mW (5 x 3.97)
+   * - u_capture/u_history_ram[i].u_rcg, u_target_rcg
+     - gram_clk (clk_slv behind u_gram_cg)
+     - rclk of the same RAMs
+     - hist_re, the Gram engine's read enable
+     - none (gram_clk is stopped); saves in learning runs
+   * - u_capture/u_delay_wcg
+     - clk_dsp
+     - wclk of the delay RAM
+     - line_we_q, high every other cycle
+     - about 2 mW
+   * - u_capture/u_delay_rcg
+     - clk_dsp
+     - rclk of the delay RAM
+     - pipe_enable
+     - about 4 mW
+   * - u_orx_cg
+     - clk_dsp
+     - u_orx_align, u_orx_basis, u_orx_xbar: 2,526 registers
+     - pipe_enable
+     - about 4.6 mW
+   * - u_capture/u_row_cg
+     - clk_dsp
+     - row, energy and delay-line read registers of u_capture: 660
+     - pipe_enable
+     - about 1.2 mW
+   * - u_config/u_bank_cg
+     - clk_dsp
+     - live and host sets, scalar and symbol registers: 972
+     - bank_enable
+     - about 1.8 mW
+   * - u_config/u_stage_cg
+     - clk_dsp
+     - solver staging set: 280
+     - stage_enable
+     - about 0.5 mW
+   * - u_config/u_read_cg
+     - clk_dsp
+     - read stage A registers: 198
+     - command_slot_q
+     - about 0.4 mW
+   * - u_config/u_answer_stage[s].u_cg, s = 3 to 15
+     - clk_dsp
+     - answer stage s: 32 each, 416 in all
+     - command_pipe[s-1]
+     - about 0.8 mW
+
+The register figures assume 1.8 uW of clock-pin power a register at TT
+(28.4 mW for 15,597 registers in release 1.2), and the tree below the
+closed gates saves a share of the 8.8 mW of clock buffers on top. We expect
+the workload to come out near 92 mW, against the goal of 109 mW.
+
+The gates u_gram_cg, u_solver_cg and u_gram_store/u_ram_cg are those of
+release 1.x. Their enables are an OR of registers of the clk_slv domain
+(busy flags, the held history flag and the clk_slv reset) and are kept as
+they are. The Gram engine and the solver are already stopped while idle,
+so their register banks are not gated further.
+
+Enables
+~~~~~~~
+
+- pipe_enable is a copy of capture_busy, set in reset. A capture starts at
+  the edge that sets capture_busy and takes its first row 14 cycles later,
+  once every tap at the crossbar output comes from samples aligned with the
+  latched gain. Every register that a row reads (ORx pipeline, delay-line
+  read pipeline, row and energy registers) and the delay RAM's read port
+  thus need only the edges from the one after start to the end of the
+  energy check, and capture_busy is high from start to that end. A FIFO
+  restart aborts the capture and clears capture_busy with it.
+- The history and target RAMs are written only at edges where row_we_q is
+  high, and the delay RAM where line_we_q is high, so each write clock
+  passes exactly the write edges. The history read clocks pass the edges
+  where hist_re is high, the only ones that read.
+- bank_enable is set in reset, and otherwise follows a command in the input
+  slot, solver_staged or res_req_q. A live set, host set, scalar or symbol
+  register loads only one edge after a command slot (command_slot_q) or
+  with solver_staged high, and solver_staged rises only after res_req_q.
+- stage_enable is a copy of res_req_q, set in reset. The staging set loads
+  only while res_req_q is high.
+- Read stage A loads in the decode cycle of a command, when command_slot_q
+  is high, and answer stage s only when command_pipe[s-1] shows a command
+  moving into it. The output register takes the answer only with
+  command_pipe[15].
+
+Energy sums, the delay line's write side and its bypass taps stay on the
+free clock: they must keep running between captures, since a capture can
+start in any cycle and reads up to 255 samples back.
+
+Test and reset
+~~~~~~~~~~~~~~
+
+In shift every gate is open through scan_en. In the capture cycle scan_en
+is low and each gate follows its enable register, which scan has loaded, so
+the test program must treat a gated register's capture as conditional on
+that register (integration notes, section Scan). pipe_enable, bank_enable
+and stage_enable are set by the synchronous reset, so their gates open from
+the second edge in reset and the registers behind the bank and staging gates
+take their reset values. The gates of the RAMs, the read stage and the
+answer stages stay shut in reset; nothing behind them has a reset.
+
+Layout
+~~~~~~
+
+- A gate that clocks one macro port takes the place of that port's clock
+  buffer of release 1.x: it is off the tree while the tree is built, then
+  fed from the net above the leaf buffer nearest to the macro, placed beside
+  the macro's pin edge and sized (ICGx2, x3 or x4, SLVT) so that the macro is
+  clocked about 25 ps ahead of its leaf flops, as in release 1.x.
+- Every other gate is moved to the middle of its registers before the tree
+  is built, and the tree is built through it.
+- The outline, pins, macro places, power grid and spare islands are those
+  of release 1.x.
 
 Resets
 ------
@@ -246,8 +402,8 @@ stay out of the scan chains.
   with a known phase. The clk_slv reset is released on the third clk_slv edge
   after the divider restarts, so every clk_slv flop sees at least two edges
   in reset (design review R7).
-- Every clock gate is forced open while its domain is in reset, so gated
-  flops are reset too.
+- The gates of flops with a reset are forced open while their domain is in
+  reset, so gated flops are reset too (section Clock gating).
 - rst_orx_n needs 4 clk_orx cycles: enough for its synchronizer to assert
   and for every write-side flop to see a clock edge in reset. The FIFO's
   clear handshake then restarts the reader whatever the phase.
@@ -266,23 +422,26 @@ Memories
    * - u_capture/u_delay_ram
      - fakeregfile_128x64
      - 1
-     - clk_dsp
-     - clk_dsp
+     - clk_dsp through u_delay_wcg
+     - clk_dsp through u_delay_rcg
    * - u_capture/u_history_ram[i]
      - fakeregfile_128x64
      - K/2 = 4
-     - clk_dsp
-     - clk_slv
+     - clk_dsp through u_wcg
+     - clk_slv through u_gram_cg and u_rcg
    * - u_capture/u_target_ram
      - fakeregfile_128x64
      - 1
-     - clk_dsp
-     - clk_slv
+     - clk_dsp through u_target_wcg
+     - clk_slv through u_gram_cg and u_target_rcg
    * - u_gram_store/u_gram_ram[j]
      - fakeregfile_64x64
      - K = 8
-     - clk_slv
-     - clk_slv
+     - clk_slv through u_ram_cg
+     - clk_slv through u_ram_cg
+
+In release 1.x the history and target RAMs were already read on the clock
+behind u_gram_cg, and the delay RAM's two ports ran on the free clk_dsp.
 
 The kit ships no usable model of these macros, so the project has its own
 (rtl/macros), and every figure that rests on their typical-only Liberty is
@@ -743,7 +902,7 @@ Hold budget
 ~~~~~~~~~~~
 
 Hold buffers may take at most 7% of the standard-cell area, about 980 um2
-at 14,000 um2 of cells, or some 13,000 HB1xp67 cells of 0.058 um2. The
+at 14,000 um2 of cells, or some 16,900 HB1xp67 cells of 0.058 um2. The
 expected consumers are the clk_dsp to clk_slv paths (clk_slv lands behind),
 the macro inputs at FF (50 ps hold) and the scan shift paths.
 

@@ -88,6 +88,8 @@ module crestone_dpd #(
   logic                  capture_discarded;
   logic                  capture_aborted;
   logic                  capture_handed;
+  logic                  pipe_enable;
+  logic                  orx_pipe_clk;
 
   // History ownership and read port
   logic                  hist_full;
@@ -177,6 +179,7 @@ module crestone_dpd #(
   dpd_config #(.K(K)) u_config (
     .clk                    (clk_dsp_root),
     .rst_n                  (rst_dsp_sync_n),
+    .test_enable            (scan_en),
     .tx_in_data             (tx_in_data),
     .tx_in_valid            (tx_in_valid),
     .tx_in_flag             (tx_in_flag),
@@ -267,8 +270,17 @@ module crestone_dpd #(
     .restart      (fifo_restart)
   );
 
+  // The ORx pipeline runs only for a capture. The capture waits for it to
+  // fill before it takes rows, so stale contents are never read.
+  dpd_clock_gate u_orx_cg (
+    .clk         (clk_dsp_root),
+    .enable      (pipe_enable),
+    .test_enable (scan_en),
+    .gclk        (orx_pipe_clk)
+  );
+
   dpd_orx_align u_orx_align (
-    .clk        (clk_dsp_root),
+    .clk        (orx_pipe_clk),
     .sample_in  (fifo_sample),
     .valid_in   (fifo_valid),
     .gain_i     (gain_lat_i),
@@ -280,7 +292,7 @@ module crestone_dpd #(
   // The ORx valid rides the bank index through basis and crossbar. Both
   // crossbar banks carry the latched selection, so the index picks nothing.
   dpd_basis u_orx_basis (
-    .clk       (clk_dsp_root),
+    .clk       (orx_pipe_clk),
     .sample_in (orx_aligned),
     .index_in  (orx_aligned_valid),
     .cand_out  (orx_cand),
@@ -289,7 +301,7 @@ module crestone_dpd #(
   );
 
   dpd_crossbar #(.K(K)) u_orx_xbar (
-    .clk       (clk_dsp_root),
+    .clk       (orx_pipe_clk),
     .cand_in   (orx_cand),
     .index_in  (orx_cand_valid),
     .sel0      (sel_lat),
@@ -304,6 +316,7 @@ module crestone_dpd #(
     .clk               (clk_dsp_root),
     .rst_n             (rst_dsp_sync_n),
     .clk_slv           (gram_clk),
+    .test_enable       (scan_en),
     .learn_en          (learn_en),
     .target_delay      (target_delay),
     .gain_i            (gain_i),
@@ -323,6 +336,7 @@ module crestone_dpd #(
     .gain_lat_q        (gain_lat_q),
     .sel_lat           (sel_lat),
     .capture_busy      (capture_busy),
+    .pipe_enable       (pipe_enable),
     .capture_discarded (capture_discarded),
     .capture_aborted   (capture_aborted),
     .capture_handed    (capture_handed),

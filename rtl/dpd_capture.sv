@@ -5,6 +5,7 @@ module dpd_capture #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   clk_slv,
+  input  logic                   test_enable,
 
   // REGISTERS AND EVENTS
   input  logic                   learn_en,
@@ -30,6 +31,7 @@ module dpd_capture #(
   output logic [15:0]            gain_lat_q,
   output logic [K-1:0][4:0]      sel_lat,
   output logic                   capture_busy,
+  output logic                   pipe_enable,
   output logic                   capture_discarded,
   output logic                   capture_aborted,
   output logic                   capture_handed,
@@ -74,6 +76,7 @@ module dpd_capture #(
   logic                  start;
   logic                  take_row;
   logic                  check_pass;
+  logic                  busy_next;
 
   // Delay line
   logic [7:0]            slot_q;
@@ -123,13 +126,36 @@ module dpd_capture #(
   assign check_pass = 16'(energy_target_q >> 7) >= floor_target
                       && 16'(energy_orx_q >> 7) >= floor_orx;
 
+  always_comb begin
+    busy_next = capture_busy;
+    case (state_q)
+      CAPTURE_IDLE:   if (start) busy_next = 1'b1;
+      CAPTURE_SETTLE: if (fifo_restart) busy_next = 1'b0;
+      CAPTURE_ROWS:   if (fifo_restart) busy_next = 1'b0;
+      CAPTURE_CHECK:  if (count_q == 5'(ENERGY_LAG)) busy_next = 1'b0;
+      default: ;
+    endcase
+  end
+
+  // The pipeline gate opens in reset and then follows capture_busy. A
+  // capture reads the ORx pipeline, the delay line and the row registers
+  // only from the edge after start, which is the first edge it passes.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_busy <= 1'b0;
+      pipe_enable  <= 1'b1;
+    end else begin
+      capture_busy <= busy_next;
+      pipe_enable  <= busy_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q           <= CAPTURE_IDLE;
       count_q           <= '0;
       row_q             <= '0;
       hist_full         <= 1'b0;
-      capture_busy      <= 1'b0;
       capture_discarded <= 1'b0;
       capture_aborted   <= 1'b0;
       capture_handed    <= 1'b0;
@@ -142,8 +168,7 @@ module dpd_capture #(
           count_q <= '0;
           row_q   <= '0;
           if (start) begin
-            state_q      <= CAPTURE_SETTLE;
-            capture_busy <= 1'b1;
+            state_q <= CAPTURE_SETTLE;
           end
         end
 
@@ -151,7 +176,6 @@ module dpd_capture #(
           count_q <= count_q + 5'd1;
           if (fifo_restart) begin
             state_q         <= CAPTURE_IDLE;
-            capture_busy    <= 1'b0;
             capture_aborted <= 1'b1;
           end else if (count_q == 5'(SETTLE - 1)) begin
             state_q <= CAPTURE_ROWS;
@@ -162,7 +186,6 @@ module dpd_capture #(
           count_q <= '0;
           if (fifo_restart) begin
             state_q         <= CAPTURE_IDLE;
-            capture_busy    <= 1'b0;
             capture_aborted <= 1'b1;
           end else if (take_row) begin
             row_q <= row_q + 7'd1;
@@ -175,7 +198,6 @@ module dpd_capture #(
         CAPTURE_CHECK: begin
           count_q <= count_q + 5'd1;
           if (count_q == 5'(ENERGY_LAG)) begin
-            capture_busy <= 1'b0;
             if (check_pass) begin
               state_q        <= CAPTURE_OWNED;
               hist_full      <= 1'b1;
@@ -219,6 +241,35 @@ module dpd_capture #(
   assign hist_sel   = sel_lat;
   assign hist_epoch = epoch_q;
 
+  // CLOCK GATES
+  // Each RAM port is clocked only in the cycles that write or read it.
+  logic row_clk;
+  logic delay_wclk;
+  logic delay_rclk;
+  logic target_wclk;
+  logic target_rclk;
+
+  dpd_clock_gate u_row_cg (
+    .clk         (clk),
+    .enable      (pipe_enable),
+    .test_enable (test_enable),
+    .gclk        (row_clk)
+  );
+
+  dpd_clock_gate u_delay_wcg (
+    .clk         (clk),
+    .enable      (line_we_q),
+    .test_enable (test_enable),
+    .gclk        (delay_wclk)
+  );
+
+  dpd_clock_gate u_delay_rcg (
+    .clk         (clk),
+    .enable      (pipe_enable),
+    .test_enable (test_enable),
+    .gclk        (delay_rclk)
+  );
+
   // DELAY LINE
   // slot_q numbers the slots since reset, so samples pair up at even slots.
   // age_q saturates at 255 and marks targets older than the reset as zero,
@@ -248,7 +299,7 @@ module dpd_capture #(
   // slot m + D - 3, so that the pair of m was written one edge before.
   assign line_sample = slot_q + 8'd3 - delay_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_clk) begin
     line_raddr_q  <= line_sample[7:1];
     line_high_q   <= {line_high_q[0], line_sample[0]};
     line_zero_q   <= {line_zero_q[0], 9'(delay_q) > 9'(age_q) + 9'd3};
@@ -256,11 +307,11 @@ module dpd_capture #(
   end
 
   dpd_sram_128x64 u_delay_ram (
-    .wclk  (clk),
+    .wclk  (delay_wclk),
     .we    (line_we_q),
     .waddr (line_waddr_q),
     .wdata (line_wdata_q),
-    .rclk  (clk),
+    .rclk  (delay_rclk),
     .re    (1'b1),
     .raddr (line_raddr_q),
     .rdata (line_rdata)
@@ -287,31 +338,62 @@ module dpd_capture #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_clk) begin
     row_addr_q   <= row_q;
     row_kern_q   <= orx_kern;
     row_target_q <= target;
   end
 
   for (genvar i = 0; i < K/2; i++) begin : u_history_ram
+    logic wclk;
+    logic rclk;
+
+    dpd_clock_gate u_wcg (
+      .clk         (clk),
+      .enable      (row_we_q),
+      .test_enable (test_enable),
+      .gclk        (wclk)
+    );
+
+    dpd_clock_gate u_rcg (
+      .clk         (clk_slv),
+      .enable      (hist_re),
+      .test_enable (test_enable),
+      .gclk        (rclk)
+    );
+
     dpd_sram_128x64 u_sram (
-      .wclk  (clk),
+      .wclk  (wclk),
       .we    (row_we_q),
       .waddr (row_addr_q),
       .wdata ({row_kern_q[2*i+1], row_kern_q[2*i]}),
-      .rclk  (clk_slv),
+      .rclk  (rclk),
       .re    (hist_re),
       .raddr (hist_raddr),
       .rdata (hist_rdata[i])
     );
   end
 
+  dpd_clock_gate u_target_wcg (
+    .clk         (clk),
+    .enable      (row_we_q),
+    .test_enable (test_enable),
+    .gclk        (target_wclk)
+  );
+
+  dpd_clock_gate u_target_rcg (
+    .clk         (clk_slv),
+    .enable      (hist_re),
+    .test_enable (test_enable),
+    .gclk        (target_rclk)
+  );
+
   dpd_sram_128x64 u_target_ram (
-    .wclk  (clk),
+    .wclk  (target_wclk),
     .we    (row_we_q),
     .waddr (row_addr_q),
     .wdata ({32'd0, row_target_q}),
-    .rclk  (clk_slv),
+    .rclk  (target_rclk),
     .re    (hist_re),
     .raddr (hist_raddr),
     .rdata (hist_rdata[K/2])
@@ -322,7 +404,7 @@ module dpd_capture #(
   // write register keeps a small load. A 16 by 16 square does not fit the
   // clk_dsp period, so one factor is split into nibbles (the top one signed)
   // and the products are summed over the next two stages.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_clk) begin
     orx_m2_q      <= {orx_m2_q[0], orx_m2};
     row_m2_q      <= orx_m2_q[1];
     energy_copy_q <= row_target_q;

@@ -4,6 +4,7 @@ module dpd_config #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
 
   input  logic [31:0]        tx_in_data,
   input  logic               tx_in_valid,
@@ -119,6 +120,51 @@ module dpd_config #(
     end
   end
 
+  // CLOCK GATES
+  // Each enable register opens its gate for the edge after any cycle in
+  // which its registers can load, and in reset. The set and scalar
+  // registers load only in a command slot or from the solver staging set.
+  // The staging set loads only while res_req_q is high, which follows
+  // res_req one edge late.
+  logic bank_enable;
+  logic stage_enable;
+  logic solver_staged;
+  logic res_req_q;
+  logic bank_clk;
+  logic stage_clk;
+  logic read_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_enable <= 1'b1;
+      stage_enable <= 1'b1;
+    end else begin
+      bank_enable <= (tx_in_valid && tx_in_flag) || solver_staged || res_req_q;
+      stage_enable <= slv_ready && res_req;
+    end
+  end
+
+  dpd_clock_gate u_bank_cg (
+    .clk         (clk),
+    .enable      (bank_enable),
+    .test_enable (test_enable),
+    .gclk        (bank_clk)
+  );
+
+  dpd_clock_gate u_stage_cg (
+    .clk         (clk),
+    .enable      (stage_enable),
+    .test_enable (test_enable),
+    .gclk        (stage_clk)
+  );
+
+  dpd_clock_gate u_read_cg (
+    .clk         (clk),
+    .enable      (command_slot_q),
+    .test_enable (test_enable),
+    .gclk        (read_clk)
+  );
+
   // COMMAND DECODE
   logic [1:0]  operation;
   logic [5:0]  page;
@@ -183,7 +229,7 @@ module dpd_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
       sym_len <= SYM_LEN_RST;
       sym_long <= SYM_LONG_RST;
@@ -260,7 +306,6 @@ module dpd_config #(
   logic        rejected_toggle_q;
   logic        aborted_toggle_prev;
   logic        rejected_toggle_prev;
-  logic        res_req_q;
   logic        solve_aborted;
   logic        result_rejected;
 
@@ -310,7 +355,7 @@ module dpd_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
       host_sel <= identity_sel;
       host_coef <= identity_coef;
@@ -332,7 +377,6 @@ module dpd_config #(
   // SOLVER REQUEST
   // The result is copied into the solver staging set first and decided on
   // a later cycle, so the commit copies from flops.
-  logic solver_staged;
   logic solver_decide;
   logic solver_match;
   logic solver_accept;
@@ -354,18 +398,24 @@ module dpd_config #(
   assign solver_drop = solver_decide && !solver_accept;
   assign commit_now = host_accept || solver_accept;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       solver_sel <= identity_sel;
       solver_coef <= identity_coef;
       solver_epoch <= '0;
+    end else if (res_req_q && !solver_staged && !res_ack) begin
+      solver_sel <= res_sel;
+      solver_coef <= res_coef;
+      solver_epoch <= res_epoch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       solver_staged <= 1'b0;
       res_ack <= 1'b0;
     end else begin
       if (res_req_q && !solver_staged && !res_ack) begin
-        solver_sel <= res_sel;
-        solver_coef <= res_coef;
-        solver_epoch <= res_epoch;
         solver_staged <= 1'b1;
       end
       if (solver_decide) begin
@@ -419,7 +469,7 @@ module dpd_config #(
   assign commit_coef = host_accept ? host_coef : solver_coef;
   assign free_sel = active_bank ? sel_bank0 : sel_bank1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
       sel_bank0 <= identity_sel;
       sel_bank1 <= identity_sel;
@@ -575,7 +625,7 @@ module dpd_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     page_value_q <= page_value;
     read_page_q <= page;
     read_word_q <= word_q;
@@ -625,10 +675,25 @@ module dpd_config #(
   // puts the sample on tx_out_data.
   assign tx_clipped = clip_in && sample_pipe[15];
 
-  always_ff @(posedge clk) begin
-    answer_pipe[3] <= answer;
-    for (int s = 4; s <= 15; s++) begin
-      answer_pipe[s] <= answer_pipe[s-1];
+  // Stage s loads only when a command moves into it
+  for (genvar s = 3; s <= 15; s++) begin : u_answer_stage
+    logic answer_clk;
+
+    dpd_clock_gate u_cg (
+      .clk         (clk),
+      .enable      (command_pipe[s-1]),
+      .test_enable (test_enable),
+      .gclk        (answer_clk)
+    );
+
+    if (s == 3) begin : u_first
+      always_ff @(posedge answer_clk) begin
+        answer_pipe[s] <= answer;
+      end
+    end else begin : u_next
+      always_ff @(posedge answer_clk) begin
+        answer_pipe[s] <= answer_pipe[s-1];
+      end
     end
   end
 
