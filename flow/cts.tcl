@@ -39,6 +39,31 @@ foreach inst [$block getInsts] {
   }
 }
 
+# MACRO CLOCK GATES
+# A gate that clocks one macro port alone stands in for that macro's clock
+# buffer: it is taken off its clock net while the trees are built and then
+# fed near a leaf buffer like the buffers below. As an ordinary sink it would
+# clock its macro a gate delay after the flops around it.
+set macro_gates {}
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  lappend macro_gates [list $inst $clock_pin [[$clock_pin getNet] getName] [lindex $loads 0]]
+  $clock_pin disconnect
+}
+puts "macro clock gates off the tree: [llength $macro_gates]"
+
 # DIVIDER
 # The clk_slv divider is clocked from the clk_dsp root net itself, ahead of
 # the clk_dsp tree, so that the clk_slv tree starts as early as it can.
@@ -101,9 +126,10 @@ foreach inst [$block getInsts] {
 # The placer puts a clock gate beside its enable logic, and the tree behind
 # it starts there: the Gram gate stood 35 um from its registers, which cost
 # 20 ps of trunk wire at SS. Each gate moves to the middle of its registers.
+set macro_gate_names [lmap entry $macro_gates {[lindex $entry 0] getName}]
 set moved_gates {}
 foreach inst [$block getInsts] {
-  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+  if {![regexp {^ICG} [[$inst getMaster] getName]] || [lsearch -exact $macro_gate_names [$inst getName]] >= 0} {
     continue
   }
   set sum_x 0.0
@@ -234,7 +260,8 @@ proc leaf_buffers {root_net} {
         set output [[$inst findITerm Y] getNet]
         set drives_flops 0
         foreach load [$output getITerms] {
-          if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} {
+          if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"
+              && ![regexp {^ICG} [[[$load getInst] getMaster] getName]]} {
             set drives_flops 1
           }
         }
@@ -301,11 +328,47 @@ dict for {key iterms} $macro_groups {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   if {$nearest ne ""} {
-    lappend macro_leads [list $buffer $nearest [lindex $iterms 0]]
+    lappend macro_leads [list $buffer $nearest [lindex $iterms 0] A $macro_clock_buffer_sizes]
   }
   incr macro_buffers
 }
 puts "macro clock pins: [llength $macro_clock_pins], on $macro_buffers buffers of their own"
+
+# The macro gates go where a macro buffer would, fed the same way
+foreach entry $macro_gates {
+  lassign $entry gate clock_pin net_name macro_pin
+  set net [$block findNet $net_name]
+  set target $net
+  set nearest ""
+  set best_distance 1e30
+  lassign [$macro_pin getAvgXY] found pin_x pin_y
+  foreach buffer [leaf_buffers $net] {
+    set box [$buffer getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set target [[$buffer findITerm A] getNet]
+      set nearest $buffer
+    }
+  }
+  $clock_pin connect $target
+
+  set macro_box [[$macro_pin getInst] getBBox]
+  set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+  set gate_master [$gate getMaster]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - $halo - [$gate_master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $halo}]
+  }
+  set y [expr {min($pin_y, [[$block getCoreArea] yMax] - [$gate_master getHeight])}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  if {$nearest ne ""} {
+    lappend macro_leads [list $gate $nearest $macro_pin CLK $macro_gate_sizes]
+  }
+}
+puts "macro clock gates fed beside their leaf buffers: [llength $macro_gates]"
 
 foreach entry $divider_pins {
   lassign $entry iterm net_name
@@ -332,8 +395,8 @@ proc clock_arrival {iterm} {
 }
 set moved 0
 foreach entry $macro_leads {
-  lassign $entry buffer leaf macro_pin
-  set feed [[$buffer findITerm A] getNet]
+  lassign $entry buffer leaf macro_pin input_pin sizes
+  set feed [[$buffer findITerm $input_pin] getNet]
   set candidates [list $feed]
   set net $feed
   while {1} {
@@ -348,9 +411,9 @@ foreach entry $macro_leads {
   set best_master [$buffer getMaster]
   set best_error 1e30
   foreach net $candidates {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
-    foreach master_name $macro_clock_buffer_sizes {
+    [$buffer findITerm $input_pin] disconnect
+    [$buffer findITerm $input_pin] connect $net
+    foreach master_name $sizes {
       $buffer swapMaster [[ord::get_db] findMaster $master_name]
       estimate_parasitics -placement
       set lead [expr {[clock_arrival [$leaf findITerm Y]] - [clock_arrival $macro_pin]}]
@@ -362,8 +425,8 @@ foreach entry $macro_leads {
       }
     }
   }
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $best
+  [$buffer findITerm $input_pin] disconnect
+  [$buffer findITerm $input_pin] connect $best
   $buffer swapMaster $best_master
   if {$best ne $feed} {
     incr moved
@@ -371,7 +434,7 @@ foreach entry $macro_leads {
 }
 estimate_parasitics -placement
 foreach entry $macro_leads {
-  lassign $entry buffer leaf macro_pin
+  lassign $entry buffer leaf macro_pin input_pin sizes
   set lead [expr {[clock_arrival [$leaf findITerm Y]] - [clock_arrival $macro_pin]}]
   puts [format "macro clock lead %s: %.1f ps" [[$macro_pin getInst] getName] $lead]
 }

@@ -61,6 +61,7 @@ set clock_max_slew 55         ;# ps at SS, under the 60 ps clock-pin limit at TT
 set macro_clock_buffer BUFx12_ASAP7_75t_R
 set macro_clock_buffer_sizes {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set macro_clock_lead 25.0      ;# ps at SS, macros clocked ahead of their leaf flops
+set macro_gate_sizes {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL}
 
 # ROUTE
 set signal_layers M2-M7
@@ -71,7 +72,7 @@ set route_setup_margin 5.0     ;# ps on global routes
 set route_hold_margin 5.0      ;# ps on global routes
 
 # ECO
-set eco_setup_margin 3.0       ;# ps on extracted wires
+set eco_setup_margin 20.0      ;# ps on extracted wires, for the sign-off margin over release 1.2
 set eco_hold_margin 4.0        ;# ps on extracted wires
 set eco_slew_margin 10         ;# percent of each slew limit
 
