@@ -30,8 +30,19 @@ foreach island [lsort [array names islands]] {
   puts $stream [format "island_%s %.3f %.3f %.3f %.3f" $island {*}[lmap value $islands($island) \
     {expr {double($value) / $dbu}}]]
 }
+
+# CLOCK GATES
+set gates 0
+foreach inst [$block getInsts] {
+  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    puts $stream [format "gate_%d %.3f %.3f %.3f %.3f" $gates {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+      {expr {double($value) / $dbu}}]]
+    incr gates
+  }
+}
 close $stream
-puts "picture: [array size islands] spare islands"
+puts "picture: [array size islands] spare islands, $gates clock gates"
 
 # Supply straps and pin labels would hide the cells at this size. The image
 # covers the die exactly, so that um map to pixels in proportion.

@@ -7,6 +7,7 @@ import pya
 source = pya.QImage(source_png)
 outline = None
 islands = []
+gates = []
 with open(boxes) as stream:
     for line in stream:
         fields = line.split()
@@ -15,6 +16,8 @@ with open(boxes) as stream:
         name, values = fields[0], [float(value) for value in fields[1:]]
         if name == "die":
             outline = values
+        elif name.startswith("gate_"):
+            gates.append(values)
         else:
             islands.append(values)
 if outline is None or not islands:
@@ -33,6 +36,17 @@ for x0, y0, x1, y1 in islands:
     left = (x0 - die_x0) * scale - margin
     top = (die_y1 - y1) * scale - margin
     painter.drawRect(pya.QRectF(left, top, (x1 - x0) * scale + 2 * margin, (y1 - y0) * scale + 2 * margin))
+
+# Clock gates as filled discs, large enough to survive the averaging
+pen = pya.QPen(pya.QColor(0, 0, 0))
+pen.setWidth(3)
+painter.setPen(pen)
+painter.setBrush(pya.QBrush(pya.QColor(255, 0, 255)))
+radius = 14
+for x0, y0, x1, y1 in gates:
+    centre_x = ((x0 + x1) / 2 - die_x0) * scale
+    centre_y = (die_y1 - (y0 + y1) / 2) * scale
+    painter.drawEllipse(pya.QPointF(centre_x, centre_y), radius, radius)
 painter.end()
 
 width = int(target_width)
@@ -40,4 +54,4 @@ scaled = source.scaledToWidth(width, pya.Qt.SmoothTransformation)
 scaled = scaled.convertToFormat(pya.QImage.Format_Indexed8, pya.Qt.ThresholdDither)
 if not scaled.save(target_png, "PNG", 9):
     raise RuntimeError("cannot write " + target_png)
-print(f"picture_scale: {len(islands)} spare islands outlined, {target_png} at {scaled.width()} x {scaled.height()}")
+print(f"picture_scale: {len(islands)} spare islands outlined, {len(gates)} clock gates marked, {target_png} at {scaled.width()} x {scaled.height()}")
