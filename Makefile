@@ -238,11 +238,14 @@ CHECK_MODES = func shift
 CHECK_CORNERS = SS TT FF
 REPORT_DIR ?= $(B)/reports
 CHECK_PERTURB ?=
-CHECK_ENV = CHECK_REPORT_DIR=$(REPORT_DIR) $(if $(CHECK_PERTURB),CHECK_PERTURB=$(CHECK_PERTURB))
-CHECKS = check-clocks check-hold check-cells check-scan check-reset check-crossings check-floorplan
+# The timing checks read the sign-off run's extraction of each corner
+CHECK_SPEF_DIR ?= $(B)/signoff/$(DESIGN)/parasitics
+CHECK_ENV = CHECK_REPORT_DIR=$(REPORT_DIR) CHECK_SPEF_DIR=$(CHECK_SPEF_DIR) $(if $(CHECK_PERTURB),CHECK_PERTURB=$(CHECK_PERTURB))
+CHECKS = check-clocks check-hold check-cells check-scan check-reset check-crossings check-floorplan check-gating
 export LIBS_SS LIBS_TT LIBS_FF MACRO_LIBS
 
 include tools/checks.mk
+include tools/gating.mk
 
 .PHONY: signoff signoff-layout checks checks-bad hold-report integration-figures integration-figures-bad $(CHECKS) $(addsuffix -bad,$(CHECKS))
 
@@ -297,6 +300,14 @@ check-clocks-bad:
 	fi
 	@grep "MISS .*clk_orx skew" $(B)/reports/clocks_bad.log || { tail -20 $(B)/reports/clocks_bad.log; exit 1; }
 	@echo "clock_report failed on the late clk_orx sink, as it must"
+	@if $(MAKE) --no-print-directory check-clocks REPORT_DIR=$(B)/reports/bad \
+	    CHECK_PERTURB=tests/cases/clock_gate_bad.tcl > $(B)/reports/clock_gates_bad.log 2>&1; then \
+	  echo "clock_report passed a macro gate on the wrong branch and an open gate enable"; exit 1; \
+	fi
+	@grep "MISS .*gate chain of u_capture/u_delay_ram/u_macro/wclk" $(B)/reports/clock_gates_bad.log \
+	  && grep "MISS .*u_config/u_read_cg/u_cell enable has no setup check" $(B)/reports/clock_gates_bad.log \
+	  || { tail -20 $(B)/reports/clock_gates_bad.log; exit 1; }
+	@echo "clock_report failed on the misplaced macro gate and the open enable, as it must"
 
 check-hold-bad:
 	@mkdir -p $(B)/reports/bad
@@ -418,7 +429,7 @@ include tools/equiv.mk
 # CI
 # Every step is timed. A failed step does not stop the later ones, except the
 # flow itself, on which all later steps depend.
-CI_STEPS ?= ci-function final ci-early check-floorplan check-floorplan-bad ci-layout equiv
+CI_STEPS ?= ci-function check-gating check-gating-bad final ci-early check-floorplan check-floorplan-bad ci-layout equiv
 
 .PHONY: ci ci-function ci-early ci-layout
 

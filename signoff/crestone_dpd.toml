@@ -110,7 +110,23 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from one clock tree to another"
 
+# EXTRA BENCH
+# Reset values, an ORx gap inside the rows of a capture, staged and
+# rejected solver results and a clean STATUS after a reset, through the
+# ports, for the registers and enables behind the clock gates
+[[extra_bench]]
+top = "crestone_dpd_gate_tb"
+files = ["tb/dpd_tb_pkg.sv", "tests/gating/crestone_dpd_gate_tb.sv"]
+plusargs = ["+test=gated_state"]
+
 # MUTANTS
+# Survivors in the clock gating change only when clocks tick. A test enable
+# of a gate stuck at 1 or inverted leaves that gate open while scan_en is low,
+# and the lockstep check of the gates (make check-gating) fails on it,
+# because the gate then never closes. pipe_enable without its reset changes
+# nothing at the ports: nothing behind its gates has a reset, and a capture
+# refills them over 14 open edges before its first row.
+#
 # Two survivors of the mutants check change nothing that the ports can see.
 #
 # rtl/crestone_dpd.sv, '~rst_slv_sync_n' stuck at 1 in gram_clk_enable. The
@@ -132,3 +148,10 @@ reason = "lockup latch where a scan chain passes from one clock tree to another"
 # register, enters only as addend c. So for every DIAG_LOAD from 0 to
 # 0xFFFFFFFF and every ORx and TX stream, a is finite in every solve that can
 # still be accepted, and verdict, STATUS and staging set are the same.
+
+# GOALS OF RELEASE 2.0
+# Workload power at TT: release 1.2's 128.6 mW less half of the 38 mW that
+# clocked macros and registers holding their value
+[[goal]]
+figure = "power_mw"
+max = 109
