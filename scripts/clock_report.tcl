@@ -1,6 +1,20 @@
 set design $::env(DESIGN)
 set build_dir $::env(BUILD_DIR)
 set report_dir [expr {[info exists ::env(CHECK_REPORT_DIR)] ? $::env(CHECK_REPORT_DIR) : "$build_dir/reports"}]
+
+# PARASITICS
+# The sign-off run's extraction of each corner, so that these figures and
+# the sign-off slack rest on the same wires
+proc spef_of {corner} {
+  if {![info exists ::env(CHECK_SPEF_DIR)]} {
+    error "CHECK_SPEF_DIR names no folder of extracted parasitics"
+  }
+  set file $::env(CHECK_SPEF_DIR)/$corner.spef
+  if {![file exists $file]} {
+    error "missing $file"
+  }
+  return $file
+}
 set fragment_dir $report_dir/clocks
 set modes {func shift}
 set corners {SS TT FF}
@@ -26,7 +40,7 @@ if {[info exists ::env(CHECK_MODE)]} {
   foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS)] {
     read_liberty $lib
   }
-  foreach file [list $build_dir/final/$design.odb $build_dir/final/$design.spef constraints/$mode.sdc] {
+  foreach file [list $build_dir/final/$design.odb [spef_of $corner] constraints/$mode.sdc] {
     if {![file exists $file]} {
       error "missing $file"
     }
@@ -35,7 +49,7 @@ if {[info exists ::env(CHECK_MODE)]} {
   set ::clock_tree_built 1
   read_sdc constraints/$mode.sdc
   set_propagated_clock [all_clocks]
-  read_spef $build_dir/final/$design.spef
+  read_spef [spef_of $corner]
   if {[info exists ::env(CHECK_PERTURB)]} {
     puts "perturbing the design by $::env(CHECK_PERTURB)"
     source $::env(CHECK_PERTURB)
@@ -115,13 +129,64 @@ if {[info exists ::env(CHECK_MODE)]} {
     return $tree
   }
 
+  # GATE OF EACH SINK
+  # The first clock gate up the net, if any, so that the sinks behind each
+  # gate get a row of their own
+  proc gate_of {net} {
+    for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        return ""
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^ICG} $master]} {
+        return [regsub -all {\\} [$inst getName] {}]
+      }
+      if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        return ""
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    return ""
+  }
+
+  # MACRO CLOCK PINS
+  # The timer does not count the register files as registers
+  set clock_pins [all_registers -clock_pins]
+  set register_pin_names [lmap pin $clock_pins {get_full_name $pin}]
+  set macro_pins 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach name {wclk rclk} {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set pin [get_pins "[get_full_name [sta::db_inst_to_sta $inst]]/$name"]
+        if {[lsearch -exact $register_pin_names [get_full_name $pin]] < 0} {
+          lappend clock_pins $pin
+        }
+        incr macro_pins
+      }
+    }
+  }
+  if {$macro_pins != 28} {
+    error "found $macro_pins macro clock pins, not the 28 of the 14 register files"
+  }
+
   # LATENCY
   # A sink's latency is the mean of its early and late arrival of the rising
   # edge, which takes out the symmetric derates. clk_slv arrives with its
   # source latency from the clk_dsp port.
   array set latencies {}
   set skipped 0
-  foreach pin [all_registers -clock_pins] {
+  foreach pin $clock_pins {
     set iterm [sta::sta_to_db_pin $pin]
     if {[lsearch -exact $source_flops [[$iterm getInst] getName]] >= 0} {
       incr skipped
@@ -147,6 +212,10 @@ if {[info exists ::env(CHECK_MODE)]} {
         error "[get_full_name $pin] has $clock from the $tree tree"
       }
       lappend latencies($clock) $sink
+      set gate [gate_of [$iterm getNet]]
+      if {$gate ne ""} {
+        lappend latencies($clock@$gate) $sink
+      }
     } else {
       lappend latencies($clock) $sink
       lappend latencies($clock/$tree) $sink
@@ -156,7 +225,84 @@ if {[info exists ::env(CHECK_MODE)]} {
     error "no register clock pins"
   }
 
+  # GATES ABOVE EACH MACRO PIN
+  # Each register-file port must be clocked through exactly the gates of its
+  # own port, so that no gate in the layout hangs on another's branch
+  set gate_rules {
+    {^u_capture/u_history_ram\[([0-9]+)\]\.u_sram/u_macro/wclk$} {u_capture/u_history_ram[\1].u_wcg/u_cell}
+    {^u_capture/u_history_ram\[([0-9]+)\]\.u_sram/u_macro/rclk$} {u_capture/u_history_ram[\1].u_rcg/u_cell u_gram_cg/u_cell}
+    {^u_capture/u_target_ram/u_macro/wclk$} {u_capture/u_target_wcg/u_cell}
+    {^u_capture/u_target_ram/u_macro/rclk$} {u_capture/u_target_rcg/u_cell u_gram_cg/u_cell}
+    {^u_capture/u_delay_ram/u_macro/wclk$} {u_capture/u_delay_wcg/u_cell}
+    {^u_capture/u_delay_ram/u_macro/rclk$} {u_capture/u_delay_rcg/u_cell}
+    {^u_gram_store/.*u_macro/[wr]clk$} {u_gram_store/u_ram_cg/u_cell}
+  }
+  proc gates_above {net} {
+    set gates {}
+    for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^ICG} $master]} {
+        lappend gates [regsub -all {\\} [$inst getName] {}]
+        set net [[$inst findITerm CLK] getNet]
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        set net [[$inst findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+    return $gates
+  }
   file mkdir $fragment_dir
+  set gate_fragment [open $fragment_dir/${mode}_${corner}_gates.csv w]
+  foreach pin $clock_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set name [regsub -all {\\} [get_full_name $pin] {}]
+    set expected "unknown"
+    foreach {pattern chain} $gate_rules {
+      if {[regexp $pattern $name -> index]} {
+        set expected [regsub -all {\\1} $chain [expr {[info exists index] ? $index : ""}]]
+        break
+      }
+    }
+    set found [gates_above [$iterm getNet]]
+    puts $gate_fragment [format "chain,%s,%s,%s" $name [join $found " "] $expected]
+    unset -nocomplain index
+  }
+
+  # CLOCK-GATING CHECKS
+  # Every gate's enable must be timed at this corner and mode
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [regsub -all {\\} [$inst getName] {}]
+    set enable [get_pins "[get_full_name [sta::db_inst_to_sta $inst]]/ENA"]
+    set slacks {}
+    foreach delay {max min} {
+      set paths [find_timing_paths -path_delay $delay -to $enable -group_path_count 1]
+      if {[llength $paths] == 0} {
+        lappend slacks untimed
+      } else {
+        lappend slacks [format "%.1f" [expr {[get_property [lindex $paths 0] slack] * 1.0}]]
+      }
+    }
+    puts $gate_fragment [format "enable,%s,%s,%s" $name {*}$slacks]
+  }
+  close $gate_fragment
+
   set fragment [open $fragment_dir/${mode}_$corner.csv w]
   foreach domain [lsort [array names latencies]] {
     set sorted [lsort -real -index 0 $latencies($domain)]
@@ -166,7 +312,7 @@ if {[info exists ::env(CHECK_MODE)]} {
     puts $fragment [format "%s,%s,%s,%d,%.1f,%.1f,%.1f,%.1f,%s,%s" $mode $corner $domain [llength $sorted] $low $mean $high [expr {$high - $low}] $earliest $latest]
   }
   close $fragment
-  puts "clock_report: $mode $corner measured, $skipped clock source flops left out"
+  puts "clock_report: $mode $corner measured, $macro_pins macro clock pins included, $skipped clock source flops left out"
   exit 0
 }
 
@@ -200,14 +346,72 @@ foreach mode $modes {
 }
 
 set misses 0
+set gate_rows 0
 set table {}
+
+# GATE CHAINS AND ENABLES
+set gate_table {}
+set enable_checks 0
+foreach mode $modes {
+  foreach corner $corners {
+    set file $fragment_dir/${mode}_${corner}_gates.csv
+    if {![file exists $file]} {
+      error "missing $file: the gates were not measured in mode $mode at $corner"
+    }
+    set stream [open $file]
+    set lines [split [string trim [read $stream]] "\n"]
+    close $stream
+    set chains 0
+    foreach line $lines {
+      set fields [split $line ,]
+      switch -- [lindex $fields 0] {
+        chain {
+          lassign $fields kind pin found expected
+          incr chains
+          if {$found ne $expected} {
+            puts "MISS $mode $corner gate chain of $pin is '$found', expected '$expected'"
+            incr misses
+          }
+        }
+        enable {
+          lassign $fields kind gate setup hold
+          incr enable_checks
+          foreach value [list $setup $hold] check {setup hold} {
+            if {![string is double -strict $value]} {
+              puts "MISS $mode $corner $gate enable has no $check check ($value)"
+              incr misses
+            } elseif {$value < 0} {
+              puts "MISS $mode $corner $gate enable $check slack $value ps"
+              incr misses
+            }
+          }
+          lappend gate_table [list $mode $corner $gate $setup $hold]
+        }
+        default {
+          error "$file: unparsed line '$line'"
+        }
+      }
+    }
+    if {$chains != 28} {
+      puts "MISS $mode $corner: $chains macro clock pins traced, not 28"
+      incr misses
+    }
+  }
+}
+if {$enable_checks == 0} {
+  puts "MISS no clock gate enables found"
+  incr misses
+}
 set expected_func [dict keys $insertion_limits]
 foreach row $rows {
   lassign $row mode corner domain sinks low mean high skew earliest latest
-  set tree [lindex [split $domain /] end]
+  set tree [lindex [split [lindex [split $domain @] 0] /] end]
   set judged [dict exists $insertion_limits $tree]
   if {$mode eq "func"} {
     set expected_func [lsearch -all -inline -not -exact $expected_func $domain]
+  }
+  if {[string match *@* $domain]} {
+    incr gate_rows
   }
   set verdict "-"
   if {$judged} {
@@ -229,6 +433,10 @@ foreach row $rows {
   }
   lappend table [list $mode $corner $domain $sinks $low $mean $high $skew $limits $verdict $earliest $latest]
 }
+if {$gate_rows == 0} {
+  puts "MISS no sinks behind a clock gate"
+  incr misses
+}
 if {[llength $expected_func] > 0} {
   puts "MISS functional domains without sinks: $expected_func"
   incr misses
@@ -241,11 +449,28 @@ foreach row $table {
   puts $csv [join $row ,]
 }
 close $csv
-puts [format "%-6s %-6s %-18s %6s %8s %8s %8s %8s %10s %s" mode corner domain sinks min mean max skew limits verdict]
+puts [format "%-6s %-6s %-48s %6s %8s %8s %8s %8s %10s %s" mode corner domain sinks min mean max skew limits verdict]
 foreach row $table {
-  puts [format "%-6s %-6s %-18s %6d %8.1f %8.1f %8.1f %8.1f %10s %s" {*}[lrange $row 0 9]]
+  puts [format "%-6s %-6s %-48s %6d %8.1f %8.1f %8.1f %8.1f %10s %s" {*}[lrange $row 0 9]]
 }
-puts "clock_report: $misses misses, table in $report_dir/clocks.csv"
+set csv [open $report_dir/clock_gates.csv w]
+puts $csv "mode,corner,gate,enable_setup_ps,enable_hold_ps"
+foreach row $gate_table {
+  puts $csv [join $row ,]
+}
+close $csv
+foreach mode $modes {
+  foreach corner $corners {
+    set rows [lsearch -all -inline -index 0 [lsearch -all -inline -index 1 $gate_table $corner] $mode]
+    set setups [lmap row $rows {lindex $row 3}]
+    set holds [lmap row $rows {lindex $row 4}]
+    if {[llength $rows] > 0 && [string is double -strict [lindex [lsort -real $setups] 0]] && [string is double -strict [lindex [lsort -real $holds] 0]]} {
+      puts [format "clock gate enables %s %s: %d gates, worst setup %.1f ps, worst hold %.1f ps" $mode $corner [llength $rows] \
+        [lindex [lsort -real $setups] 0] [lindex [lsort -real $holds] 0]]
+    }
+  }
+}
+puts "clock_report: $misses misses, tables in $report_dir/clocks.csv and $report_dir/clock_gates.csv"
 if {$misses > 0} {
   exit 1
 }

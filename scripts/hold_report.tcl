@@ -1,6 +1,20 @@
 set design $::env(DESIGN)
 set build_dir $::env(BUILD_DIR)
 set report_dir [expr {[info exists ::env(CHECK_REPORT_DIR)] ? $::env(CHECK_REPORT_DIR) : "$build_dir/reports"}]
+
+# PARASITICS
+# The sign-off run's extraction of each corner, so that these figures and
+# the sign-off slack rest on the same wires
+proc spef_of {corner} {
+  if {![info exists ::env(CHECK_SPEF_DIR)]} {
+    error "CHECK_SPEF_DIR names no folder of extracted parasitics"
+  }
+  set file $::env(CHECK_SPEF_DIR)/$corner.spef
+  if {![file exists $file]} {
+    error "missing $file"
+  }
+  return $file
+}
 set fragment_dir $report_dir/hold
 set modes {func shift}
 set corners {SS TT FF}
@@ -8,7 +22,7 @@ set share_limit 7.0
 set near_limit 10.0
 set fragment_header "mode,corner,row,launch,capture,endpoints,failing,near,worst_ps,worst_endpoint,worst_startpoint,worst_start_kind,lead_mean_ps,lead_worst_ps,buffers,buffer_area_um2"
 
-foreach file [list $build_dir/final/$design.odb $build_dir/final/$design.spef] {
+foreach file [list $build_dir/final/$design.odb] {
   if {![file exists $file]} {
     error "missing $file"
   }
@@ -99,7 +113,7 @@ if {[info exists ::env(CHECK_MODE)]} {
   set ::clock_tree_built 1
   read_sdc constraints/$mode.sdc
   set_propagated_clock [all_clocks]
-  read_spef $build_dir/final/$design.spef
+  read_spef [spef_of $corner]
   if {[info exists ::env(CHECK_PERTURB)]} {
     puts "perturbing the design by $::env(CHECK_PERTURB)"
     source $::env(CHECK_PERTURB)
