@@ -659,7 +659,7 @@ module dpd_config #(
   // earlier. The answer is formed in stage 3 and only travels on.
   logic [15:2]       sample_pipe;
   logic [15:2]       command_pipe;
-  logic [31:0]       answer_pipe [3:15];
+  wire  [15:3][31:0] answer_pipe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -677,7 +677,8 @@ module dpd_config #(
 
   // Stage s loads only when a command moves into it
   for (genvar s = 3; s <= 15; s++) begin : u_answer_stage
-    logic answer_clk;
+    logic        answer_clk;
+    logic [31:0] value;
 
     dpd_clock_gate u_cg (
       .clk         (clk),
@@ -688,13 +689,15 @@ module dpd_config #(
 
     if (s == 3) begin : u_first
       always_ff @(posedge answer_clk) begin
-        answer_pipe[s] <= answer;
+        value <= answer;
       end
     end else begin : u_next
       always_ff @(posedge answer_clk) begin
-        answer_pipe[s] <= answer_pipe[s-1];
+        value <= answer_pipe[s-1];
       end
     end
+
+    assign answer_pipe[s] = value;
   end
 
   // STAGE 16 OUTPUT REGISTER
