@@ -246,6 +246,7 @@ export LIBS_SS LIBS_TT LIBS_FF MACRO_LIBS
 
 include tools/checks.mk
 include tools/gating.mk
+include scripts/power.mk
 
 .PHONY: signoff signoff-layout checks checks-bad hold-report integration-figures integration-figures-bad $(CHECKS) $(addsuffix -bad,$(CHECKS))
 
