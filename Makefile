@@ -56,7 +56,7 @@ $(B)/synth/$(DESIGN).v: $(B)/synth/inputs.sha
 # FLOORPLAN
 floorplan: $(B)/floorplan/$(DESIGN).odb
 
-$(B)/floorplan/inputs.sha: flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl $(FLOW_COMMON) $(NETLIST) FORCE
+$(B)/floorplan/inputs.sha: flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl flow/pins_release_1x.csv $(FLOW_COMMON) $(NETLIST) FORCE
 	$(call input_hash,$(PLATFORM_DIR))
 
 $(B)/floorplan/$(DESIGN).odb: $(B)/floorplan/inputs.sha
@@ -65,7 +65,7 @@ $(B)/floorplan/$(DESIGN).odb: $(B)/floorplan/inputs.sha
 # PLACEMENT
 place: $(B)/place/$(DESIGN).odb
 
-$(B)/place/inputs.sha: flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_sites.tcl flow/scan_enable.tcl flow/timing_report.tcl $(FLOW_COMMON) $(SDC_FILES) $(B)/floorplan/$(DESIGN).odb FORCE
+$(B)/place/inputs.sha: flow/place.tcl flow/pins.tcl flow/pins_release_1x.csv flow/scan_stitch.tcl flow/spares.tcl flow/spare_sites.tcl flow/scan_enable.tcl flow/timing_report.tcl $(FLOW_COMMON) $(SDC_FILES) $(B)/floorplan/$(DESIGN).odb FORCE
 	$(call input_hash,$(PLATFORM_DIR))
 
 $(B)/place/$(DESIGN).odb: $(B)/place/inputs.sha
@@ -143,11 +143,14 @@ check-floorplan: $(B)/final/$(DESIGN).odb
 	CHECK_STAGE=final $(PNR) scripts/check_floorplan.tcl
 
 check-floorplan-bad: $(B)/place/$(DESIGN).odb
-	@if CHECK_PERTURB=tests/cases/floorplan_bad.tcl $(PNR) scripts/check_floorplan.tcl; then \
+	@mkdir -p $(B)/reports
+	@if CHECK_PERTURB=tests/cases/floorplan_bad.tcl $(PNR) scripts/check_floorplan.tcl > $(B)/reports/floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a perturbed floorplan"; exit 1; \
-	else \
-	  echo "check_floorplan failed on the perturbed floorplan, as it must"; \
 	fi
+	@grep "^MISS" $(B)/reports/floorplan_bad.log
+	@grep -q "MISS port clk_dsp at M5 99.648" $(B)/reports/floorplan_bad.log \
+	  || { echo "check_floorplan missed the moved clk_dsp pin"; exit 1; }
+	@echo "check_floorplan failed on the perturbed floorplan and the moved pin, as it must"
 	@mkdir -p $(B)/reports
 	@if CHECK_PERTURB=tests/cases/spare_bad.tcl $(PNR) scripts/check_floorplan.tcl > $(B)/reports/spare_bad.log 2>&1; then \
 	  echo "check_floorplan passed a floorplan with a missing island and a connected spare"; exit 1; \

@@ -295,8 +295,34 @@ foreach inst $gram {
     incr pin_misses
   }
 }
+
+# Every pin at its release 1.x place
+set stream [open flow/pins_release_1x.csv]
+set kept 0
+foreach line [split [string trim [read $stream]] "\n"] {
+  if {[string match "#*" $line] || [string match "port,*" $line]} {
+    continue
+  }
+  lassign [split $line ,] name layer_name x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [llength [$bterm getBPins]] != 1} {
+    miss "port $name of the release 1.x pins is missing or has several pins"
+    incr pin_misses
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set found [format "%s %.3f %.3f %.3f %.3f" [[$box getTechLayer] getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  set wanted [format "%s %.3f %.3f %.3f %.3f" $layer_name $x0 $y0 $x1 $y1]
+  if {$found ne $wanted} {
+    miss "port $name at $found, not at its release 1.x place $wanted"
+    incr pin_misses
+  } else {
+    incr kept
+  }
+}
+close $stream
 if {$pin_misses == 0} {
-  pass [format "pin sides and layers, ORx pins from %.1f to %.1f um" $orx_west $orx_east]
+  pass [format "pin sides and layers, ORx pins from %.1f to %.1f um, %d pins at their release 1.x places" $orx_west $orx_east $kept]
 }
 
 # SCAN CHAINS

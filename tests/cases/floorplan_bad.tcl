@@ -12,3 +12,15 @@ foreach inst [$block getInsts] {
 # Die 5 um wider than the frozen outline
 set die [$block getDieArea]
 $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 5 * [$block getDbUnitsPerMicron]}] [$die yMax]]
+
+# clk_dsp one track east of its release 1.x place
+set bterm [$block findBTerm clk_dsp]
+set bpin [lindex [$bterm getBPins] 0]
+set box [lindex [$bpin getBoxes] 0]
+set layer [$box getTechLayer]
+set shift [expr {round(0.048 * [$block getDbUnitsPerMicron])}]
+set edges [list [expr {[$box xMin] + $shift}] [$box yMin] [expr {[$box xMax] + $shift}] [$box yMax]]
+odb::dbBPin_destroy $bpin
+set bpin [odb::dbBPin_create $bterm]
+odb::dbBox_create $bpin $layer {*}$edges
+$bpin setPlacementStatus PLACED
