@@ -206,6 +206,32 @@ foreach inst [$block getInsts] {
 }
 puts "single-load tree buffers removed: $collapsed"
 
+# CLK_SLV GATES
+# Nearly every clk_slv flop sits behind the Gram engine's or the solver's
+# gate, and the domain has the least insertion room. The builder may put a
+# tree buffer ahead of such a gate (u_gram_cg in R22, 450.1 ps at SS): the
+# gate then moves up onto the net of the buffer that feeds it.
+set raised {}
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]] || ![regexp $slv_gate_pattern [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set feeder [net_driver [$clock_pin getNet]]
+  if {$feeder eq "" || ![regexp {^clkbuf_} [$feeder getName]]} {
+    continue
+  }
+  set upper [[$feeder findITerm A] getNet]
+  set root [net_driver $upper]
+  if {$root eq "" || ![regexp {^clkbuf_0_} [$root getName]]} {
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $upper
+  lappend raised [$inst getName]
+}
+puts "clk_slv gates moved up to their tree root: $raised"
+
 # GATE ROOTS
 # The builder starts the tree behind each clock gate with an ordinary tree
 # buffer, which drove nine branches of the Gram tree with 70 ps edges. It

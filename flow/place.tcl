@@ -21,14 +21,17 @@ source $flow_dir/scan_stitch.tcl
 buffer_ports -inputs
 
 # scan_clk is a clock in shift mode only, so it got a plain input buffer. It
-# takes the clock root cell instead and is kept from repairs, since a weak
-# buffer there adds to every tree's insertion delay in shift mode.
+# takes the clock root cell instead and is kept from repairs with the net it
+# drives, since a weak buffer there adds to every tree's insertion delay in
+# shift mode (a setup repair put one on that net ahead of the clk_dsp root
+# mux in R22).
 set block [ord::get_db_block]
 foreach iterm [[[$block findBTerm $scan_clock_port] getNet] getITerms] {
   set inst [$iterm getInst]
   if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
     $inst swapMaster [[ord::get_db] findMaster $clock_root_buffer]
     set_dont_touch [$inst getName]
+    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
   }
 }
 

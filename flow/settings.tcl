@@ -62,6 +62,7 @@ set macro_clock_buffer BUFx12_ASAP7_75t_R
 set macro_clock_buffer_sizes {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set macro_clock_lead 25.0      ;# ps at SS, macros clocked ahead of their leaf flops
 set macro_gate_sizes {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL}
+set slv_gate_pattern {^(u_gram_cg|u_solver_cg)\\?/u_cell$}  ;# gates of the deep clk_slv trees
 
 # ROUTE
 set signal_layers M2-M7
