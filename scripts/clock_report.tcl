@@ -20,7 +20,10 @@ set modes {func shift}
 set corners {SS TT FF}
 
 # LIMITS
-# In shift mode scan_clk runs through every functional tree. Each tree is
+# Skew is judged over the flops and latches of a domain. The register-file
+# clock pins are clocked ahead of their flops on purpose, so they have rows
+# of their own (domain:macros) that are judged on insertion alone. In shift
+# mode scan_clk runs through every functional tree. Each tree is
 # judged with its functional limits, since the chains pass from one tree to
 # another only through lockup latches.
 set skew_limit 60.0
@@ -207,18 +210,19 @@ if {[info exists ::env(CHECK_MODE)]} {
     }
     set sink [list [expr {($early + $late) / 2.0}] [get_full_name $pin]]
     set clock [get_name $clocks]
+    set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? ":macros" : ""}]
     if {$mode eq "func"} {
       if {$clock ne $tree} {
         error "[get_full_name $pin] has $clock from the $tree tree"
       }
-      lappend latencies($clock) $sink
+      lappend latencies($clock$kind) $sink
       set gate [gate_of [$iterm getNet]]
       if {$gate ne ""} {
         lappend latencies($clock@$gate) $sink
       }
     } else {
-      lappend latencies($clock) $sink
-      lappend latencies($clock/$tree) $sink
+      lappend latencies($clock$kind) $sink
+      lappend latencies($clock/$tree$kind) $sink
     }
   }
   if {[array size latencies] == 0} {
@@ -405,7 +409,7 @@ if {$enable_checks == 0} {
 set expected_func [dict keys $insertion_limits]
 foreach row $rows {
   lassign $row mode corner domain sinks low mean high skew earliest latest
-  set tree [lindex [split [lindex [split $domain @] 0] /] end]
+  set tree [lindex [split [lindex [split [lindex [split $domain @] 0] :] 0] /] end]
   set judged [dict exists $insertion_limits $tree]
   if {$mode eq "func"} {
     set expected_func [lsearch -all -inline -not -exact $expected_func $domain]
@@ -422,12 +426,12 @@ foreach row $rows {
       set verdict fail
       incr misses
     }
-    if {$skew > $skew_limit} {
+    if {$skew > $skew_limit && ![string match *:macros $domain]} {
       puts [format "MISS %s %s %s skew %.1f ps over %.0f ps" $mode $corner $domain $skew $skew_limit]
       set verdict fail
       incr misses
     }
-    set limits [format "%.0f / %.0f" $limit $skew_limit]
+    set limits [expr {[string match *:macros $domain] ? [format "%.0f / -" $limit] : [format "%.0f / %.0f" $limit $skew_limit]}]
   } else {
     set limits "none"
   }
