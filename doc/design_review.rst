@@ -290,3 +290,137 @@ the plan.
      - Reworded: the first read that returns it, and later reads until a
        CLEAR acts.
      - Bench run clip
+
+Release 2.0 review
+------------------
+
+The clock-gating plan (specification, section Clock gating, with its
+sections on enables, test and reset, and layout) was reviewed by a reviewer
+given only the requirements, the specification and the change request. The
+reviewer worked through the enable timing, hold into the macros, the
+history crossings with both ports gated, reset, and scan. Where a finding
+turned on where a register sits, the RTL settled it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - pipe_enable rises at the start edge S, so no pipe gate passes S. A
+       register that loads at S behind these gates would keep a stale
+       value.
+     - high
+     - None needed. Every register whose value from S is read later (the
+       latched gain, delay, selection and epoch, the state and counters)
+       is on the free clock. The first row reads only values computed from S+1 on, since
+       the align stage takes the latched gain from S+1, which is the
+       reason for the 14 settle cycles in release 1.x too.
+     - check-gating (outputs equal to the open-gate run in eight runs,
+       588,615 cycles; assertion of 14 open edges before a row)
+   * - G2
+     - Registers behind the pipe gates that load between captures,
+       accumulate, or are read outside the busy window.
+     - medium
+     - None needed. The gated registers have no load enable and no reset.
+       The crossbar takes the selection latched at start, the delay RAM's
+       half select is recomputed from the free slot count, and the energy
+       sums, which clear in IDLE, stay on the free clock.
+     - check-gating, runs learn_sweep, orx_faults (restarts in SETTLE and
+       ROWS) and learn_reject; extra bench (ORx gap inside the rows)
+   * - G3
+     - bank_enable one edge late after solver_staged rises; no term for a
+       swap at a symbol boundary.
+     - medium
+     - bank_enable is computed from the inputs of command_slot_q and from
+       solver_staged and res_req_q, which cover their next values. A swap
+       loads only active_bank, active_sel, pending and guard_count, which
+       stay on the free clock with the symbol timer, STATUS and the
+       counters. The solver_staged term is redundant (res_req_q covers it)
+       and is kept as written.
+     - check-gating assertion that u_bank_cg and u_stage_cg are open on
+       every edge that loads a register behind them; runs learn_host and
+       config
+   * - G4
+     - A macro gate fed after the tree is built could hang on a gated
+       branch, so the delay line would be written only in captures.
+     - high
+     - The feed net is searched only through buffers up from the macro
+       gate's own clock net, never through a gate. The clock check traces
+       the gates above each of the 28 macro clock pins against the plan.
+     - make check-clocks (gate chains) and its bad case
+       clock_gate_bad.tcl
+   * - G5
+     - Hold at FF on macro inputs behind a gate: an ICG is slower than the
+       macro buffer it replaces, and the lead may shrink at FF.
+     - medium
+     - The gates are sized (ICGx2 to x4) for the lead at SS. A first trial
+       counted gate clock pins as leaves and clocked a history RAM 130 ps
+       early; with that corrected the leads came out 4 to 36 ps.
+     - Sign-off slack (hold at FF) and the hold report, rows
+       domain_macro
+   * - G6
+     - The history read clock of release 1.2 was unclear; two gates in
+       series on clk_slv.
+     - low
+     - In release 1.x rclk was already behind u_gram_cg; the memory table
+       now names the gates of every port. u_rcg passes only edges that
+       u_gram_cg passes, so a RAM output holds exactly as before. The
+       enable of u_gram_cg includes hist_full_slv, a clk_dsp hold
+       register; the text says so.
+     - Clock check (clk_slv insertion to each read pin); crossing check
+   * - G7
+     - Insertion and skew budgets with a gate stage on each gated branch.
+     - medium
+     - Measured per domain and per gate, macro pins included, against
+       release 1.2 measured the same way.
+     - make check-clocks; run table
+   * - G8
+     - Clock-gating checks may be missing or tight at some corner.
+     - medium
+     - The clock check times every gate enable for setup and hold in both
+       modes at SS, TT and FF, and fails on an untimed enable.
+     - make check-clocks (clock_gates.csv) and its bad case
+   * - G9
+     - Two reset mechanisms described; enables unknown in four-state
+       simulation before the first reset edge.
+     - low
+     - One mechanism: the enable registers of gates with reset flops are
+       set by the synchronous reset, so those gates open from the second
+       edge in reset, well inside the 24-cycle minimum.
+     - make check-reset; extra bench (reset values after power-up and a
+       mid-run reset); check-gating assertion that the bank and staging
+       gates are open in reset
+   * - G10
+     - Scan: stale scan_en figures, chains crossing gated branches without
+       lockup latches, and the capture cycle with nested gates.
+     - medium
+     - Every gate's test enable is scan_en, timed in shift mode. Chains
+       cross gated branches of one tree, whose skew is judged by the clock
+       check, and shift hold is signed off at every corner.
+     - make check-scan; sign-off slack in shift mode; make
+       integration-figures
+   * - G11
+     - The power estimate rests on the register-file model and needs a
+       stated baseline and workload.
+     - medium
+     - Release 1.2's 128.6 mW on the workload is the baseline. Power
+       figures that include the register files are marked as estimates.
+     - Sign-off power; make power-case on both layouts
+   * - G12
+     - Nothing proves that the function is that of release 1.2.
+     - high
+     - The lockstep check compares every output with all gates held open.
+       A one-off run also matched release 1.2's RTL in all eight runs.
+     - check-gating (in CI); the locked bench on the RTL and the final
+       netlist
+   * - G13
+     - Hold budget arithmetic (980 um2 is some 16,900 HB1xp67), the memory
+       table and the wording of copies.
+     - low
+     - Corrected in the specification.
+     - None (text)

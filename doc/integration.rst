@@ -135,6 +135,53 @@ above is the figure to balance against.
 
 Clocks must run during a reset (see Resets).
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 2.0 stops the clocks of storage that holds its value. The gates
+sit inside the block and need nothing from the parent in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gated clock
+     - Runs while
+   * - History and target RAM write clocks
+     - a capture writes a row
+   * - History and target RAM read clocks
+     - the Gram engine reads the history
+   * - Delay RAM write clock
+     - every other clk_dsp cycle (the delay line always records)
+   * - Delay RAM read clock, ORx align, basis and crossbar, row and energy
+       registers of the capture
+     - a capture runs (CAPTURE_BUSY in STATE)
+   * - Live and host sets, scalar and symbol registers
+     - a command is in the input slot, or a solver result is staged
+   * - Solver staging set
+     - the solver offers a result
+   * - Register read pipeline
+     - a command passes the stage
+   * - Gram engine, solver, Gram RAMs (as in 1.x)
+     - the engine or the solver is busy, or a history is held
+
+Insertion and skew are judged over every sink, the gated ones and the
+register-file clock pins included (table above). The enables come from
+registers of the gated clock, and the clock check times each enable at
+every corner in both modes (build/reports/clock_gates.csv).
+
+A test program must know the following.
+
+- scan_en opens every gate, so shift is as in release 1.x.
+- In a capture cycle scan_en is low and each gate follows the value that
+  scan loaded into its enable register. A register behind a closed gate
+  keeps its shifted value, so ATPG needs the ICG model and must treat the
+  enable registers as ordinary scan flops that control those captures.
+- The history read gates sit behind u_gram_cg, so a capture into a history
+  RAM's read port needs both enable registers loaded with 1.
+- A functional reset opens the gates of the set, scalar and staging
+  registers from its second clk_dsp edge, so the minimum reset of 24
+  cycles is unchanged.
+
 Port budgets
 ------------
 
@@ -234,7 +281,8 @@ shifts every chain through the final netlist.
   clk_dsp, clk_orx and scan_clk are stopped, since the root muxes may pass
   a short pulse while they switch, and a functional reset (rst_dsp_n and
   rst_orx_n) follows every return to functional mode.
-- scan_en high shifts the chains and opens every clock gate.
+- scan_en high shifts the chains and opens every clock gate (33 in
+  release 2.0).
 - Shift mode is scan_mode high, with scan_clk at up to 200 MHz. Functional
   mode is scan_mode and scan_en both low. Only these two modes are timed.
 - In shift mode scan_en is not held. It takes the scan input budget (0 to

@@ -326,15 +326,17 @@ closed gates saves a share of the 8.8 mW of clock buffers on top. We expect
 the workload to come out near 92 mW, against the goal of 109 mW.
 
 The gates u_gram_cg, u_solver_cg and u_gram_store/u_ram_cg are those of
-release 1.x. Their enables are an OR of registers of the clk_slv domain
-(busy flags, the held history flag and the clk_slv reset) and are kept as
-they are. The Gram engine and the solver are already stopped while idle,
+release 1.x and are kept as they are. Their enables are an OR of
+registers: the busy flags and the synchronized reset of clk_slv, and for
+u_gram_cg the held history flag, a clk_dsp hold register that loads while
+clk_slv is high. The Gram engine and the solver are already stopped while idle,
 so their register banks are not gated further.
 
 Enables
 ~~~~~~~
 
-- pipe_enable is a copy of capture_busy, set in reset. A capture starts at
+- pipe_enable is a copy of capture_busy (the same next value), set in
+  reset. A capture starts at
   the edge that sets capture_busy and takes its first row 14 cycles later,
   once every tap at the crossbar output comes from samples aligned with the
   latched gain. Every register that a row reads (ORx pipeline, delay-line
@@ -350,15 +352,16 @@ Enables
   slot, solver_staged or res_req_q. A live set, host set, scalar or symbol
   register loads only one edge after a command slot (command_slot_q) or
   with solver_staged high, and solver_staged rises only after res_req_q.
-- stage_enable is a copy of res_req_q, set in reset. The staging set loads
+- stage_enable is a copy of res_req_q (the same next value), set in
+  reset. The staging set loads
   only while res_req_q is high.
 - Read stage A loads in the decode cycle of a command, when command_slot_q
   is high, and answer stage s only when command_pipe[s-1] shows a command
   moving into it. The output register takes the answer only with
   command_pipe[15].
 
-Energy sums, the delay line's write side and its bypass taps stay on the
-free clock: they must keep running between captures, since a capture can
+The energy sums, the registers that feed the delay RAM's write port and
+the bypass taps stay on the free clock: they must keep running between captures, since a capture can
 start in any cycle and reads up to 255 samples back.
 
 Test and reset
@@ -367,7 +370,7 @@ Test and reset
 In shift every gate is open through scan_en. In the capture cycle scan_en
 is low and each gate follows its enable register, which scan has loaded, so
 the test program must treat a gated register's capture as conditional on
-that register (integration notes, section Scan). pipe_enable, bank_enable
+that register (integration notes, section Clock gating). pipe_enable, bank_enable
 and stage_enable are set by the synchronous reset, so their gates open from
 the second edge in reset and the registers behind the bank and staging gates
 take their reset values. The gates of the RAMs, the read stage and the

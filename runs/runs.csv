@@ -16,3 +16,7 @@ R15,2026-12-24,043d0b2,metal-only change trial (signoff --only layout logic timi
 R16,2026-12-24,4c2ef8f,signoff --record --only (eco1 on the working build),8,101496,15087,66.58,24.5,,,0,7.0,0,0,"two partial runs that recorded the rows of crestone_dpd_eco1 in runs/signoff.csv; every check passed"
 R17,2026-12-24,bcf966f,signoff (make signoff SIGNOFF_LAYOUTS=eco1 from a clean checkout),8,101496,15087,66.58,24.5,,,0,7.0,0,0,"SIGNOFF PASS, 29 passed, lock compared; 1.1 and change DEFs byte-identical to R12 and R15; own checks pass but compare-masks (no 1.1 GDS, fixed in 1b15935, then 8 masks changed)"
 R18,2026-12-24,bcf966f,signoff --release (eco1; R17 build),8,101496,15087,66.58,24.5,,,0,7.0,0,0,"SIGNOFF PASS with the release bars, 30 passed, record compared"
+R19,2026-12-25,af4b8dd,signoff --only slack power clocks electrical (first gated layout),8,,,66.59,20.5,,,0,8.0,0,0,"30 clock gates; power 89.4 mW; own clock check: a history RAM write gate fed from the root net, clk_dsp skew 149.1 ps at SS"
+R20,2026-12-25,9348273,signoff --only slack power clocks electrical (leaf search fixed; ECO setup repair to 20 ps),8,103668,15233,66.59,23.3,47.4,,0,10.3,0,0,"power 89.2 mW; own checks pass: skew 36.6 / 39.8 / 5.7 ps, insertion 340.1 / 411.5 / 203.3 ps at SS, hold buffers 2.35%, 33 gate enables timed; equivalence passes"
+R21,2026-12-25,43eb772,signoff (make signoff from a clean checkout),8,103668,15233,66.59,23.3,47.4,,0,10.3,0,0,"SIGNOFF FAIL: 27 passed; rtl could not read the answer stages (an array written on 13 gated clocks became a memory), record still held 128.6 mW; final DEF byte-identical to R20, whose own checks passed (the log of R21's own checks was overwritten)"
+R22,2026-12-25,e362c89,signoff --record (make signoff from a clean checkout),8,,15386,,20.1,,,0,6.4,0,0,"SIGNOFF PASS, 28 passed, figures recorded (88.7 mW); own clock check failed: clk_slv 450.1 ps, shift clk_dsp 381.6 ps at SS; 180 of 204 pins off their 1.x places"

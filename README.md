@@ -85,7 +85,7 @@ R18). The known weaknesses are listed in the [release note](doc/release.rst).
 ## Building
 
 The project needs the ASAP7 kit and OpenROAD flow scripts at `$FLOW_HOME`,
-the sign-off command `signoff`, KLayout, Verilator and the four tools named
+the sign-off command `signoff`, OpenROAD, KLayout, Verilator and the four tools named
 in [tools/README.rst](tools/README.rst), all installed on the build machine.
 
 | Command | Result |
@@ -94,12 +94,14 @@ in [tools/README.rst](tools/README.rst), all installed on the build machine.
 | `make place`, `make cts`, `make route` | Saved database of each stage |
 | `make final` | ECO, fill, extraction, final netlist, DEF, SPEF and GDS |
 | `make views` | The layout if needed, then the hand-off views (GDS, LEF, Liberty by corner and mode, netlist, SPEF, SDC), each read back |
-| `make hold-report RUN=R12` | doc/hold_report.rst from the final layout of the named run |
+| `make hold-report RUN=R22` | doc/hold_report.rst from the final layout of the named run |
 | `make integration-figures` | The layout figures that the integration notes quote |
-| `make picture` | doc/layout.png, from the final layout, with the spare islands outlined |
+| `make picture` | doc/layout.png, from the final layout, with the spare islands outlined and the clock gates marked |
 | `make check-floorplan` | Outline, macros, pins, spare islands and routing layers at the floorplan, place and final stages |
 | `make equiv` | The project's own equivalence proof of RTL and final netlist, then its bad case |
-| `make checks` | The project's own checks on the final layout |
+| `make checks` | The project's own checks on the final layout, with the clock-gate lockstep check on the RTL |
+| `make check-gating` | The RTL run eight ways with every clock gate open and as built, outputs compared cycle by cycle |
+| `make power-case POWER_TEST=learn_basic` | Power of the final netlist at TT with the activity of one bench run, by unit (build/power) |
 | `make signoff` | The layout if needed, the whole sign-off run and the project's own checks |
 | `make checks-bad` | Each own check on its planted bad case, which it must fail |
 | `make ci` | The test command that CI runs |
