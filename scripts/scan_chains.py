@@ -69,6 +69,9 @@ def next_stage(net, instances, loads, aliases):
             if (current, parity) in seen:
                 continue
             seen.add((current, parity))
+            # A cell may drive the port's own net, with no assign to it
+            if current.startswith("scan_out["):
+                found.append(("port", current, parity))
             for port in aliases.get(current, []):
                 if port.startswith("scan_out["):
                     found.append(("port", port, parity))
