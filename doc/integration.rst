@@ -9,13 +9,13 @@ ports, registers and behaviour are specified in the Crestone-DPD interface,
 and the structure and budgets are derived in the Crestone-DPD
 specification.
 
-Figures that come from the layout are those of run R12 (commit d21de83),
-the layout that ``make signoff`` rebuilt from a clean checkout and signed
-off, and must be renewed on every new layout. Release 1.2 changes only
-wiring below M6 (section Spare cells), so the outline, pins, straps, scan
-chains and tree of R12 are those of release 1.2 as well. The commands
-below read build/final as it stands, or build/eco1/final with
-``ECO=eco1``, and write the tables that the figures are taken from:
+Figures that come from the layout are those of run R23 (commit 5fb366b),
+the release 2.0 layout that ``make signoff`` rebuilt from a clean checkout
+and signed off, and must be renewed on every new layout. The outline, pins,
+straps and spare islands are those of release 1.x, and figures marked R12
+are release 1.1's where 2.0 keeps them. The commands below read
+build/final as it stands and write the tables that the figures are taken
+from:
 
 - ``make integration-figures``: outline, pins, supply straps, scan chains,
   and the insertion delays by way of the clock check
@@ -99,32 +99,34 @@ domain, which is:
      - FF (ps)
    * - clk_dsp
      - clk_dsp
-     - 292.0 (276.9 to 312.3)
-     - 205.9 (196.9 to 222.9)
-     - 157.7 (151.8 to 173.2)
+     - 306.4 (298.3 to 335.9)
+     - 216.6 (209.9 to 236.4)
+     - 166.8 (159.2 to 180.9)
    * - clk_slv
      - clk_dsp
-     - 385.4 (365.4 to 401.0)
-     - 275.4 (265.8 to 288.1)
-     - 214.5 (208.0 to 225.9)
+     - 400.3 (395.2 to 421.5)
+     - 286.2 (282.2 to 302.2)
+     - 222.5 (218.0 to 235.8)
    * - clk_orx
      - clk_orx
-     - 194.6 (190.6 to 199.1)
-     - 140.3 (137.6 to 144.8)
-     - 110.7 (107.7 to 115.2)
+     - 204.5 (197.3 to 207.1)
+     - 143.7 (139.3 to 146.2)
+     - 110.4 (106.5 to 113.0)
    * - scan_clk, shift mode, at the clk_dsp registers
      - scan_clk
-     - 291.4 (276.3 to 311.7)
-     - 205.5 (196.5 to 222.5)
-     - 157.2 (151.4 to 172.8)
+     - 313.2 (305.1 to 342.7)
+     - 222.0 (215.3 to 241.8)
+     - 171.5 (163.9 to 185.6)
 
-Each entry is the mean over the domain's register clock pins with the
-earliest and latest in parentheses, from the clock check (``make
-check-clocks``, build/reports/clocks.csv). clk_slv counts from the
+Each entry is the mean over the domain's flop and latch clock pins, the
+gated ones included, with the earliest and latest in parentheses, from the
+clock check of the R23 layout (``make check-clocks``,
+build/reports/clocks.csv). The register-file clock pins are clocked ahead
+of their flops and have rows of their own there. clk_slv counts from the
 clk_dsp port. Only clk_dsp registers face the TX ports and only clk_orx
 registers face the ORx ports, so clk_slv needs no balancing at the parent.
 In shift mode the three trees hang from scan_clk unbalanced to one another
-(over all 15,610 clock pins, 237.7 to 359.8 ps at SS), which the lockup
+(over all 15,601 flop and latch clock pins, 190.9 to 342.7 ps at SS), which the lockup
 latch of the one chain that changes trees allows. The spare flops are
 sinks of the root nets and count in these figures.
 
@@ -240,28 +242,28 @@ odd number of flops.
      - Clock domain in functional mode
      - Lockup latches
      - Inverts
-   * - 0, 2, 4, 6, 8, 10
-     - 966 each
-     - clk_dsp
-     - 0
-     - no
-   * - 1, 3, 5, 7, 9
+   * - 0, 1, 3, 4, 5, 6, 8, 9, 10
      - 967 each
      - clk_dsp
      - 0
      - yes
+   * - 2, 7
+     - 966 each
+     - clk_dsp
+     - 0
+     - no
    * - 11
      - 967
-     - 522 on clk_dsp, then 445 on clk_slv
+     - 523 on clk_dsp, then 444 on clk_slv
      - 1
      - yes
-   * - 12, 14
-     - 966 each
+   * - 12
+     - 966
      - clk_slv
      - 0
      - no
-   * - 13
-     - 967
+   * - 13, 14
+     - 967 each
      - clk_slv
      - 0
      - yes
@@ -357,7 +359,7 @@ The shift-mode hold check splits the capture paths by the former domain of
 launch and capture, which is the functional clock whose root mux drives
 each clock pin (``make check-hold``, rows domain and domain_macro; the hold
 report gives the worst endpoint of each row). The figures are those of the
-R12 layout. Slacks are in ps.
+R23 layout. Slacks are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -367,37 +369,37 @@ R12 layout. Slacks are in ps.
      - Hold at SS
      - Hold at FF
    * - clk_dsp to clk_dsp
-     - 11,048
-     - +39.8
-     - +15.3
+     - 11,077
+     - +30.0
+     - +16.4
    * - clk_slv to clk_slv
-     - 3,345
-     - +58.1
-     - +22.1
+     - 3,350
+     - +55.1
+     - +17.5
    * - clk_orx to clk_orx
      - 784
      - +56.8
-     - +21.6
+     - +21.7
    * - clk_dsp to clk_slv
      - 101
-     - +128.9
-     - +53.9
+     - +193.4
+     - +77.2
    * - clk_slv to clk_dsp
-     - 302
-     - +102.5
-     - +45.2
+     - 303
+     - +66.6
+     - +24.7
    * - clk_orx to clk_dsp
      - 102
-     - +74.8
-     - +28.3
+     - +80.1
+     - +28.0
    * - clk_dsp to clk_orx
      - 5
-     - +107.8
-     - +51.2
+     - +154.2
+     - +70.4
    * - Macro inputs, clk_dsp and clk_slv
      - 407 and 664
-     - +94.5 and +126.2
-     - +17.7 and +26.9 (estimates)
+     - +107.6 and +100.1
+     - +16.8 and +17.7 (estimates)
 
 These rest on the following lines, read on the R09 layout of release 1.0,
 whose cells and constraints in these respects are those of R12:
@@ -426,8 +428,8 @@ whose cells and constraints in these respects are those of R12:
   scan_mode overrides.
 
 scan_en itself is timed in shift mode within the scan input budget. In
-R12 its tree of 945 buffers and inverters reaches the 15,382 SE pins and
-the 3 clock gates' test enables in up to 10 levels, and the worst slack
+R23 its tree of 945 buffers and inverters reaches the 15,387 SE pins and
+the 33 clock gates' test enables in up to 10 levels, and the worst slack
 from the port is (``make integration-figures``, build/reports/integration/
 scan_en_*.csv):
 
@@ -439,17 +441,17 @@ scan_en_*.csv):
      - Hold
      - Worst transition at a load
    * - SS
-     - +2,821.9
-     - +98.9
-     - 230.8
+     - +2,901.7
+     - +64.1
+     - 268.8
    * - TT
-     - +3,180.3
-     - +72.1
-     - 151.3
+     - +3,230.8
+     - +43.4
+     - 174.7
    * - FF
-     - +3,380.0
-     - +50.8
-     - 112.0
+     - +3,416.5
+     - +28.6
+     - 128.1
 
 The tester may change scan_en from 0 to 1,000 ps after the mean scan_clk
 arrival at the registers, in either direction, ahead of a shift or a
@@ -646,9 +648,9 @@ Power
 The block has one supply, VDD, and one ground, VSS. Their pins are the 25
 M6 straps of each net, 0.288 um wide at a pitch of 5.4 um, across the
 whole core width. M7 carries signals above them, so the parent connects
-from M8 through the gaps in M7. The abstract keeps those gaps, and 81% of
+from M8 through the gaps in M7. The abstract keeps those gaps, and 69% of
 the strap length has no M7 obstruction above it (read back by ``make
-views``).
+views`` from the R23 layout).
 
 The macros have no supply rings. Inside the block, M5 straps of 0.12 um at
 a pitch of 5.4 um cross the macros' M4 supply stripes, and every macro has
@@ -658,19 +660,37 @@ at the macros.
 
 The static drop is limited to 2% of the supply on each rail for the whole
 path from the bumps to the cells. Fed at its own pins, the block dropped
-1.02% (7.16 mV on VSS, 6.96 mV on VDD) at 128.6 mW in the sign-off ir and
-power checks of R12, so the parent's grid must hold its own drop up to the
-block's pins within the remaining 0.98%. Both figures are estimates,
-because the macro power is an assumed figure, and they are renewed by the
-sign-off command's ir and power checks.
+0.52% (3.65 mV) at 89.1 mW in the sign-off ir and power checks of R23, so
+the parent's grid must hold its own drop up to the block's pins within the
+remaining 1.48%. Both figures are estimates, because the macro power is an
+assumed figure, and they are renewed by the sign-off command's ir and power
+checks.
+
+Power depends on what the block does, since the clock gates stop storage
+that holds its value. At TT on the R23 layout (``make power-case``, which
+simulates the final netlist with a bench run and adds 44 mW of assumed
+register-file array power):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 2.0
+     - Release 1.2
+   * - workload: TX stream, learning idle
+     - 89.7 mW (sign-off 89.1 mW)
+     - 129.3 mW (sign-off 128.6 mW)
+   * - learn_basic: a capture, Gram accumulation and a solve
+     - 120.4 mW
+     - 169.8 mW
 
 Macro timing
 ------------
 
 The 14 register-file macros have a typical Liberty view only, which is
 used at every corner with a 10% derate each way. Every figure that rests
-on them is an estimate: the macro input hold (+17.7 ps on clk_dsp and
-+26.9 ps on clk_slv at FF, from the hold report), the read paths, and the
+on them is an estimate: the macro input hold (+16.8 ps on clk_dsp and
++17.7 ps on clk_slv at FF, from the hold report of R23), the read paths, and the
 arcs of the timing models that pass through a macro. The kit has no layout
 for these macros, so their cells in the block's GDS hold no shapes, and
 the parent's GDS merge must not expect any.

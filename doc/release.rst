@@ -1,15 +1,124 @@
 Release note
 ============
 
-Main after release 1.2
-----------------------
+Release 2.0
+-----------
 
-The release 1.2 change is folded into the RTL: the patches of eco/eco1
-(RTL, model, bench and case files) are applied to rtl/, model/, tb/,
-tests/cases and design.json, so the TX_CLIPPED logic is synthesized with
-the rest and every spare cell is free again. The change's own build (the
-patches, its sign-off configuration, the metal-only stage and
-``make ECO=eco1``) is retired from main. PARAM still reads 0x0208.
+Release 2.0 of Crestone-DPD gates the clocks of storage that holds its
+value, on the function of release 1.2 and the outline, pins, macro places,
+power grid and spare islands of release 1.x. Its workload power at TT is
+89.1 mW, against 128.6 mW for release 1.2, and a learning run (learn_basic)
+takes 120.4 mW against 169.8 mW. From a clean checkout of commit 5fb366b,
+``make signoff`` rebuilt the layout and gave SIGNOFF PASS with every own
+check passing (run R23, with --record), and ``signoff run
+signoff/crestone_dpd.toml --release`` passed the same build at commit
+5b32492, which holds R23's recorded figures (run R24). The hold report,
+views, integration figures, layout picture and power by case come from
+that build. The run record is runs/r19_clock_gating.rst.
+
+What changed since 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The 1.2 change is folded into the RTL, and its metal-only build is
+  retired. PARAM still reads 0x0208, since nothing that software sees
+  changes.
+- 30 clock gates, each a dpd_clock_gate with one enable register of its own
+  clock and scan_en as test enable: the write and read clocks of the five
+  history and target RAMs and of the delay RAM, the ORx align, basis and
+  crossbar pipeline, the row, energy and delay-line read registers of the
+  capture, and the sets, staging set, read stage and answer stages of
+  u_config (specification, section Clock gating). Outputs are equal to a
+  run with every gate open, cycle by cycle, in eight bench runs
+  (``make check-gating``).
+- Each register-file clock gate takes the place of the macro's clock
+  buffer and is fed beside the nearest flop leaf; the clk_slv gates of
+  the Gram engine and the solver hang on their tree root.
+- The pins are drawn from a table of the 1.1 layout and checked against it.
+- The ECO stage repairs setup to 20 ps on extracted wires, and the
+  scan_clk input buffer's net is kept from repairs.
+- New or extended own checks: the clock check reads the sign-off
+  extraction, reports every gate's sinks, traces the gates above each
+  register-file pin and times every gate enable at SS, TT and FF in both
+  modes; the hold check reads the sign-off extraction; ``make power-case``
+  measures power by bench run; an extra bench of the same top covers the
+  gated registers for the mutants check.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (R23)
+     - Release 1.2 (R17)
+   * - Power, workload at TT (estimate)
+     - 89.1 mW (goal at most 109)
+     - 128.6 mW
+   * - Power, learn_basic at TT, own measurement (estimate)
+     - 120.4 mW
+     - 169.8 mW
+   * - Setup, worst (func, SS)
+     - +23.5 ps
+     - +24.5 ps
+   * - Hold, worst at SS / TT / FF (func and shift)
+     - +24.6 / +17.2 / +9.2 ps
+     - +23.3 / +16.5 / +7.0 ps (func), +9.6 ps (shift, FF)
+   * - Clock-gate enables, worst setup / hold over SS, TT, FF and both modes
+     - +159.9 / +71.5 ps
+     -
+   * - Insertion at SS, clk_dsp / clk_slv / clk_orx
+     - 335.9 / 421.5 / 207.1 ps
+     - 316.6 / 401.9 / 201.4 ps
+   * - Skew at SS, clk_dsp / clk_slv / clk_orx
+     - 37.6 / 26.3 / 9.8 ps
+     - 38.0 / 24.3 / 7.8 ps
+   * - Hold buffers
+     - 2.28% of standard-cell area
+     - 1.45%
+   * - Static IR drop (estimate)
+     - 0.52%
+     - 1.02%
+   * - Spare cells free (tie cells included)
+     - 1,545
+     - 1,534
+   * - Mutants, coverage
+     - 29 of 30 and 19 of 20; 99.3% of lines, 97.8% of branches
+     - 29 of 30 and 19 of 20; 99.3%, 98.0%
+
+The clock and hold figures of both columns come from the own checks
+reading each layout's sign-off extraction; those of release 1.2 were
+measured again that way, so they differ from its release note below, which
+counted the register-file read pins among the flops. The whole comparison,
+power by unit and case included, is in the run record.
+
+Known weaknesses and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every power figure rests on the register files' typical-only Liberty and
+  on an assumed array power of 44 mW, which does not change with the
+  gates. Most of the saving (25.8 mW on the workload) is register-file
+  clock-pin power from that Liberty.
+- The own power measurement runs without delays (no glitch power), and its
+  workload figures lie 0.5% above the sign-off command's.
+- Setup at SS is 1.0 ps below release 1.2's, and hold into the clk_slv
+  register files at FF 7.4 ps below, since their read clocks pass a
+  second gate. Both are met.
+- clk_slv has 28.5 ps of insertion left at SS (48.1 ps in 1.2, measured the
+  same way).
+- The clock check judges skew over flops and latches; the register-file
+  clock pins, clocked ahead on purpose, are judged on insertion alone.
+- ATPG must model the clock gates: a register behind a closed gate keeps
+  its value in a capture cycle (integration notes, section Clock gating).
+  No ATPG was run.
+- The sign-off RTL comparison leaves some compare points to random cycles,
+  as in 1.x.
+- The integration notes renew the clock, scan, hold, power and view
+  figures on R23; the port-register and spare-island figures marked R12
+  were not measured again.
+
+Reproducing earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Release 1.1: commit d21de83, ``make signoff`` from a clean checkout
   (runs R12 and R13).

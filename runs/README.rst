@@ -49,3 +49,8 @@ short record beside it. Figures come from the reports of the run named.
      - The release 1.2 metal-only change: the choice of nets that keeps M6
        and M7, the recorded figures, make signoff of the change from a clean
        checkout and its release run
+   * - R19 to R24
+     - r19_clock_gating.rst
+     - Release 2.0: clock gates, macro gates fed beside their leaves, setup
+       repair to 20 ps, pins of 1.x, make signoff from a clean checkout and
+       the release run; the comparison with release 1.2

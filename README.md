@@ -7,69 +7,65 @@ four taps, K = 8 of 24 kernels selected) to one sample per clock, and learns
 its coefficients in the background by indirect learning: it captures the
 observed PA output, accumulates the Gram matrix on a divided clock and
 solves it by a binary32 Cholesky factorization. The block holds about
-92,000 synthesized cells (101,496 after layout, eleven of them spare cells
-used by the release 1.2 change), 14 register-file macros and 1,534 free
-spare cells for metal-only changes.
+91,000 synthesized cells (103,370 after layout, fill and spares aside), 33
+clock gates, 14 register-file macros and 1,545 free spare cells for
+metal-only changes.
 
-![Placed and routed layout of release 1.1, spare-cell islands outlined in white; release 1.2 adds 558 um of wiring on M2 to M5](doc/layout.png)
+![Placed and routed layout of release 2.0 (run R23): spare-cell islands outlined in white, clock gates as magenta discs](doc/layout.png)
 
-**Status.** Main now holds release 1.2's function as ordinary RTL: the
-TX_CLIPPED logic of the 1.2 change (STATUS bit 8, PARAM 0x0208) is part of
-rtl/, model/, tb/ and tests/cases, and the metal-only build of that change
-is retired. Release 2.0, clock gating for power on the same outline, is
-in progress on this function; until it is signed off, the figures below
-are those of release 1.2. Both earlier releases stay reproducible from
-their commits:
+**Status.** Release 2.0, signed off. It gates the clocks of macros and
+register banks that hold their value, on the function of release 1.2 and
+the outline, pins, macro places and power grid of release 1.x. From a clean
+checkout of commit 5fb366b, `make signoff` rebuilt the layout and gave
+SIGNOFF PASS (28 passed) with every own check passing (run R23, with
+`--record`); `signoff run signoff/crestone_dpd.toml --release` passed the
+same build at commit 5b32492, which holds the recorded figures (run R24).
+Later commits change only documents and run records. [signoff/pending](signoff/pending)
+is empty. `signoff` is the sign-off command installed on the build
+machine; the tools behind synthesis, layout, simulation and equivalence
+are named in [tools/](tools/README.rst).
+
+Earlier releases stay reproducible from their commits:
 
 | Release | Commit | Rebuild and sign-off from a clean checkout | Runs |
 |---|---|---|---|
 | 1.1 | d21de83 | `make signoff` | R12, R13 (`--release`) |
 | 1.2 | bcf966f (records up to 5fed26d) | `make signoff SIGNOFF_LAYOUTS=eco1` | R17, R18 (`--release`) |
-
-[signoff/pending](signoff/pending) is empty.
-`signoff` is the sign-off command installed on the build machine; the
-tools behind synthesis, layout, simulation and equivalence are named in
-[tools/](tools/README.rst).
+| 2.0 | 5fb366b (records from 5b32492) | `make signoff` | R23, R24 (`--release`) |
 
 ## Targets
 
-The figures are those of the release 1.2 layout; release 1.1's are in the
-[release note](doc/release.rst).
-
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_dsp, clk_slv, clk_orx at frequency, setup | no violation | +24.5 ps worst (func, SS) | sign-off slack, R17 |
-| Hold, func, SS / TT / FF | no violation | +23.3 / +16.5 / +7.0 ps | sign-off slack, R17 |
-| Hold, shift, SS / TT / FF | no violation | +23.3 / +16.5 / +9.6 ps | sign-off slack, R17 |
-| Metal-only change | no cell added, removed, moved or resized; M6, M7 and their vias held | 0, 0, 0, 0; M6 to M9 and V5 to V8 unchanged | sign-off frozen, R17 |
-| Nets rerouted | at most 23 (specification) | 23 | sign-off goals, R17 |
-| Masks changed | base layers, M6, M7 and their vias unchanged | V1, M2, V2, M3, V3, M4, V4, M5 | make compare-masks ECO=eco1, R17 |
-| Spare cells | listed ones used, the rest tied | 11 used, 1,534 free (tie cells included) | make check-floorplan ECO=eco1, R17 |
-| Hold buffers | at most 7% of cell area | 1.44% (218.0 um2) | make checks ECO=eco1, R17 |
-| Skew per domain (SS) | at most 60 ps | clk_dsp 37.1, clk_slv 35.8, clk_orx 9.2 ps | make checks ECO=eco1, R17 |
-| Insertion delay (SS), latest sink | 380 / 450 / 380 ps | clk_dsp 317.9, clk_slv 406.0, clk_orx 202.5 ps | make checks ECO=eco1, R17 |
-| TX latency, spread over runs | at most 17 cycles, spread 0 | 16 cycles, spread 0 | bench, R17 |
-| Throughput | 1 sample a cycle | 1.0 | bench workload, R17 |
-| Outline | die 28,550 to 28,565 um2, 3:2 | 206.982 x 137.970 um (28,557 um2), 1.5002 | sign-off goals, make checks, R17 |
-| SLVT share | at most 25% of cells | 13.01% of the design's cells | make checks ECO=eco1, R17 |
-| Signal layers | M1 to M7 | M2 to M7 routed, 0 violations | sign-off routing, R17 |
-| Static IR drop | at most 2% per rail | 1.02% (7.16 mV), estimate | sign-off ir, R17 |
-| Power (workload, TT) | none | 128.6 mW, estimate | sign-off power, R17 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants, R17 |
-| Coverage | 90% lines and branches | 99.3% lines, 98.0% branches | sign-off coverage, R17 |
+| Power, workload at TT | at most 109 mW | 89.1 mW (128.6 in 1.2), estimate | sign-off power, R23 |
+| Power, learn_basic at TT | no higher than 1.2's | 120.4 mW (169.8 in 1.2), estimate | make power-case, R23 build |
+| clk_dsp, clk_slv, clk_orx at frequency, setup | no violation, at most 5 ps below 1.2 (+24.5) | +23.5 ps worst (func, SS) | sign-off slack, R23 |
+| Hold, func, SS / TT / FF | no violation; FF at most 5 ps below 1.2 (+7.0) | +24.6 / +17.2 / +9.2 ps | sign-off slack, R23 |
+| Hold, shift, SS / TT / FF | no violation; FF at most 5 ps below 1.2 (+9.6) | +24.6 / +17.2 / +9.2 ps | sign-off slack, R23 |
+| Clock-gate enables | timed and met at SS, TT, FF in both modes | 33 gates, worst setup +159.9 ps, hold +71.5 ps | make checks, R23 |
+| Hold buffers | at most 7% of cell area | 2.28% (346.1 um2) | make checks, R23 |
+| Skew per domain (SS), flops | at most 60 ps | clk_dsp 37.6, clk_slv 26.3, clk_orx 9.8 ps | make checks, R23 |
+| Insertion delay (SS), every sink through the gates | 380 / 450 / 380 ps | clk_dsp 335.9, clk_slv 421.5, clk_orx 207.1 ps | make checks, R23 |
+| TX latency, spread over runs | at most 17 cycles, spread 0 | 16 cycles, spread 0 | bench, R23 |
+| Throughput | 1 sample a cycle | 1.0 | bench workload, R23 |
+| Outline and pins | die 28,550 to 28,565 um2, 3:2; pins of 1.x | 206.982 x 137.970 um (28,557 um2); 204 pins at their 1.x places | sign-off goals, make checks, R23 |
+| Starting utilization | 66% +- 1% | 66.59% | make checks, R23 |
+| Spare cells | all free | 1,545 free, none used | make checks, R23 |
+| SLVT share | at most 25% of cells | 16.27% of the design's cells | make checks, R23 |
+| Signal layers | M1 to M7 | M2 to M7 routed, 0 violations | sign-off routing, R23 |
+| Static IR drop | at most 2% per rail | 0.52% (3.65 mV), estimate | sign-off ir, R23 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants, R23 |
+| Coverage | 90% lines and branches | 99.3% lines, 97.8% branches | sign-off coverage, R23 |
 
-Every figure comes from the layout that run R17 rebuilt from a clean
-checkout of commit bcf966f and judged, and that R18 judged again with the release bars. Cell counts
-give the free spare cells apart; the eleven used spares count among the
-design's cells. Figures that involve the register-file macros rest on
-their typical-only timing view and an assumed macro power, and are
-estimates. The skew and insertion of the own clock check are read from
-the change's SPEF, which is extracted from its DEF, and are 0.7 to 5.6 ps
-above release 1.1's, which was extracted from the final database.
-Extracting the 1.1 DEF in the same way gives exactly the change's figures,
-and the sign-off command's own extraction gives clock arrivals within
-0.03 ps of release 1.1, so the clock tree did not move (run record R14 to
-R18). The known weaknesses are listed in the [release note](doc/release.rst).
+Every figure comes from the layout that run R23 rebuilt from a clean
+checkout of commit 5fb366b and judged, and that R24 judged again with the
+release bars. Figures that involve the register-file macros rest on their
+typical-only timing view and an assumed macro power, and are estimates;
+most of the power saved (25.8 mW on the workload) is register-file clock
+power from that view. The own clock and hold checks read the sign-off
+run's extraction. The comparison with release 1.2, power by unit and case
+included, is in the [run record](runs/r19_clock_gating.rst), and the known
+weaknesses are listed in the [release note](doc/release.rst).
 
 ## Documents
 
@@ -77,8 +73,8 @@ R18). The known weaknesses are listed in the [release note](doc/release.rst).
 - [Interface](doc/interface.rst): ports, registers, number formats, behaviour
 - [Design review](doc/design_review.rst): the review findings and what covers them
 - [Integration notes](doc/integration.rst): views, placement, clocks, scan, power
-- [Hold report](doc/hold_report.rst): hold by corner, mode and clock pair, hold buffers (generated; release 1.2's is doc/hold_report_eco1.rst at commit 5fed26d)
-- [Release note](doc/release.rst): what releases 1.2, 1.1 and 1.0 contain, their figures and known weaknesses
+- [Hold report](doc/hold_report.rst): hold by corner, mode and clock pair, hold buffers of release 2.0 (generated; release 1.2's is doc/hold_report_eco1.rst at commit 5fed26d)
+- [Release note](doc/release.rst): what releases 2.0, 1.2, 1.1 and 1.0 contain, their figures and known weaknesses
 - [Run records](runs/README.rst): the runs that decided something
 - [Tools](tools/README.rst): the tools behind synthesis, layout, simulation and equivalence
 
@@ -94,7 +90,7 @@ in [tools/README.rst](tools/README.rst), all installed on the build machine.
 | `make place`, `make cts`, `make route` | Saved database of each stage |
 | `make final` | ECO, fill, extraction, final netlist, DEF, SPEF and GDS |
 | `make views` | The layout if needed, then the hand-off views (GDS, LEF, Liberty by corner and mode, netlist, SPEF, SDC), each read back |
-| `make hold-report RUN=R22` | doc/hold_report.rst from the final layout of the named run |
+| `make hold-report RUN=R23` | doc/hold_report.rst from the final layout of the named run |
 | `make integration-figures` | The layout figures that the integration notes quote |
 | `make picture` | doc/layout.png, from the final layout, with the spare islands outlined and the clock gates marked |
 | `make check-floorplan` | Outline, macros, pins, spare islands and routing layers at the floorplan, place and final stages |
