@@ -144,7 +144,18 @@ R24: the release run
 --------------------
 
 ``signoff run signoff/crestone_dpd.toml --release`` ran on the R23 build at
-commit 5b32492, whose runs/signoff.csv holds R23's figures.
+commit 5b32492, whose runs/signoff.csv holds R23's figures, in 41 minutes:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 2426 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS crestone_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``bash .ci/run`` on a fresh clone of d3baa12, HOME unset) passed 9 of
+9 steps in 19 minutes 53 seconds, the lockstep check of the gates and its
+bad case among them.
 
 Release 1.2 against release 2.0
 -------------------------------

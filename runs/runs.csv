@@ -21,3 +21,4 @@ R20,2026-12-25,9348273,signoff --only slack power clocks electrical (leaf search
 R21,2026-12-25,43eb772,signoff (make signoff from a clean checkout),8,103668,15233,66.59,23.3,47.4,,0,10.3,0,0,"SIGNOFF FAIL: 27 passed; rtl could not read the answer stages (an array written on 13 gated clocks became a memory), record still held 128.6 mW; final DEF byte-identical to R20, whose own checks passed (the log of R21's own checks was overwritten)"
 R22,2026-12-25,e362c89,signoff --record (make signoff from a clean checkout),8,,15386,,20.1,,,0,6.4,0,0,"SIGNOFF PASS, 28 passed, figures recorded (88.7 mW); own clock check failed: clk_slv 450.1 ps, shift clk_dsp 381.6 ps at SS; 180 of 204 pins off their 1.x places"
 R23,2026-12-25,5fb366b,signoff --record (make signoff from a clean checkout),8,103370,15403,66.59,23.5,,,0,9.2,0,0,"SIGNOFF PASS, 28 passed, figures recorded; 89.1 mW; own checks pass: insertion 335.9 / 421.5 / 207.1 ps, skew 37.6 / 26.3 / 9.8 ps at SS, hold buffers 2.28%, 33 gate enables timed, 204 pins at 1.x places"
+R24,2026-12-25,5b32492,signoff --release (R23 build),8,103370,15403,66.59,23.5,,,0,9.2,0,0,"SIGNOFF PASS with the release bars, 29 passed, record compared"
