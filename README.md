@@ -20,7 +20,7 @@ checkout of commit 5fb366b, `make signoff` rebuilt the layout and gave
 SIGNOFF PASS (28 passed) with every own check passing (run R23, with
 `--record`); `signoff run signoff/crestone_dpd.toml --release` passed the
 same build at commit 5b32492, which holds the recorded figures (run R24).
-Later commits change only documents and run records. [signoff/pending](signoff/pending)
+Later commits change documents and run records, and the chain trace that `make integration-figures` uses (8c33b7b), which gives the same chains on this layout. [signoff/pending](signoff/pending)
 is empty. `signoff` is the sign-off command installed on the build
 machine; the tools behind synthesis, layout, simulation and equivalence
 are named in [tools/](tools/README.rst).
