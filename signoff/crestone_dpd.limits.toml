@@ -75,9 +75,8 @@ figure = "tx_latency_spread_cycles"
 value = "bench_max_tx_latency_cycles - bench_min_tx_latency_cycles"
 max = 0
 
-# Outline fixed at RTL freeze: 3:2 at 66% starting utilization on the frozen
-# scan netlist, die 206.98 x 137.97 um (core 200.50 x 133.65 um)
+# Outline of the area-recovery release: 3:2 at 66% starting utilization on
+# its frozen scan netlist, at least 3% below the 28,557 um2 die of release 2.0
 [[goal]]
 figure = "die_area_um2"
-min = 28550
-max = 28565
+max = 27700
