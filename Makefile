@@ -297,21 +297,29 @@ check-crossings:
 
 # Each bad case must fail its check for the reason that it plants
 check-clocks-bad:
-	@mkdir -p $(B)/reports/bad
-	@if $(MAKE) --no-print-directory check-clocks REPORT_DIR=$(B)/reports/bad \
-	    CHECK_PERTURB=tests/cases/clock_bad.tcl > $(B)/reports/clocks_bad.log 2>&1; then \
+	@mkdir -p $(REPORT_DIR)/bad
+	@if $(MAKE) --no-print-directory check-clocks REPORT_DIR=$(REPORT_DIR)/bad \
+	    CHECK_PERTURB=tests/cases/clock_bad.tcl > $(REPORT_DIR)/clocks_bad.log 2>&1; then \
 	  echo "clock_report passed a layout with a late clock sink"; exit 1; \
 	fi
-	@grep "MISS .*clk_orx skew" $(B)/reports/clocks_bad.log || { tail -20 $(B)/reports/clocks_bad.log; exit 1; }
+	@grep "MISS .*clk_orx skew" $(REPORT_DIR)/clocks_bad.log || { tail -20 $(REPORT_DIR)/clocks_bad.log; exit 1; }
 	@echo "clock_report failed on the late clk_orx sink, as it must"
-	@if $(MAKE) --no-print-directory check-clocks REPORT_DIR=$(B)/reports/bad \
-	    CHECK_PERTURB=tests/cases/clock_gate_bad.tcl > $(B)/reports/clock_gates_bad.log 2>&1; then \
+	@if $(MAKE) --no-print-directory check-clocks REPORT_DIR=$(REPORT_DIR)/bad \
+	    CHECK_PERTURB=tests/cases/clock_gate_bad.tcl > $(REPORT_DIR)/clock_gates_bad.log 2>&1; then \
 	  echo "clock_report passed a macro gate on the wrong branch and an open gate enable"; exit 1; \
 	fi
-	@grep "MISS .*gate chain of u_capture/u_delay_ram/u_macro/wclk" $(B)/reports/clock_gates_bad.log \
-	  && grep "MISS .*u_config/u_read_cg/u_cell enable has no setup check" $(B)/reports/clock_gates_bad.log \
-	  || { tail -20 $(B)/reports/clock_gates_bad.log; exit 1; }
+	@grep "MISS .*gate chain of u_capture/u_delay_ram/u_macro/wclk" $(REPORT_DIR)/clock_gates_bad.log \
+	  && grep "MISS .*u_config/u_read_cg/u_cell enable has no setup check" $(REPORT_DIR)/clock_gates_bad.log \
+	  || { tail -20 $(REPORT_DIR)/clock_gates_bad.log; exit 1; }
 	@echo "clock_report failed on the misplaced macro gate and the open enable, as it must"
+	@if $(MAKE) --no-print-directory check-clocks REPORT_DIR=$(REPORT_DIR)/bad \
+	    CHECK_PERTURB=tests/cases/clock_spare_bad.tcl > $(REPORT_DIR)/clock_spares_bad.log 2>&1; then \
+	  echo "clock_report passed a late spare flop and a late register-file clock pin"; exit 1; \
+	fi
+	@grep "MISS .*spare flop spare_23_sdfhx1_0 clock at" $(REPORT_DIR)/clock_spares_bad.log \
+	  && grep "MISS .*clk_dsp:all skew" $(REPORT_DIR)/clock_spares_bad.log \
+	  || { tail -20 $(REPORT_DIR)/clock_spares_bad.log; exit 1; }
+	@echo "clock_report failed on the late spare flop and the clk_dsp skew over all sinks, as it must"
 
 check-hold-bad:
 	@mkdir -p $(B)/reports/bad
@@ -388,6 +396,18 @@ check-cells-bad:
 	@test $$(grep -c "^MISS" $(B)/reports/cells_bad.log) -eq 4
 	@grep -q "^MISS Spare cells: .*(1 spares of" $(B)/reports/cells_bad.log
 	@echo "cell_report failed on all four figures of the bad floorplan, the spare share among them, as it must"
+
+# AREA BY UNIT AND FUNCTION
+# Read from the floorplan netlist, the one whose cells set the start
+# utilization. AREA_NETLIST can name another, such as a synthesis result.
+AREA_NETLIST ?= $(B)/floorplan/$(DESIGN).v
+
+.PHONY: area-report
+
+area-report:
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/area_report.py $(AREA_NETLIST) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --report $(REPORT_DIR)/area.csv --table $(REPORT_DIR)/area.rst
 
 # MASK COMPARISON
 # The layers that a change alters, from its GDS against that of release 1.1.
