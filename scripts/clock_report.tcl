@@ -20,12 +20,13 @@ set modes {func shift}
 set corners {SS TT FF}
 
 # LIMITS
-# Skew is judged over the flops and latches of a domain. The register-file
-# clock pins are clocked ahead of their flops on purpose, so they have rows
-# of their own (domain:macros) that are judged on insertion alone. In shift
-# mode scan_clk runs through every functional tree. Each tree is
-# judged with its functional limits, since the chains pass from one tree to
-# another only through lockup latches.
+# Skew is judged over the flops and latches of a domain, spare flops
+# included. The register-file clock pins are clocked ahead of their flops on
+# purpose, so they have rows of their own (domain:macros) that are judged on
+# insertion alone, and the skew over every sink (domain:all) is judged on
+# its own. In shift mode scan_clk runs through every functional tree. Each
+# tree is judged with its functional limits, since the chains pass from one
+# tree to another only through lockup latches.
 set skew_limit 60.0
 set insertion_limits {clk_dsp 380.0 clk_slv 450.0 clk_orx 380.0}
 set tree_pattern {u_(dsp|slv|orx)_mux(?:\\?[./]|_)u_cell$}
@@ -159,6 +160,17 @@ if {[info exists ::env(CHECK_MODE)]} {
     return ""
   }
 
+  # SPARE FLOPS
+  # Spare cells with a clock pin. They stay in the domain figures, and each
+  # is also timed against the domain's other flops and latches.
+  set spare_pattern {^spare_[0-9]+_[a-z0-9]+_[0-9]+$}
+  array set spare_flop {}
+  foreach inst [$block getInsts] {
+    if {[regexp $spare_pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      set spare_flop([$inst getName]) 1
+    }
+  }
+
   # MACRO CLOCK PINS
   # The timer does not count the register files as registers
   set clock_pins [all_registers -clock_pins]
@@ -188,14 +200,24 @@ if {[info exists ::env(CHECK_MODE)]} {
   # edge, which takes out the symmetric derates. clk_slv arrives with its
   # source latency from the clk_dsp port.
   array set latencies {}
+  array set logic {}
+  set spare_sinks {}
   set skipped 0
   foreach pin $clock_pins {
     set iterm [sta::sta_to_db_pin $pin]
-    if {[lsearch -exact $source_flops [[$iterm getInst] getName]] >= 0} {
+    set inst_name [[$iterm getInst] getName]
+    if {[lsearch -exact $source_flops $inst_name] >= 0} {
       incr skipped
       continue
     }
+    set spare [info exists spare_flop($inst_name)]
     set clocks [get_property $pin clocks]
+
+    # An unclocked spare flop is reported, not fatal
+    if {$spare && ([$iterm getNet] eq "NULL" || [llength $clocks] == 0)} {
+      lappend spare_sinks [list unclocked $inst_name none]
+      continue
+    }
     if {[llength $clocks] != 1} {
       error "[get_full_name $pin] has [llength $clocks] clocks"
     }
@@ -215,18 +237,32 @@ if {[info exists ::env(CHECK_MODE)]} {
       if {$clock ne $tree} {
         error "[get_full_name $pin] has $clock from the $tree tree"
       }
-      lappend latencies($clock$kind) $sink
+      set domains [list $clock]
       set gate [gate_of [$iterm getNet]]
       if {$gate ne ""} {
         lappend latencies($clock@$gate) $sink
       }
     } else {
-      lappend latencies($clock$kind) $sink
-      lappend latencies($clock/$tree$kind) $sink
+      set domains [list $clock $clock/$tree]
+    }
+    foreach domain $domains {
+      lappend latencies($domain$kind) $sink
+      lappend latencies($domain:all) $sink
+    }
+
+    # Spare flops are timed against the tree's own flops and latches
+    set domain [lindex $domains end]
+    if {$spare} {
+      lappend spare_sinks [list $domain $inst_name [lindex $sink 0]]
+    } elseif {$kind eq ""} {
+      lappend logic($domain) [lindex $sink 0]
     }
   }
   if {[array size latencies] == 0} {
     error "no register clock pins"
+  }
+  if {[llength $spare_sinks] != [array size spare_flop]} {
+    error "[array size spare_flop] spare flops in the layout, but [llength $spare_sinks] among the register clock pins"
   }
 
   # GATES ABOVE EACH MACRO PIN
@@ -316,11 +352,150 @@ if {[info exists ::env(CHECK_MODE)]} {
     puts $fragment [format "%s,%s,%s,%d,%.1f,%.1f,%.1f,%.1f,%s,%s" $mode $corner $domain [llength $sorted] $low $mean $high [expr {$high - $low}] $earliest $latest]
   }
   close $fragment
-  puts "clock_report: $mode $corner measured, $macro_pins macro clock pins included, $skipped clock source flops left out"
+
+  set spare_fragment [open $fragment_dir/${mode}_${corner}_spares.csv w]
+  foreach domain [lsort [array names logic]] {
+    set sorted [lsort -real $logic($domain)]
+    puts $spare_fragment [format "flops,%s,%d,%.1f,%.1f" $domain [llength $sorted] [lindex $sorted 0] [lindex $sorted end]]
+  }
+  foreach spare $spare_sinks {
+    lassign $spare domain name arrival
+    if {$arrival ne "none"} {
+      set arrival [format "%.1f" $arrival]
+    }
+    puts $spare_fragment "spare,$domain,$name,$arrival"
+  }
+  close $spare_fragment
+  puts "clock_report: $mode $corner measured, $macro_pins macro clock pins included, [llength $spare_sinks] spare flops, $skipped clock source flops left out"
   exit 0
 }
 
 # JUDGE
+set misses 0
+
+# SPARE FLOPS
+# A spare flop can take a metal-only change when its clock arrives within
+# the insertion limit and within the skew limit of every flop and latch of
+# its tree. The other spare flops are left out of that reference, so that a
+# late spare cannot widen the window for itself or its neighbours.
+set spare_table {}
+set spare_summary [dict create]
+set spare_rows [dict create]
+set spare_verdicts [dict create]
+foreach mode $modes {
+  foreach corner $corners {
+    set file $fragment_dir/${mode}_${corner}_spares.csv
+    if {![file exists $file]} {
+      error "missing $file: the spare flops were not measured in mode $mode at $corner"
+    }
+    set stream [open $file]
+    set lines [split [string trim [read $stream]] "\n"]
+    close $stream
+    set windows [dict create]
+    set spares {}
+    foreach line $lines {
+      set fields [split $line ,]
+      switch -- [lindex $fields 0] {
+        flops {
+          lassign $fields kind domain count earliest latest
+          if {[llength $fields] != 5 || ![string is integer -strict $count] || $count < 1
+              || ![string is double -strict $earliest] || ![string is double -strict $latest]} {
+            error "$file: unparsed line '$line'"
+          }
+          dict set windows $domain [list $earliest $latest]
+        }
+        spare {
+          lassign $fields kind domain name arrival
+          if {[llength $fields] != 4 || ($arrival ne "none" && ![string is double -strict $arrival])} {
+            error "$file: unparsed line '$line'"
+          }
+          lappend spares [list $domain $name $arrival]
+        }
+        default {
+          error "$file: unparsed line '$line'"
+        }
+      }
+    }
+    if {[dict size $windows] == 0} {
+      error "$file names no domain to time the spare flops against"
+    }
+    if {[llength $spares] == 0} {
+      puts "MISS $mode $corner: no spare flops found"
+      incr misses
+    }
+
+    dict for {domain window} $windows {
+      set tree [lindex [split $domain /] end]
+      set low -
+      set high -
+      if {[dict exists $insertion_limits $tree]} {
+        lassign $window earliest latest
+        set low [format "%.1f" [expr {$latest - $skew_limit}]]
+        set high [format "%.1f" [expr {min($earliest + $skew_limit, [dict get $insertion_limits $tree])}]]
+      }
+      dict set spare_summary "$mode $corner $domain" [list 0 0 $low $high]
+    }
+
+    array unset arrivals
+    foreach spare $spares {
+      lassign $spare domain name arrival
+      set key "$mode $corner $domain"
+      if {![dict exists $spare_summary $key]} {
+        dict set spare_summary $key [list 0 0 - -]
+      }
+      lassign [dict get $spare_summary $key] usable unusable low high
+      if {$arrival eq "none"} {
+        set problem "has no clock"
+      } elseif {$low eq "-"} {
+        set problem "is clocked by $domain, which has no flops or limits to time it against"
+      } elseif {$arrival > $high || $arrival < $low} {
+        set problem [format "clock at %.1f ps, outside the usable %.1f to %.1f ps" $arrival $low $high]
+        set limit [dict get $insertion_limits [lindex [split $domain /] end]]
+        if {$arrival > $limit} {
+          append problem [format ", over the %.0f ps insertion limit" $limit]
+        }
+      } else {
+        set problem ""
+      }
+      if {$problem eq ""} {
+        incr usable
+        set verdict usable
+      } else {
+        puts "MISS $mode $corner $domain spare flop $name $problem"
+        incr misses
+        incr unusable
+        set verdict unusable
+        dict set spare_verdicts $key fail
+      }
+      dict set spare_summary $key [list $usable $unusable $low $high]
+      lappend spare_table [list $mode $corner $domain $name $arrival $low $high $verdict]
+      if {$arrival ne "none"} {
+        lappend arrivals($domain) [list $arrival $name]
+      }
+    }
+
+    # One summary row per domain. Its skew is the worst that a spare flop
+    # would make against the domain's flops and latches.
+    foreach domain [array names arrivals] {
+      if {![dict exists $windows $domain]} {
+        continue
+      }
+      lassign [dict get $windows $domain] earliest latest
+      set sorted [lsort -real -index 0 $arrivals($domain)]
+      lassign [lindex $sorted 0] low earliest_spare
+      lassign [lindex $sorted end] high latest_spare
+      set mean [expr {[tcl::mathop::+ {*}[lmap spare $sorted {lindex $spare 0}]] / [llength $sorted]}]
+      set skew [expr {max($high - $earliest, $latest - $low)}]
+      dict lappend spare_rows "$mode $corner" [list $mode $corner $domain:spares [llength $sorted] \
+        $low [format "%.1f" $mean] $high [format "%.1f" $skew] $earliest_spare $latest_spare]
+      if {![dict exists $spare_verdicts "$mode $corner $domain"]} {
+        dict set spare_verdicts "$mode $corner $domain" pass
+      }
+    }
+  }
+}
+
+# DOMAIN ROWS
 set rows {}
 foreach mode $modes {
   foreach corner $corners {
@@ -334,6 +509,7 @@ foreach mode $modes {
     if {[llength $lines] == 0} {
       error "$file is empty"
     }
+    set group {}
     foreach line $lines {
       set fields [split $line ,]
       if {[llength $fields] != 10 || [lindex $fields 0] ne $mode || [lindex $fields 1] ne $corner} {
@@ -344,12 +520,15 @@ foreach mode $modes {
           error "$file: unparsed line '$line'"
         }
       }
-      lappend rows $fields
+      lappend group $fields
     }
+    if {[dict exists $spare_rows "$mode $corner"]} {
+      lappend group {*}[dict get $spare_rows "$mode $corner"]
+    }
+    lappend rows {*}[lsort -index 2 $group]
   }
 }
 
-set misses 0
 set gate_rows 0
 set table {}
 
@@ -407,6 +586,10 @@ if {$enable_checks == 0} {
   incr misses
 }
 set expected_func [dict keys $insertion_limits]
+set present [dict create]
+foreach row $rows {
+  dict set present "[lindex $row 0] [lindex $row 1] [lindex $row 2]" 1
+}
 foreach row $rows {
   lassign $row mode corner domain sinks low mean high skew earliest latest
   set tree [lindex [split [lindex [split [lindex [split $domain @] 0] :] 0] /] end]
@@ -417,11 +600,20 @@ foreach row $rows {
   if {[string match *@* $domain]} {
     incr gate_rows
   }
+  if {$judged && ![string match {*[:@]*} $domain] && ![dict exists $present "$mode $corner $domain:all"]} {
+    puts "MISS $mode $corner $domain has no row over all its sinks"
+    incr misses
+  }
+
+  # Each spare flop was judged on its own above
   set verdict "-"
-  if {$judged} {
+  if {[string match *:spares $domain]} {
+    set limits [format "%.0f / %.0f" [dict get $insertion_limits $tree] $skew_limit]
+    set verdict [dict get $spare_verdicts "$mode $corner [lindex [split $domain :] 0]"]
+  } elseif {$judged} {
     set limit [dict get $insertion_limits $tree]
     set verdict pass
-    if {$high > $limit} {
+    if {$high > $limit && ![string match *:all $domain]} {
       puts [format "MISS %s %s %s insertion %.1f ps over %.0f ps" $mode $corner $domain $high $limit]
       set verdict fail
       incr misses
@@ -431,7 +623,11 @@ foreach row $rows {
       set verdict fail
       incr misses
     }
-    set limits [expr {[string match *:macros $domain] ? [format "%.0f / -" $limit] : [format "%.0f / %.0f" $limit $skew_limit]}]
+    switch -glob -- $domain {
+      *:macros {set limits [format "%.0f / -" $limit]}
+      *:all {set limits [format "- / %.0f" $skew_limit]}
+      default {set limits [format "%.0f / %.0f" $limit $skew_limit]}
+    }
   } else {
     set limits "none"
   }
@@ -474,7 +670,18 @@ foreach mode $modes {
     }
   }
 }
-puts "clock_report: $misses misses, tables in $report_dir/clocks.csv and $report_dir/clock_gates.csv"
+set csv [open $report_dir/clock_spares.csv w]
+puts $csv "mode,corner,domain,spare,arrival_ps,window_low_ps,window_high_ps,verdict"
+foreach row $spare_table {
+  puts $csv [join $row ,]
+}
+close $csv
+dict for {key summary} $spare_summary {
+  lassign $key mode corner domain
+  lassign $summary usable unusable low high
+  puts [format "spare flops %s %s %s: %d usable, %d not usable, window %s to %s ps" $mode $corner $domain $usable $unusable $low $high]
+}
+puts "clock_report: $misses misses, tables in $report_dir/clocks.csv, $report_dir/clock_gates.csv and $report_dir/clock_spares.csv"
 if {$misses > 0} {
   exit 1
 }
