@@ -26,6 +26,7 @@ SHELL := bash
 
 B := $(BUILD_DIR)
 FLOW_COMMON := flow/settings.tcl flow/lefs.tcl flow/libraries.tcl
+PIN_TABLE := flow/pins_release_3x.csv
 # The mode SDC sources the other constraint files
 SDC_FILES := $(sort $(SDC) $(wildcard constraints/*.sdc))
 SYNTH_DEPS ?= $(wildcard tools/synth.tcl) $(TOOLS_MK)
@@ -65,7 +66,7 @@ $(B)/floorplan/$(DESIGN).odb: $(B)/floorplan/inputs.sha
 # PLACEMENT
 place: $(B)/place/$(DESIGN).odb
 
-$(B)/place/inputs.sha: flow/place.tcl flow/pins.tcl flow/pins_release_1x.csv flow/scan_stitch.tcl flow/spares.tcl flow/spare_sites.tcl flow/scan_enable.tcl flow/timing_report.tcl $(FLOW_COMMON) $(SDC_FILES) $(B)/floorplan/$(DESIGN).odb FORCE
+$(B)/place/inputs.sha: flow/place.tcl flow/pins.tcl $(PIN_TABLE) flow/scan_stitch.tcl flow/spares.tcl flow/spare_sites.tcl flow/scan_enable.tcl flow/timing_report.tcl $(FLOW_COMMON) $(SDC_FILES) $(B)/floorplan/$(DESIGN).odb FORCE
 	$(call input_hash,$(PLATFORM_DIR))
 
 $(B)/place/$(DESIGN).odb: $(B)/place/inputs.sha
@@ -148,7 +149,8 @@ check-floorplan-bad: $(B)/place/$(DESIGN).odb
 	  echo "check_floorplan passed a perturbed floorplan"; exit 1; \
 	fi
 	@grep "^MISS" $(B)/reports/floorplan_bad.log
-	@grep -q "MISS port clk_dsp at M5 99.648" $(B)/reports/floorplan_bad.log \
+	@moved=$$(awk -F, '$$1 == "clk_dsp" {printf "%s %.3f", $$2, $$3 + 0.048}' $(PIN_TABLE)); \
+	  test -n "$$moved" && grep -q "MISS port clk_dsp at $$moved " $(B)/reports/floorplan_bad.log \
 	  || { echo "check_floorplan missed the moved clk_dsp pin"; exit 1; }
 	@echo "check_floorplan failed on the perturbed floorplan and the moved pin, as it must"
 	@mkdir -p $(B)/reports

@@ -118,6 +118,17 @@ for {set row 0} {$row < 2} {incr row} {
   set gram_west [expr {min($gram_west, $east_edge)}]
 }
 
+# The ORx pins take the stretch of the north edge between the capture row
+# and the Gram RAMs, clear of both halos
+set capture_east [tcl::mathfunc::max {*}[lmap inst $capture_rams {expr {double([[$inst getBBox] xMax]) / $dbu}}]]
+set orx_west [expr {$capture_east + $macro_halo}]
+set orx_east [expr {$gram_west - $macro_halo}]
+if {$orx_east <= $orx_west} {
+  error [format "capture RAMs end at %.3f um and the Gram RAMs start at %.3f um, which leaves no room for the ORx pins" $capture_east $gram_west]
+}
+puts [format "macros: channels %s um wide, ORx pins between %.3f and %.3f um" \
+  [join [lmap channel $channels {format %.3f [expr {[lindex $channel 2] - [lindex $channel 0]}]}] ", "] $orx_west $orx_east]
+
 foreach inst $macros {
   $inst setPlacementStatus FIRM
 }

@@ -1,12 +1,13 @@
 # PINS
-# Every signal pin keeps its release 1.x place and shape, so that the block
-# drops into the same slot of the parent. The table comes from the 1.1
-# layout by scripts/pin_table.py.
+# Every signal pin keeps the side, layer and order of release 1.x, so that
+# the parent's wiring to the block keeps its shape. The table comes from the
+# 1.x one and the die by scripts/pin_table.py.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
+set die [$block getDieArea]
 
-set stream [open $flow_dir/pins_release_1x.csv]
+set stream [open $flow_dir/$pin_table]
 set placed 0
 foreach line [split [string trim [read $stream]] "\n"] {
   if {[string match "#*" $line] || [string match "port,*" $line]} {
@@ -21,8 +22,14 @@ foreach line [split [string trim [read $stream]] "\n"] {
   foreach bpin [$bterm getBPins] {
     odb::dbBPin_destroy $bpin
   }
+  lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] lx ly ux uy
+  if {$lx < [$die xMin] || $ly < [$die yMin] || $ux > [$die xMax] || $uy > [$die yMax] ||
+      !($lx == [$die xMin] || $ly == [$die yMin] || $ux == [$die xMax] || $uy == [$die yMax])} {
+    error [format "%s puts port %s off the edge of the %.3f x %.3f um die; rebuild it with scripts/pin_table.py for this die and the ORx stretch of the floorplan log" \
+      $pin_table $name [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+  }
   set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+  odb::dbBox_create $bpin $layer $lx $ly $ux $uy
   $bpin setPlacementStatus PLACED
   incr placed
 }
@@ -32,4 +39,4 @@ set signal_ports [llength [lsearch -all -inline -not -regexp [lmap bterm [$block
 if {$placed != $signal_ports} {
   error "pin table places $placed pins, the design has $signal_ports signal ports"
 }
-puts "pins: $placed placed as in release 1.x"
+puts "pins: $placed placed from $pin_table"

@@ -9,10 +9,13 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
 
 # FLOORPLAN
-# The outline was fixed at RTL freeze from the scan netlist and stays as it is
-# whatever later netlists measure.
-set core_sites 3713           ;# 200.502 um
-set core_rows 495             ;# 133.65 um
+# The outline is fixed at RTL freeze from the scan netlist and stays as it is
+# whatever later netlists measure; the 3.0 figures are provisional until the
+# 3.0 freeze. Macros, straps and spare islands follow core_sites and
+# core_rows. The pin table does not: the floorplan stops on a new outline
+# until the table is rebuilt for it with scripts/pin_table.py.
+set core_sites 3645           ;# 196.83 um
+set core_rows 486             ;# 131.22 um
 set core_margin_x 3.24
 set core_margin_y 2.16
 set macro_halo 2.0
@@ -23,6 +26,7 @@ set pin_face_phase {R0 0.028 MY 0.044}
 set tap_distance 25
 set pin_layers_horizontal M4
 set pin_layers_vertical M5
+set pin_table pins_release_3x.csv
 
 # SCAN
 set scan_chain_count 16
@@ -45,7 +49,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set hold_buffer HB1xp67_ASAP7_75t_R
 
 # SPARES
-set spare_pitch 16.2           ;# um, largest grid step
+set spare_cells 1545           ;# tie cells included, as in release 2.0
 set spare_island {SDFHx1 2 NAND2x1 2 NOR2x1 2 INVx1 2 AOI21x1 1 OAI21x1 1 AO22x1 1 XOR2x1 1 BUFx2 1 TIEHIx1 1}
 set spare_tie TIELOx1
 set spare_flavour R

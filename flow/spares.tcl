@@ -115,4 +115,4 @@ foreach site [spare_island_sites $block] {
   set_dont_touch [get_nets ${prefix}_tie_net]
   incr islands
 }
-puts "spare cells: $spare_count in $islands islands, each with a tie cell of its own"
+puts "spare cells: [expr {$spare_count + $islands}] in $islands islands, each with a tie cell of its own among them"

@@ -5,8 +5,9 @@ source $root/flow/settings.tcl
 set target_utilization 0.66
 set utilization_tolerance 0.01
 set target_aspect_ratio 1.5
-set frozen_die {206.982 137.970}
 set aspect_tolerance 0.01
+set max_die_area 27700.0
+set target_spare_cells 1545
 set target_chain_count 16
 set min_channel 14.0
 set allowed_layers {M1 M2 M3 M4 M5 M6 M7}
@@ -79,12 +80,24 @@ if {$stage eq "floorplan"} {
 }
 
 # OUTLINE
-# The die stays at the figures of the RTL freeze record
-lassign $frozen_die frozen_width frozen_height
+# The die is the core of the settings with its margins
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite $site] ne "NULL"} {
+    set site_object [$lib findSite $site]
+  }
+}
+set frozen_width [expr {$core_sites * [um [$site_object getWidth]] + 2 * $core_margin_x}]
+set frozen_height [expr {$core_rows * [um [$site_object getHeight]] + 2 * $core_margin_y}]
 if {abs([um [$die dx]] - $frozen_width) > 1e-3 || abs([um [$die dy]] - $frozen_height) > 1e-3} {
-  miss [format "die %.3f x %.3f um, frozen at %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $frozen_width $frozen_height]
+  miss [format "die %.3f x %.3f um, the settings freeze it at %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $frozen_width $frozen_height]
 } else {
   pass [format "die %.3f x %.3f um as frozen" [um [$die dx]] [um [$die dy]]]
+}
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+if {$die_area > $max_die_area} {
+  miss [format "die area %.1f um2, over %.1f um2" $die_area $max_die_area]
+} else {
+  pass [format "die area %.1f um2, at most %.1f um2" $die_area $max_die_area]
 }
 foreach {name box} [list die $die core $core] {
   set ratio [expr {double([$box dx]) / [$box dy]}]
@@ -284,45 +297,173 @@ foreach bterm [$block getBTerms] {
   }
 }
 foreach inst $capture {
-  if {[um [[$inst getBBox] xMax]] > $orx_west} {
-    miss "[$inst getName] is not west of the ORx pins"
+  if {[um [[$inst getBBox] xMax]] + $macro_halo > $orx_west} {
+    miss "[$inst getName] and its halo are not west of the ORx pins"
     incr pin_misses
   }
 }
 foreach inst $gram {
-  if {[um [[$inst getBBox] xMin]] < $orx_east} {
-    miss "[$inst getName] is not east of the ORx pins"
+  if {[um [[$inst getBBox] xMin]] - $macro_halo < $orx_east} {
+    miss "[$inst getName] and its halo are not east of the ORx pins"
     incr pin_misses
   }
 }
 
-# Every pin at its release 1.x place
-set stream [open flow/pins_release_1x.csv]
-set kept 0
-foreach line [split [string trim [read $stream]] "\n"] {
-  if {[string match "#*" $line] || [string match "port,*" $line]} {
+# Pin tables: port to layer and box, with the side and rank along it from
+# the west or south corner
+proc read_pin_table {path} {
+  global pin_misses
+  set pins [dict create]
+  set stream [open $path]
+  set number 0
+  foreach line [split [string trim [read $stream]] "\n"] {
+    incr number
+    if {[string match "#*" $line] || [string match "port,*" $line]} {
+      continue
+    }
+    set fields [split $line ,]
+    if {[llength $fields] != 6 || [llength [lsearch -all -not -regexp [lrange $fields 2 end] {^-?\d+\.\d+$}]] > 0} {
+      miss "$path line $number: unparsed '$line'"
+      incr pin_misses
+      continue
+    }
+    dict set pins [lindex $fields 0] [lrange $fields 1 end]
+  }
+  close $stream
+  if {[dict size $pins] == 0} {
+    miss "$path holds no pins"
+    incr pin_misses
+  }
+  return $pins
+}
+
+proc pin_order {pins width height} {
+  set along [dict create]
+  dict for {name row} $pins {
+    lassign $row layer x0 y0 x1 y1
+    set sides {}
+    if {abs($x0) < 1e-4} {
+      lappend sides [list west [expr {$y0 + $y1}]]
+    }
+    if {abs($x1 - $width) < 1e-4} {
+      lappend sides [list east [expr {$y0 + $y1}]]
+    }
+    if {abs($y0) < 1e-4} {
+      lappend sides [list south [expr {$x0 + $x1}]]
+    }
+    if {abs($y1 - $height) < 1e-4} {
+      lappend sides [list north [expr {$x0 + $x1}]]
+    }
+    if {[llength $sides] == 1} {
+      dict lappend along [lindex $sides 0 0] [list [lindex $sides 0 1] $name]
+    } else {
+      dict lappend along none [list 0 $name]
+    }
+  }
+  set order [dict create]
+  dict for {side entries} $along {
+    set rank 0
+    foreach entry [lsort -real -index 0 $entries] {
+      dict set order [lindex $entry 1] [list $side $rank]
+      incr rank
+    }
+  }
+  return $order
+}
+
+set found_pins [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  lassign [split $line ,] name layer_name x0 y0 x1 y1
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL" || [llength [$bterm getBPins]] != 1} {
-    miss "port $name of the release 1.x pins is missing or has several pins"
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] != 1 || [llength [[lindex $bpins 0] getBoxes]] != 1} {
+    miss "port [$bterm getName] has [llength $bpins] pins, one of one box expected"
     incr pin_misses
     continue
   }
-  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  set found [format "%s %.3f %.3f %.3f %.3f" [[$box getTechLayer] getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-  set wanted [format "%s %.3f %.3f %.3f %.3f" $layer_name $x0 $y0 $x1 $y1]
+  set box [lindex [[lindex $bpins 0] getBoxes] 0]
+  dict set found_pins [$bterm getName] [list [[$box getTechLayer] getName] \
+    {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [um $value]}]]
+}
+
+# Every pin at its place of the table, on the same side and in the same
+# order as there
+set table [read_pin_table $root/flow/$pin_table]
+set table_order [pin_order $table $frozen_width $frozen_height]
+set found_order [pin_order $found_pins [um [$die dx]] [um [$die dy]]]
+set kept 0
+dict for {name row} $table {
+  if {![dict exists $found_pins $name]} {
+    miss "port $name of $pin_table is missing"
+    incr pin_misses
+    continue
+  }
+  set found [dict get $found_pins $name]
+  set wanted [list [lindex $row 0] {*}[lmap value [lrange $row 1 end] {format %.3f $value}]]
   if {$found ne $wanted} {
-    miss "port $name at $found, not at its release 1.x place $wanted"
+    miss "port $name at $found, not at its place $wanted of $pin_table"
+    incr pin_misses
+  } elseif {[dict get $found_order $name] ne [dict get $table_order $name]} {
+    miss "port $name is [dict get $found_order $name] by side and rank, $pin_table has [dict get $table_order $name]"
     incr pin_misses
   } else {
     incr kept
   }
 }
-close $stream
+dict for {name row} $found_pins {
+  if {![dict exists $table $name]} {
+    miss "port $name is not in $pin_table"
+    incr pin_misses
+  }
+}
+
+# The table keeps the side, rank and layer of release 1.x
+set release_1x [read_pin_table $root/flow/pins_release_1x.csv]
+set width_1x [tcl::mathfunc::max {*}[lmap row [dict values $release_1x] {lindex $row 3}]]
+set height_1x [tcl::mathfunc::max {*}[lmap row [dict values $release_1x] {lindex $row 4}]]
+set order_1x [pin_order $release_1x $width_1x $height_1x]
+if {[lsort [dict keys $release_1x]] ne [lsort [dict keys $table]]} {
+  miss "$pin_table and pins_release_1x.csv name different ports"
+  incr pin_misses
+}
+dict for {name row} $release_1x {
+  if {![dict exists $table $name]} {
+    continue
+  }
+  set was "[lindex $row 0] [dict get $order_1x $name]"
+  set is "[lindex [dict get $table $name] 0] [dict get $table_order $name]"
+  if {$was ne $is} {
+    miss "$pin_table has port $name as $is by layer, side and rank, release 1.x as $was"
+    incr pin_misses
+  }
+}
+
+# Pins on the routing tracks
+dict for {name row} $found_pins {
+  lassign $row layer_name x0 y0 x1 y1
+  set layer [$tech findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    miss "port $name is on $layer_name, which has no tracks"
+    incr pin_misses
+    continue
+  }
+  if {[$layer getDirection] eq "VERTICAL"} {
+    set tracks [$grid getGridX]
+    set centre [expr {round(($x0 + $x1) / 2 * $dbu)}]
+  } else {
+    set tracks [$grid getGridY]
+    set centre [expr {round(($y0 + $y1) / 2 * $dbu)}]
+  }
+  if {[lsearch -exact -integer -sorted $tracks $centre] < 0} {
+    miss [format "port %s at %.3f um, off the %s tracks" $name [um $centre] $layer_name]
+    incr pin_misses
+  }
+}
 if {$pin_misses == 0} {
-  pass [format "pin sides and layers, ORx pins from %.1f to %.1f um, %d pins at their release 1.x places" $orx_west $orx_east $kept]
+  pass [format "pin sides and layers, ORx pins from %.1f to %.1f um, %d pins on tracks at their places of %s, in the order of release 1.x" \
+    $orx_west $orx_east $kept $pin_table]
 }
 
 # SCAN CHAINS
@@ -672,7 +813,11 @@ if {$stage ne "floorplan"} {
   }
 
   # Each site of the grid must hold an island
-  set sites [spare_island_sites $block]
+  if {[catch {spare_island_sites $block} sites]} {
+    miss "spare island sites: $sites"
+    incr spare_misses
+    set sites {}
+  }
   foreach site $sites {
     lassign $site x y
     set found 0
@@ -685,6 +830,16 @@ if {$stage ne "floorplan"} {
       miss [format "no island at the site %.1f %.1f um" [um $x] [um $y]]
       incr spare_misses
     }
+  }
+
+  # Spare cells of release 2.0, tie cells included
+  set spare_total 0
+  dict for {island members} $islands {
+    incr spare_total [llength $members]
+  }
+  if {$spare_total != $target_spare_cells} {
+    miss "$spare_total spare cells in [dict size $islands] islands, target $target_spare_cells"
+    incr spare_misses
   }
 
   # Distance from each register to the nearest island centre. A used spare
@@ -733,9 +888,66 @@ if {$stage ne "floorplan"} {
     puts [format "  island spare_%s at %.1f %.1f um: %d cells" $island [um $x] [um $y] [llength [dict get $islands $island]]]
   }
   if {$spare_misses == 0} {
-    pass [format "%d spare islands, every register within %.1f um of one (limit %.1f)" \
-      [dict size $islands] $farthest $spare_reach]
+    pass [format "%d spare cells in %d islands, every register within %.1f um of one (limit %.1f)" \
+      $spare_total [dict size $islands] $farthest $spare_reach]
   }
+}
+
+# SUPPLY STRAPS
+# Every macro needs an M5 strap of each net wholly over its M4 stripes
+set straps {}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5"} {
+        lappend straps [list $net_name [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+}
+set strap_misses 0
+set fewest ""
+foreach inst $macros {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    set low 1e30
+    set high -1e30
+    foreach mpin [[$master findMTerm $net_name] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] eq "M4"} {
+          set low [expr {min($low, [$shape xMin])}]
+          set high [expr {max($high, [$shape xMax])}]
+        }
+      }
+    }
+    if {[$inst getOrient] in {MY R180}} {
+      lassign [list [expr {[$master getWidth] - $high}] [expr {[$master getWidth] - $low}]] low high
+    }
+    set low [expr {[$box xMin] + $low}]
+    set high [expr {[$box xMin] + $high}]
+    set count 0
+    foreach strap $straps {
+      lassign $strap net lx ly ux uy
+      if {$net eq $net_name && $lx >= $low && $ux <= $high && $ly < [$box yMax] && $uy > [$box yMin]} {
+        incr count
+      }
+    }
+    if {$count == 0} {
+      miss "[$inst getName] has no $net_name strap over its M4 stripes"
+      incr strap_misses
+    }
+    if {$fewest eq "" || $count < $fewest} {
+      set fewest $count
+    }
+  }
+}
+if {$strap_misses == 0} {
+  pass "M5 straps of both nets over the M4 stripes of every macro, $fewest at the fewest"
 }
 
 # ROUTING LAYERS

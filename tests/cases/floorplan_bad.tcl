@@ -13,7 +13,7 @@ foreach inst [$block getInsts] {
 set die [$block getDieArea]
 $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 5 * [$block getDbUnitsPerMicron]}] [$die yMax]]
 
-# clk_dsp one track east of its release 1.x place
+# clk_dsp one track east of its place in the pin table
 set bterm [$block findBTerm clk_dsp]
 set bpin [lindex [$bterm getBPins] 0]
 set box [lindex [$bpin getBoxes] 0]
