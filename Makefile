@@ -382,11 +382,12 @@ integration-figures-bad:
 	@mkdir -p $(B)/reports/bad
 	@if CHECK_CORNER=SS CHECK_REPORT_DIR=$(B)/reports/bad CHECK_PERTURB=tests/cases/scan_enable_bad.tcl \
 	    timeout $(CHECK_TIMEOUT) $(PNR) scripts/scan_enable_report.tcl > $(B)/reports/scan_enable_bad.log 2>&1; then \
-	  echo "scan_enable_report passed an inverted SE pin and a D pin on scan_en"; exit 1; \
+	  echo "scan_enable_report passed an inverted SE pin, a D pin on scan_en and a gate off the tree"; exit 1; \
 	fi
 	@grep -q "1 loads of scan_en see an odd number of inverters" $(B)/reports/scan_enable_bad.log
 	@grep -q "neither SE nor a clock gate's test enable: .*aborted_toggle_prev" $(B)/reports/scan_enable_bad.log
-	@echo "scan_enable_report failed on the inverted SE pin and the D pin on scan_en, as it must"
+	@grep -q "have a test enable off the scan_en tree: .*u_orx_cg.*u_cell" $(B)/reports/scan_enable_bad.log
+	@echo "scan_enable_report failed on the inverted SE pin, the D pin on scan_en and the gate off the tree, as it must"
 
 check-cells-bad:
 	@mkdir -p $(B)/reports/bad

@@ -92,6 +92,23 @@ foreach load $loads {
 if {[llength $other_loads] > 0} {
   lappend faults "scan_en reaches pins that are neither SE nor a clock gate's test enable: [lrange $other_loads 0 9]"
 }
+
+# Every clock gate's test enable must hang on the tree, since the synthesis
+# ties those of the gates that it infers low
+set gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates [$inst getName]
+  }
+}
+if {[llength $gates] != $test_enables} {
+  set reached {}
+  foreach load $loads {
+    dict set reached [lindex $load 0] 1
+  }
+  set missing [lsearch -all -inline -not -exact [lmap gate $gates {expr {[dict exists $reached $gate/SE] ? "" : $gate}}] ""]
+  lappend faults "[llength $gates] clock gates, of which [llength $missing] have a test enable off the scan_en tree: [lrange $missing 0 9]"
+}
 if {[llength $faults] > 0} {
   error [join $faults "\n"]
 }

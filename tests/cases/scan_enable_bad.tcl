@@ -26,3 +26,11 @@ set other [find_flop $block {u_config/aborted_toggle_prev$_DFF_P_}]
 set data_pin [$other findITerm D]
 $data_pin disconnect
 $data_pin connect $enable_net
+
+# One clock gate's test enable taken off the tree and held low, as the
+# synthesis leaves its own gates
+set gate [find_flop $block {u_orx_cg/u_cell}]
+set test_pin [$gate findITerm SE]
+set low [odb::dbNet_create $block scan_enable_bad_low]
+$test_pin disconnect
+$test_pin connect $low
