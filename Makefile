@@ -57,7 +57,7 @@ $(B)/synth/$(DESIGN).v: $(B)/synth/inputs.sha
 # FLOORPLAN
 floorplan: $(B)/floorplan/$(DESIGN).odb
 
-$(B)/floorplan/inputs.sha: flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl flow/pins_release_1x.csv $(FLOW_COMMON) $(NETLIST) FORCE
+$(B)/floorplan/inputs.sha: flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl $(PIN_TABLE) $(FLOW_COMMON) $(NETLIST) FORCE
 	$(call input_hash,$(PLATFORM_DIR))
 
 $(B)/floorplan/$(DESIGN).odb: $(B)/floorplan/inputs.sha
