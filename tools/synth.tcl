@@ -45,7 +45,9 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 set_dont_touch [get_cells -hierarchical */u_cell]
 
 # BUILD
-synthesize
+# The highest effort maps the same logic into about 3% less cell area, at
+# the same slack after layout (run record R26).
+synthesize -effort max
 write_netlist $out_dir/crestone_dpd.v
 
 # REPORTS
