@@ -18,12 +18,12 @@ module dpd_apply #(
 
   // STAGE 10: COEFFICIENT SELECT
   logic [K-1:0][27:0] coef_sel_q;
-  logic [K-1:0][31:0] kern_q;
+  logic [K-1:0][31:0] kern_q;  // complement of the kernel, read from QN
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < K; k++) begin
       coef_sel_q[k] <= index_in ? coef1[k] : coef0[k];
-      kern_q[k]     <= kern_in[k];
+      kern_q[k]     <= ~kern_in[k];
     end
   end
 
@@ -74,10 +74,10 @@ module dpd_apply #(
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < K; k++) begin
-      products_q[k].p_a <= split_multiply(coef_sel_q[k][27:14], kern_q[k][31:16]);
-      products_q[k].q_b <= split_multiply(coef_sel_q[k][13:0], kern_q[k][15:0]);
-      products_q[k].p_b <= split_multiply(coef_sel_q[k][27:14], kern_q[k][15:0]);
-      products_q[k].q_a <= split_multiply(coef_sel_q[k][13:0], kern_q[k][31:16]);
+      products_q[k].p_a <= split_multiply(coef_sel_q[k][27:14], ~kern_q[k][31:16]);
+      products_q[k].q_b <= split_multiply(coef_sel_q[k][13:0], ~kern_q[k][15:0]);
+      products_q[k].p_b <= split_multiply(coef_sel_q[k][27:14], ~kern_q[k][15:0]);
+      products_q[k].q_a <= split_multiply(coef_sel_q[k][13:0], ~kern_q[k][31:16]);
     end
   end
 

@@ -208,11 +208,14 @@ module dpd_basis (
     logic [15:0] q5_conj;
   } kernels_t;
 
-  kernels_t [TAPS-1:0] tap_q;
+  kernels_t [TAPS-1:0] tap_q;           // odd taps complemented
+  kernels_t [TAPS-1:0] tap;
   logic     [15:0]     m2_s7;
   logic                index_s7;
 
-  // Taps 1 to 3 are later copies of tap 0
+  // Taps 1 to 3 are later copies of tap 0. The odd taps hold the
+  // complement, so that each copy takes the QN of the one before and the
+  // chain needs no inverters between its flops.
   always_ff @(posedge clk) begin
     tap_q[0].i1      <= i_s6;
     tap_q[0].q1      <= q_s6;
@@ -224,7 +227,7 @@ module dpd_basis (
     tap_q[0].q5      <= product_top(xm4_q_s6);
     tap_q[0].q5_conj <= product_top_negated(xm4_q_s6);
     for (int t = 1; t < TAPS; t++) begin
-      tap_q[t] <= tap_q[t-1];
+      tap_q[t] <= ~tap_q[t-1];
     end
     m2_s7            <= m2_s6;
     index_s7         <= index_s6;
@@ -233,12 +236,13 @@ module dpd_basis (
   // CANDIDATE ORDER
   always_comb begin
     for (int t = 0; t < TAPS; t++) begin
-      cand_out[6*t]   = {tap_q[t].i1, tap_q[t].q1};
-      cand_out[6*t+1] = {tap_q[t].i1, tap_q[t].q1_conj};
-      cand_out[6*t+2] = {tap_q[t].i3, tap_q[t].q3};
-      cand_out[6*t+3] = {tap_q[t].i3, tap_q[t].q3_conj};
-      cand_out[6*t+4] = {tap_q[t].i5, tap_q[t].q5};
-      cand_out[6*t+5] = {tap_q[t].i5, tap_q[t].q5_conj};
+      tap[t] = (t % 2 == 1) ? ~tap_q[t] : tap_q[t];
+      cand_out[6*t]   = {tap[t].i1, tap[t].q1};
+      cand_out[6*t+1] = {tap[t].i1, tap[t].q1_conj};
+      cand_out[6*t+2] = {tap[t].i3, tap[t].q3};
+      cand_out[6*t+3] = {tap[t].i3, tap[t].q3_conj};
+      cand_out[6*t+4] = {tap[t].i5, tap[t].q5};
+      cand_out[6*t+5] = {tap[t].i5, tap[t].q5_conj};
     end
   end
 
