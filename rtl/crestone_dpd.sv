@@ -353,19 +353,21 @@ module crestone_dpd #(
   // Every clk_dsp register that clk_slv logic reads passes a hold register
   // that loads while clk_slv is high, so it is still at each clk_slv rise.
   dpd_slv_hold #(.WIDTH(1 + 5 * K + 16)) u_hold_hist (
-    .clk   (clk_dsp_root),
-    .rst_n (rst_dsp_sync_n),
-    .load  (slv_load),
-    .d     ({hist_full, hist_sel, hist_epoch}),
-    .q     ({hist_full_slv, hist_sel_slv, hist_epoch_slv})
+    .clk         (clk_dsp_root),
+    .rst_n       (rst_dsp_sync_n),
+    .test_enable (scan_en),
+    .load        (slv_load),
+    .d           ({hist_full, hist_sel, hist_epoch}),
+    .q           ({hist_full_slv, hist_sel_slv, hist_epoch_slv})
   );
 
   dpd_slv_hold #(.WIDTH(32 + 14 + 14 + 1)) u_hold_config (
-    .clk   (clk_dsp_root),
-    .rst_n (rst_dsp_sync_n),
-    .load  (slv_load),
-    .d     ({diag_load, lin_min, lin_max, res_ack}),
-    .q     ({diag_load_slv, lin_min_slv, lin_max_slv, res_ack_slv})
+    .clk         (clk_dsp_root),
+    .rst_n       (rst_dsp_sync_n),
+    .test_enable (scan_en),
+    .load        (slv_load),
+    .d           ({diag_load, lin_min, lin_max, res_ack}),
+    .q           ({diag_load_slv, lin_min_slv, lin_max_slv, res_ack_slv})
   );
 
   // CLOCK GATES

@@ -154,7 +154,6 @@ module dpd_capture #(
     if (!rst_n) begin
       state_q           <= CAPTURE_IDLE;
       count_q           <= '0;
-      row_q             <= '0;
       hist_full         <= 1'b0;
       capture_discarded <= 1'b0;
       capture_aborted   <= 1'b0;
@@ -166,7 +165,6 @@ module dpd_capture #(
       case (state_q)
         CAPTURE_IDLE: begin
           count_q <= '0;
-          row_q   <= '0;
           if (start) begin
             state_q <= CAPTURE_SETTLE;
           end
@@ -187,11 +185,8 @@ module dpd_capture #(
           if (fifo_restart) begin
             state_q         <= CAPTURE_IDLE;
             capture_aborted <= 1'b1;
-          end else if (take_row) begin
-            row_q <= row_q + 7'd1;
-            if (row_q == 7'd127) begin
-              state_q <= CAPTURE_CHECK;
-            end
+          end else if (take_row && row_q == 7'd127) begin
+            state_q <= CAPTURE_CHECK;
           end
         end
 
@@ -219,8 +214,37 @@ module dpd_capture #(
     end
   end
 
+  // Row index, cleared in IDLE and counted by each row taken
+  logic row_count_clk;
+
+  dpd_clock_gate u_row_count_cg (
+    .clk         (clk),
+    .enable      (state_q == CAPTURE_IDLE || take_row || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (row_count_clk)
+  );
+
+  always_ff @(posedge row_count_clk) begin
+    if (!rst_n) begin
+      row_q <= '0;
+    end else if (state_q == CAPTURE_IDLE) begin
+      row_q <= '0;
+    end else begin
+      row_q <= row_q + 7'd1;
+    end
+  end
+
   // LATCHED SETTINGS
-  always_ff @(posedge clk) begin
+  logic latch_clk;
+
+  dpd_clock_gate u_latch_cg (
+    .clk         (clk),
+    .enable      (start || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (latch_clk)
+  );
+
+  always_ff @(posedge latch_clk) begin
     if (!rst_n) begin
       gain_lat_i <= 16'h4000;
       gain_lat_q <= '0;
@@ -229,7 +253,7 @@ module dpd_capture #(
       for (int k = 0; k < K; k++) begin
         sel_lat[k] <= (k == 0) ? 5'd0 : 5'd24;
       end
-    end else if (start) begin
+    end else begin
       gain_lat_i <= gain_i;
       gain_lat_q <= gain_q;
       delay_q    <= target_delay;
@@ -277,16 +301,32 @@ module dpd_capture #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_q     <= '0;
-      age_q      <= '0;
       previous_q <= '0;
       recent_q   <= '0;
       line_we_q  <= 1'b0;
     end else begin
       slot_q     <= slot_q + 8'd1;
-      age_q      <= (age_q == 8'd255) ? age_q : age_q + 8'd1;
       previous_q <= dac_sample;
       recent_q   <= {recent_q[BYPASS-1:1], dac_sample};
       line_we_q  <= slot_q[0];
+    end
+  end
+
+  // The age gate stays shut once the count has saturated
+  logic age_clk;
+
+  dpd_clock_gate u_age_cg (
+    .clk         (clk),
+    .enable      (age_q != 8'd255 || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (age_clk)
+  );
+
+  always_ff @(posedge age_clk) begin
+    if (!rst_n) begin
+      age_q <= '0;
+    end else begin
+      age_q <= age_q + 8'd1;
     end
   end
 
@@ -429,17 +469,37 @@ module dpd_capture #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The sums clear in IDLE and add only at their row edges
+  logic energy_orx_clk;
+  logic energy_target_clk;
+
+  dpd_clock_gate u_energy_orx_cg (
+    .clk         (clk),
+    .enable      (state_q == CAPTURE_IDLE || row_we_q),
+    .test_enable (test_enable),
+    .gclk        (energy_orx_clk)
+  );
+
+  dpd_clock_gate u_energy_target_cg (
+    .clk         (clk),
+    .enable      (state_q == CAPTURE_IDLE || energy_we_q[4]),
+    .test_enable (test_enable),
+    .gclk        (energy_target_clk)
+  );
+
+  always_ff @(posedge energy_orx_clk) begin
     if (state_q == CAPTURE_IDLE) begin
-      energy_orx_q    <= '0;
+      energy_orx_q <= '0;
+    end else begin
+      energy_orx_q <= energy_orx_q + 23'(row_m2_q);
+    end
+  end
+
+  always_ff @(posedge energy_target_clk) begin
+    if (state_q == CAPTURE_IDLE) begin
       energy_target_q <= '0;
     end else begin
-      if (row_we_q) begin
-        energy_orx_q <= energy_orx_q + 23'(row_m2_q);
-      end
-      if (energy_we_q[4]) begin
-        energy_target_q <= energy_target_q + 23'(target_m2_q);
-      end
+      energy_target_q <= energy_target_q + 23'(target_m2_q);
     end
   end
 

@@ -113,7 +113,9 @@ module dpd_config #(
     end
   end
 
-  // Loaded only by commands, so samples leave the decode quiet
+  // Loaded only by commands, so samples leave the decode quiet. It keeps a
+  // feedback mux rather than a clock gate: its enable comes straight from
+  // the input ports, whose budget leaves no time for a gate's setup.
   always_ff @(posedge clk) begin
     if (tx_in_valid && tx_in_flag) begin
       word_q <= tx_in_data;
@@ -121,26 +123,21 @@ module dpd_config #(
   end
 
   // CLOCK GATES
-  // Each enable register opens its gate for the edge after any cycle in
-  // which its registers can load, and in reset. The set and scalar
-  // registers load only in a command slot or from the solver staging set.
-  // The staging set loads only while res_req_q is high, which follows
-  // res_req one edge late.
+  // The bank gate clocks the high halves of the symbol lengths, too narrow
+  // for load gates of their own. Its enable register opens it for the edge
+  // after a command slot, a staged solver result or a request, and in reset.
+  // The read stage loads in the decode cycle of a command.
   logic bank_enable;
-  logic stage_enable;
   logic solver_staged;
   logic res_req_q;
   logic bank_clk;
-  logic stage_clk;
   logic read_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_enable <= 1'b1;
-      stage_enable <= 1'b1;
     end else begin
       bank_enable <= (tx_in_valid && tx_in_flag) || solver_staged || res_req_q;
-      stage_enable <= slv_ready && res_req;
     end
   end
 
@@ -149,13 +146,6 @@ module dpd_config #(
     .enable      (bank_enable),
     .test_enable (test_enable),
     .gclk        (bank_clk)
-  );
-
-  dpd_clock_gate u_stage_cg (
-    .clk         (clk),
-    .enable      (stage_enable),
-    .test_enable (test_enable),
-    .gclk        (stage_clk)
   );
 
   dpd_clock_gate u_read_cg (
@@ -205,7 +195,41 @@ module dpd_config #(
     end
   end
 
+  // Scalar register writes
+  logic write_sym_len_low;
+  logic write_sym_len_high;
+  logic write_sym_long_low;
+  logic write_sym_long_high;
+  logic write_sym_period;
+  logic write_target_delay;
+  logic write_gain_i;
+  logic write_gain_q;
+  logic write_floor_target;
+  logic write_floor_orx;
+  logic write_diag_low;
+  logic write_diag_high;
+  logic write_lin_min;
+  logic write_lin_max;
+
+  assign write_sym_len_low = scalar_write && offset == ADDR_SYM_LEN_LO;
+  assign write_sym_len_high = scalar_write && offset == ADDR_SYM_LEN_HI;
+  assign write_sym_long_low = scalar_write && offset == ADDR_SYM_LONG_LO;
+  assign write_sym_long_high = scalar_write && offset == ADDR_SYM_LONG_HI;
+  assign write_sym_period = scalar_write && offset == ADDR_SYM_PERIOD;
+  assign write_target_delay = scalar_write && offset == ADDR_TARGET_DELAY;
+  assign write_gain_i = scalar_write && offset == ADDR_GAIN_I;
+  assign write_gain_q = scalar_write && offset == ADDR_GAIN_Q;
+  assign write_floor_target = scalar_write && offset == ADDR_FLOOR_TARGET;
+  assign write_floor_orx = scalar_write && offset == ADDR_FLOOR_ORX;
+  assign write_diag_low = scalar_write && offset == ADDR_DIAG_LO;
+  assign write_diag_high = scalar_write && offset == ADDR_DIAG_HI;
+  assign write_lin_min = scalar_write && offset == ADDR_LIN_MIN;
+  assign write_lin_max = scalar_write && offset == ADDR_LIN_MAX;
+
   // PLAIN REGISTERS
+  // Each register or 16-bit half loads through a gate of its own, which its
+  // write and the reset open. The 4-bit high halves of the symbol lengths
+  // stay on the bank gate.
   logic [19:0] sym_len;
   logic [19:0] sym_long;
   logic [7:0]  sym_period;
@@ -229,37 +253,229 @@ module dpd_config #(
     end
   end
 
+  // Symbol lengths
+  logic [15:0] sym_len_low;
+  logic [3:0]  sym_len_high;
+  logic [15:0] sym_long_low;
+  logic [3:0]  sym_long_high;
+  logic        sym_len_clk;
+  logic        sym_long_clk;
+  logic        sym_period_clk;
+
+  assign sym_len = {sym_len_high, sym_len_low};
+  assign sym_long = {sym_long_high, sym_long_low};
+
+  dpd_clock_gate u_sym_len_cg (
+    .clk         (clk),
+    .enable      (write_sym_len_low || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (sym_len_clk)
+  );
+
+  dpd_clock_gate u_sym_long_cg (
+    .clk         (clk),
+    .enable      (write_sym_long_low || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (sym_long_clk)
+  );
+
+  dpd_clock_gate u_sym_period_cg (
+    .clk         (clk),
+    .enable      (write_sym_period || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (sym_period_clk)
+  );
+
+  always_ff @(posedge sym_len_clk) begin
+    if (!rst_n) begin
+      sym_len_low <= SYM_LEN_RST[15:0];
+    end else begin
+      sym_len_low <= wdata;
+    end
+  end
+
+  always_ff @(posedge sym_long_clk) begin
+    if (!rst_n) begin
+      sym_long_low <= SYM_LONG_RST[15:0];
+    end else begin
+      sym_long_low <= wdata;
+    end
+  end
+
+  always_ff @(posedge sym_period_clk) begin
+    if (!rst_n) begin
+      sym_period <= 8'd14;
+    end else begin
+      sym_period <= wdata[7:0];
+    end
+  end
+
+  // High halves
   always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
-      sym_len <= SYM_LEN_RST;
-      sym_long <= SYM_LONG_RST;
-      sym_period <= 8'd14;
+      sym_len_high <= SYM_LEN_RST[19:16];
+      sym_long_high <= SYM_LONG_RST[19:16];
+    end else begin
+      if (write_sym_len_high) begin
+        sym_len_high <= wdata[3:0];
+      end
+      if (write_sym_long_high) begin
+        sym_long_high <= wdata[3:0];
+      end
+    end
+  end
+
+  // Gains and delay
+  logic target_delay_clk;
+  logic gain_i_clk;
+  logic gain_q_clk;
+
+  dpd_clock_gate u_target_delay_cg (
+    .clk         (clk),
+    .enable      (write_target_delay || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (target_delay_clk)
+  );
+
+  dpd_clock_gate u_gain_i_cg (
+    .clk         (clk),
+    .enable      (write_gain_i || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (gain_i_clk)
+  );
+
+  dpd_clock_gate u_gain_q_cg (
+    .clk         (clk),
+    .enable      (write_gain_q || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (gain_q_clk)
+  );
+
+  always_ff @(posedge target_delay_clk) begin
+    if (!rst_n) begin
       target_delay <= 8'd0;
+    end else begin
+      target_delay <= wdata[7:0];
+    end
+  end
+
+  always_ff @(posedge gain_i_clk) begin
+    if (!rst_n) begin
       gain_i <= 16'h4000;
+    end else begin
+      gain_i <= wdata;
+    end
+  end
+
+  always_ff @(posedge gain_q_clk) begin
+    if (!rst_n) begin
       gain_q <= 16'h0000;
+    end else begin
+      gain_q <= wdata;
+    end
+  end
+
+  // Capture floors
+  logic floor_target_clk;
+  logic floor_orx_clk;
+
+  dpd_clock_gate u_floor_target_cg (
+    .clk         (clk),
+    .enable      (write_floor_target || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (floor_target_clk)
+  );
+
+  dpd_clock_gate u_floor_orx_cg (
+    .clk         (clk),
+    .enable      (write_floor_orx || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (floor_orx_clk)
+  );
+
+  always_ff @(posedge floor_target_clk) begin
+    if (!rst_n) begin
       floor_target <= 16'd64;
+    end else begin
+      floor_target <= wdata;
+    end
+  end
+
+  always_ff @(posedge floor_orx_clk) begin
+    if (!rst_n) begin
       floor_orx <= 16'd64;
-      diag_load <= 32'h3A80_0000;
+    end else begin
+      floor_orx <= wdata;
+    end
+  end
+
+  // Solver settings
+  logic [15:0] diag_low;
+  logic [15:0] diag_high;
+  logic        diag_low_clk;
+  logic        diag_high_clk;
+  logic        lin_min_clk;
+  logic        lin_max_clk;
+
+  assign diag_load = {diag_high, diag_low};
+
+  dpd_clock_gate u_diag_low_cg (
+    .clk         (clk),
+    .enable      (write_diag_low || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (diag_low_clk)
+  );
+
+  dpd_clock_gate u_diag_high_cg (
+    .clk         (clk),
+    .enable      (write_diag_high || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (diag_high_clk)
+  );
+
+  dpd_clock_gate u_lin_min_cg (
+    .clk         (clk),
+    .enable      (write_lin_min || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (lin_min_clk)
+  );
+
+  dpd_clock_gate u_lin_max_cg (
+    .clk         (clk),
+    .enable      (write_lin_max || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (lin_max_clk)
+  );
+
+  always_ff @(posedge diag_low_clk) begin
+    if (!rst_n) begin
+      diag_low <= 16'h0000;
+    end else begin
+      diag_low <= wdata;
+    end
+  end
+
+  always_ff @(posedge diag_high_clk) begin
+    if (!rst_n) begin
+      diag_high <= 16'h3A80;
+    end else begin
+      diag_high <= wdata;
+    end
+  end
+
+  always_ff @(posedge lin_min_clk) begin
+    if (!rst_n) begin
       lin_min <= 14'd2048;
+    end else begin
+      lin_min <= wdata[13:0];
+    end
+  end
+
+  always_ff @(posedge lin_max_clk) begin
+    if (!rst_n) begin
       lin_max <= 14'd8191;
     end else begin
-      sym_len <= sym_len_next;
-      sym_long <= sym_long_next;
-      sym_period <= sym_period_next;
-      if (scalar_write) begin
-        case (offset)
-          ADDR_TARGET_DELAY: target_delay <= wdata[7:0];
-          ADDR_GAIN_I:       gain_i <= wdata;
-          ADDR_GAIN_Q:       gain_q <= wdata;
-          ADDR_FLOOR_TARGET: floor_target <= wdata;
-          ADDR_FLOOR_ORX:    floor_orx <= wdata;
-          ADDR_DIAG_LO:      diag_load[15:0] <= wdata;
-          ADDR_DIAG_HI:      diag_load[31:16] <= wdata;
-          ADDR_LIN_MIN:      lin_min <= wdata[13:0];
-          ADDR_LIN_MAX:      lin_max <= wdata[13:0];
-          default: ;
-        endcase
-      end
+      lin_max <= wdata[13:0];
     end
   end
 
@@ -335,8 +551,8 @@ module dpd_config #(
   assign result_rejected = rejected_toggle_q != rejected_toggle_prev;
 
   // SETS
-  logic [K-1:0][4:0]  host_sel;
-  logic [K-1:0][27:0] host_coef;
+  wire  [K-1:0][4:0]  host_sel;
+  wire  [K-1:0][27:0] host_coef;
   logic [K-1:0][4:0]  solver_sel;
   logic [K-1:0][27:0] solver_coef;
   logic [15:0]        solver_epoch;
@@ -355,28 +571,68 @@ module dpd_config #(
     end
   end
 
-  always_ff @(posedge bank_clk) begin
-    if (!rst_n) begin
-      host_sel <= identity_sel;
-      host_coef <= identity_coef;
-    end else begin
-      for (int k = 0; k < K; k++) begin
-        if (write_host_sel[k]) begin
-          host_sel[k] <= wdata[4:0];
-        end
-        if (write_host_coef_i[k]) begin
-          host_coef[k][27:14] <= wdata[13:0];
-        end
-        if (write_host_coef_q[k]) begin
-          host_coef[k][13:0] <= wdata[13:0];
-        end
+  // Host set, one gate for each selection and coefficient half of a lane
+  for (genvar k = 0; k < K; k++) begin : u_host_lane
+    logic        sel_clk;
+    logic        coef_i_clk;
+    logic        coef_q_clk;
+    logic [4:0]  sel;
+    logic [13:0] coef_i;
+    logic [13:0] coef_q;
+
+    dpd_clock_gate u_sel_cg (
+      .clk         (clk),
+      .enable      (write_host_sel[k] || !rst_n),
+      .test_enable (test_enable),
+      .gclk        (sel_clk)
+    );
+
+    dpd_clock_gate u_coef_i_cg (
+      .clk         (clk),
+      .enable      (write_host_coef_i[k] || !rst_n),
+      .test_enable (test_enable),
+      .gclk        (coef_i_clk)
+    );
+
+    dpd_clock_gate u_coef_q_cg (
+      .clk         (clk),
+      .enable      (write_host_coef_q[k] || !rst_n),
+      .test_enable (test_enable),
+      .gclk        (coef_q_clk)
+    );
+
+    always_ff @(posedge sel_clk) begin
+      if (!rst_n) begin
+        sel <= identity_sel[k];
+      end else begin
+        sel <= wdata[4:0];
       end
     end
+
+    always_ff @(posedge coef_i_clk) begin
+      if (!rst_n) begin
+        coef_i <= identity_coef[k][27:14];
+      end else begin
+        coef_i <= wdata[13:0];
+      end
+    end
+
+    always_ff @(posedge coef_q_clk) begin
+      if (!rst_n) begin
+        coef_q <= identity_coef[k][13:0];
+      end else begin
+        coef_q <= wdata[13:0];
+      end
+    end
+
+    assign host_sel[k] = sel;
+    assign host_coef[k] = {coef_i, coef_q};
   end
 
   // SOLVER REQUEST
   // The result is copied into the solver staging set first and decided on
   // a later cycle, so the commit copies from flops.
+  logic stage_load;
   logic solver_decide;
   logic solver_match;
   logic solver_accept;
@@ -385,6 +641,7 @@ module dpd_config #(
   logic host_accept;
   logic host_refuse;
   logic commit_now;
+  logic staging_clk;
 
   assign guard_open = guard_count < GUARD_SLOTS;
   assign host_accept = commit_cmd && !pending && !guard_open;
@@ -398,12 +655,22 @@ module dpd_config #(
   assign solver_drop = solver_decide && !solver_accept;
   assign commit_now = host_accept || solver_accept;
 
-  always_ff @(posedge stage_clk) begin
+  // The staging set loads once a request, at the edge that sets solver_staged
+  assign stage_load = res_req_q && !solver_staged && !res_ack;
+
+  dpd_clock_gate u_staging_cg (
+    .clk         (clk),
+    .enable      (stage_load || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
     if (!rst_n) begin
       solver_sel <= identity_sel;
       solver_coef <= identity_coef;
       solver_epoch <= '0;
-    end else if (res_req_q && !solver_staged && !res_ack) begin
+    end else begin
       solver_sel <= res_sel;
       solver_coef <= res_coef;
       solver_epoch <= res_epoch;
@@ -415,7 +682,7 @@ module dpd_config #(
       solver_staged <= 1'b0;
       res_ack <= 1'b0;
     end else begin
-      if (res_req_q && !solver_staged && !res_ack) begin
+      if (stage_load) begin
         solver_staged <= 1'b1;
       end
       if (solver_decide) begin
@@ -440,6 +707,7 @@ module dpd_config #(
   logic        long_symbol;
   logic [19:0] symbol_length;
   logic        swap;
+  logic        next_symbol_clk;
 
   assign boundary = sym_count == 20'd1 || sync_cmd;
   assign start_symbol = sync_cmd ? 8'd0 : next_symbol;
@@ -451,58 +719,109 @@ module dpd_config #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sym_count <= 20'd1;
-      next_symbol <= '0;
     end else if (boundary) begin
       sym_count <= symbol_length;
-      next_symbol <= (start_symbol_plus >= {1'b0, sym_period_next}) ? 8'd0 : start_symbol_plus[7:0];
     end else begin
       sym_count <= sym_count - 20'd1;
     end
   end
 
+  dpd_clock_gate u_next_symbol_cg (
+    .clk         (clk),
+    .enable      (boundary || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (next_symbol_clk)
+  );
+
+  always_ff @(posedge next_symbol_clk) begin
+    if (!rst_n) begin
+      next_symbol <= '0;
+    end else begin
+      next_symbol <= (start_symbol_plus >= {1'b0, sym_period_next}) ? 8'd0 : start_symbol_plus[7:0];
+    end
+  end
+
   // LIVE BANKS
+  // A commit loads the bank that is not active, through that bank's gate
   logic [K-1:0][4:0]  commit_sel;
   logic [K-1:0][27:0] commit_coef;
   logic [K-1:0][4:0]  free_sel;
+  logic               bank0_load;
+  logic               bank1_load;
+  logic               bank0_clk;
+  logic               bank1_clk;
+  logic               active_sel_clk;
 
   assign commit_sel = host_accept ? host_sel : solver_sel;
   assign commit_coef = host_accept ? host_coef : solver_coef;
   assign free_sel = active_bank ? sel_bank0 : sel_bank1;
+  assign bank0_load = commit_now && active_bank;
+  assign bank1_load = commit_now && !active_bank;
 
-  always_ff @(posedge bank_clk) begin
+  dpd_clock_gate u_bank0_cg (
+    .clk         (clk),
+    .enable      (bank0_load || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (bank0_clk)
+  );
+
+  dpd_clock_gate u_bank1_cg (
+    .clk         (clk),
+    .enable      (bank1_load || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (bank1_clk)
+  );
+
+  always_ff @(posedge bank0_clk) begin
     if (!rst_n) begin
       sel_bank0 <= identity_sel;
-      sel_bank1 <= identity_sel;
       coef_bank0 <= identity_coef;
-      coef_bank1 <= identity_coef;
-    end else if (commit_now) begin
-      if (active_bank) begin
-        sel_bank0 <= commit_sel;
-        coef_bank0 <= commit_coef;
-      end else begin
-        sel_bank1 <= commit_sel;
-        coef_bank1 <= commit_coef;
-      end
+    end else begin
+      sel_bank0 <= commit_sel;
+      coef_bank0 <= commit_coef;
     end
   end
 
-  // A commit and a swap in one cycle means no set was pending, so the
-  // new active selection is the one being committed.
+  always_ff @(posedge bank1_clk) begin
+    if (!rst_n) begin
+      sel_bank1 <= identity_sel;
+      coef_bank1 <= identity_coef;
+    end else begin
+      sel_bank1 <= commit_sel;
+      coef_bank1 <= commit_coef;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_bank <= 1'b0;
-      active_sel <= identity_sel;
       pending <= 1'b0;
       guard_count <= GUARD_SLOTS;
     end else begin
       pending <= (pending || commit_now) && !swap;
       if (swap) begin
         active_bank <= !active_bank;
-        active_sel <= commit_now ? commit_sel : free_sel;
         guard_count <= '0;
       end else if (guard_open) begin
         guard_count <= guard_count + 4'd1;
       end
+    end
+  end
+
+  // A commit and a swap in one cycle means no set was pending, so the
+  // new active selection is the one being committed.
+  dpd_clock_gate u_active_sel_cg (
+    .clk         (clk),
+    .enable      (swap || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (active_sel_clk)
+  );
+
+  always_ff @(posedge active_sel_clk) begin
+    if (!rst_n) begin
+      active_sel <= identity_sel;
+    end else begin
+      active_sel <= commit_now ? commit_sel : free_sel;
     end
   end
 
@@ -516,6 +835,10 @@ module dpd_config #(
   logic [15:0] captures;
   logic [15:0] commits;
   logic [5:0]  state;
+  logic        restarts_clk;
+  logic        captures_clk;
+  logic        commits_clk;
+  logic        epoch_clk;
 
   assign status_events = {tx_clipped, solver_accept, aborted_q, restart_q, result_rejected,
                           solve_aborted, discarded_q, solver_drop, host_refuse};
@@ -525,30 +848,75 @@ module dpd_config #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status <= '0;
-      fifo_restarts <= '0;
-      captures <= '0;
-      commits <= '0;
-      epoch <= '0;
     end else begin
       status <= (clear_cmd ? 9'd0 : status) | status_events;
-      if (clear_cmd) begin
-        fifo_restarts <= {15'd0, restart_q};
-        captures <= {15'd0, handed_q};
-        commits <= {15'd0, solver_accept};
-      end else begin
-        if (restart_q && fifo_restarts != 16'hFFFF) begin
-          fifo_restarts <= fifo_restarts + 16'd1;
-        end
-        if (handed_q) begin
-          captures <= captures + 16'd1;
-        end
-        if (solver_accept) begin
-          commits <= commits + 16'd1;
-        end
-      end
-      if (restart_q) begin
-        epoch <= epoch + 16'd1;
-      end
+    end
+  end
+
+  // Each counter's gate opens when it counts or clears
+  dpd_clock_gate u_restarts_cg (
+    .clk         (clk),
+    .enable      (clear_cmd || (restart_q && fifo_restarts != 16'hFFFF) || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (restarts_clk)
+  );
+
+  dpd_clock_gate u_captures_cg (
+    .clk         (clk),
+    .enable      (clear_cmd || handed_q || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (captures_clk)
+  );
+
+  dpd_clock_gate u_commits_cg (
+    .clk         (clk),
+    .enable      (clear_cmd || solver_accept || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (commits_clk)
+  );
+
+  dpd_clock_gate u_epoch_cg (
+    .clk         (clk),
+    .enable      (restart_q || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (epoch_clk)
+  );
+
+  always_ff @(posedge restarts_clk) begin
+    if (!rst_n) begin
+      fifo_restarts <= '0;
+    end else if (clear_cmd) begin
+      fifo_restarts <= {15'd0, restart_q};
+    end else begin
+      fifo_restarts <= fifo_restarts + 16'd1;
+    end
+  end
+
+  always_ff @(posedge captures_clk) begin
+    if (!rst_n) begin
+      captures <= '0;
+    end else if (clear_cmd) begin
+      captures <= {15'd0, handed_q};
+    end else begin
+      captures <= captures + 16'd1;
+    end
+  end
+
+  always_ff @(posedge commits_clk) begin
+    if (!rst_n) begin
+      commits <= '0;
+    end else if (clear_cmd) begin
+      commits <= {15'd0, solver_accept};
+    end else begin
+      commits <= commits + 16'd1;
+    end
+  end
+
+  always_ff @(posedge epoch_clk) begin
+    if (!rst_n) begin
+      epoch <= '0;
+    end else begin
+      epoch <= epoch + 16'd1;
     end
   end
 

@@ -9,17 +9,25 @@ module dpd_slv_hold #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             load,
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
 
+  logic load_clk;
+
   // clk_slv is stopped in reset, so the registers follow their sources then
   // and leave reset with the sources' reset values.
-  always_ff @(posedge clk) begin
-    if (!rst_n || load) begin
-      q <= d;
-    end
+  dpd_clock_gate u_load_cg (
+    .clk         (clk),
+    .enable      (load || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    q <= d;
   end
 
   // Nothing changes at a clk_dsp edge where clk_slv rises
