@@ -455,8 +455,9 @@ include tools/equiv.mk
 
 # CI
 # Every step is timed. A failed step does not stop the later ones, except the
-# flow itself, on which all later steps depend.
-CI_STEPS ?= ci-function check-gating check-gating-bad final ci-early check-floorplan check-floorplan-bad ci-layout equiv
+# flow itself, on which all later steps depend. The gating check reads the
+# synthesized netlist, so it comes after the flow.
+CI_STEPS ?= ci-function final check-gating check-gating-bad ci-early check-floorplan check-floorplan-bad ci-layout equiv
 
 .PHONY: ci ci-function ci-early ci-layout
 

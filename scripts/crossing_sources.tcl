@@ -8,7 +8,7 @@ set report_dir [expr {[info exists ::env(CHECK_REPORT_DIR)] ? $::env(CHECK_REPOR
 # rise. A scan lockup latch only passes scan data, which a flop takes with
 # scan_en high, and in shift mode every tree carries scan_clk.
 set allowed {
-  {^u_hold_(hist|config)/q\[[0-9]+\]\$_DFFE_PP_$} "hold register"
+  {^u_hold_(hist|config)/q\[[0-9]+\]\$_DFF_P_$} "hold register"
   {^scan_lockup_[0-9]+$} "scan lockup latch"
 }
 

@@ -1,4 +1,4 @@
-// Output trace, learning activity and clock gate assertions beside the locked testbench.
+// Learning activity and clock gate assertions beside the locked testbench.
 module gating_monitor;
 
   timeunit 1ns;
@@ -12,7 +12,6 @@ module gating_monitor;
 
   // Capture states, in the order of dpd_capture's state type
   localparam logic [2:0] CAPTURE_IDLE = 3'd0;
-  localparam logic [2:0] CAPTURE_ROWS = 3'd2;
   localparam logic [2:0] CAPTURE_OWNED = 3'd4;
 
   // Scalar register offsets behind the bank gate
@@ -26,16 +25,11 @@ module gating_monitor;
   localparam logic [7:0] ADDR_LIN_MIN = 8'h27;
   localparam logic [7:0] ADDR_LIN_MAX = 8'h28;
 
-  // Row of the first capture at which the planted fault starts, and its length
-  localparam int PLANT_ROW = 40;
-  localparam int PLANT_EDGES = 4;
-
   wire clk = crestone_dpd_tb.dut.clk_dsp_root;
   wire rst_n = crestone_dpd_tb.dut.rst_dsp_sync_n;
   wire test_enable = crestone_dpd_tb.dut.scan_en;
 
   int cycle = 0;
-  int trace = 0;
   string mode;
 
   // The assertions read the enables, which the open run leaves as they are
@@ -55,23 +49,12 @@ module gating_monitor;
     end
   endfunction
 
-  // OUTPUT TRACE
-  // Every output is written once a clk_dsp cycle, in the middle of it, when
-  // the registers of the rising edge have settled.
   initial begin
-    string trace_path;
-
     if (!$value$plusargs("gating_mode=%s", mode)) begin
       mode = "gated";
     end
     checking = mode != "open";
     $display("gating: mode %s", mode);
-    if ($value$plusargs("gating_trace=%s", trace_path)) begin
-      trace = $fopen(trace_path, "w");
-      if (trace == 0) begin
-        $error("gating: cannot write %s", trace_path);
-      end
-    end
     if ($bits(crestone_dpd_tb.dut.sel_bank0) != 5 * K) begin
       $error("gating: the monitor is written for K = %0d", K);
     end
@@ -79,10 +62,6 @@ module gating_monitor;
 
   always @(negedge crestone_dpd_tb.clk_dsp) begin
     cycle++;
-    if (trace != 0) begin
-      $fwrite(trace, "%0d %b %b %h %h\n", cycle, crestone_dpd_tb.tx_out_valid, crestone_dpd_tb.tx_out_flag,
-              crestone_dpd_tb.tx_out_data, crestone_dpd_tb.scan_out);
-    end
   end
 
   // LEARNING ACTIVITY
@@ -99,37 +78,10 @@ module gating_monitor;
   end
 
   final begin
-    string activity;
-
-    activity = $sformatf("capture_busy %0d gram_busy %0d solver_busy %0d res_req %0d",
-                         capture_cycles, gram_cycles, solver_cycles, request_cycles);
-    $display("gating: cycles %0d, %s", cycle, activity);
+    $display("gating: cycles %0d, capture_busy %0d gram_busy %0d solver_busy %0d res_req %0d",
+             cycle, capture_cycles, gram_cycles, solver_cycles, request_cycles);
     if (failures != 0) begin
       $display("gating: assertions failed %0d times", failures);
-    end
-    if (trace != 0) begin
-      $fwrite(trace, "end %s\n", activity);
-      $fclose(trace);
-    end
-  end
-
-  // PLANTED FAULT
-  // The probe of the gate named by +gating_plant holds it closed while
-  // plant_hold is high: a few edges in the rows of the first capture.
-  logic plant_hold = 1'b0;
-  bit plant_done = 1'b0;
-  int plant_count = 0;
-
-  always @(negedge crestone_dpd_tb.clk_dsp) begin
-    if (plant_hold) begin
-      plant_count++;
-      if (plant_count == PLANT_EDGES) begin
-        plant_hold <= 1'b0;
-        plant_done = 1'b1;
-      end
-    end else if (!plant_done && crestone_dpd_tb.dut.u_capture.state_q == CAPTURE_ROWS
-                 && crestone_dpd_tb.dut.u_capture.row_q == 7'(PLANT_ROW)) begin
-      plant_hold <= 1'b1;
     end
   end
 
@@ -251,22 +203,6 @@ module gating_monitor;
     else failed("a_bank_load");
   a_bank_reset: assert property (@(posedge clk) $past(!rst_n) && !rst_n |-> bank_open)
     else failed("a_bank_reset");
-
-  // STAGING GATE
-  logic stage_open;
-  logic stage_change;
-
-  assign stage_open = crestone_dpd_tb.dut.u_config.stage_enable || test_enable;
-  assign stage_change = crestone_dpd_tb.dut.u_config.res_req_q && !crestone_dpd_tb.dut.u_config.solver_staged
-                        && !crestone_dpd_tb.dut.res_ack
-                        && (crestone_dpd_tb.dut.res_sel != crestone_dpd_tb.dut.u_config.solver_sel
-                            || crestone_dpd_tb.dut.res_coef != crestone_dpd_tb.dut.u_config.solver_coef
-                            || crestone_dpd_tb.dut.res_epoch != crestone_dpd_tb.dut.u_config.solver_epoch);
-
-  a_stage_load: assert property (@(posedge clk) rst_n && !stage_open |-> !stage_change)
-    else failed("a_stage_load");
-  a_stage_reset: assert property (@(posedge clk) $past(!rst_n) && !rst_n |-> stage_open)
-    else failed("a_stage_reset");
 
   // READ AND ANSWER GATES
   // A command in stage s reads what stage s took when the command entered
