@@ -260,6 +260,7 @@ module crestone_dpd #(
   dpd_orx_fifo u_orx_fifo (
     .clk_orx      (clk_orx_root),
     .rst_orx_n    (rst_orx_sync_n),
+    .test_enable  (scan_en),
     .orx_data     (orx_data),
     .orx_valid    (orx_valid),
     .clk_dsp      (clk_dsp_root),
@@ -393,6 +394,7 @@ module crestone_dpd #(
   dpd_gram #(.K(K)) u_gram (
     .clk          (gram_clk),
     .rst_n        (rst_slv_sync_n),
+    .test_enable  (scan_en),
     .hist_full    (hist_full_slv),
     .hist_sel     (hist_sel_slv),
     .hist_epoch   (hist_epoch_slv),
@@ -451,6 +453,7 @@ module crestone_dpd #(
   dpd_solver #(.K(K)) u_solver (
     .clk                    (solver_clk),
     .rst_n                  (rst_slv_sync_n),
+    .test_enable            (scan_en),
     .sol_bank_valid         (sol_bank_valid),
     .sol_bank               (sol_bank),
     .sol_sel                (sol_sel),

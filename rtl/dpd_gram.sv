@@ -4,6 +4,7 @@ module dpd_gram #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
 
   input  logic                  hist_full,
   input  logic [K-1:0][4:0]     hist_sel,
@@ -163,11 +164,19 @@ module dpd_gram #(
 
   assign busy = (state != IDLE);
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && hist_full && !hist_done) begin
-      eng_sel <= hist_sel;
-      eng_epoch <= hist_epoch;
-    end
+  // CAPTURE SELECTION
+  logic sel_clk;
+
+  dpd_clock_gate u_sel_cg (
+    .clk         (clk),
+    .enable      (state == IDLE && hist_full && !hist_done),
+    .test_enable (test_enable),
+    .gclk        (sel_clk)
+  );
+
+  always_ff @(posedge sel_clk) begin
+    eng_sel <= hist_sel;
+    eng_epoch <= hist_epoch;
   end
 
   // ROW PIPELINE FLAGS

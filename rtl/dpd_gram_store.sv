@@ -75,10 +75,20 @@ module dpd_gram_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (eng_done) begin
-      bank_sel[engine_bank] <= eng_sel;
-      bank_epoch[engine_bank] <= eng_epoch;
+  // Selection and epoch of each bank
+  for (genvar bank = 0; bank < 2; bank++) begin : u_bank
+    logic bank_clk;
+
+    dpd_clock_gate u_cg (
+      .clk         (clk),
+      .enable      (eng_done && (engine_bank == 1'(bank))),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      bank_sel[bank] <= eng_sel;
+      bank_epoch[bank] <= eng_epoch;
     end
   end
 

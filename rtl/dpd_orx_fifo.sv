@@ -2,6 +2,7 @@
 module dpd_orx_fifo (
   input  logic        clk_orx,
   input  logic        rst_orx_n,
+  input  logic        test_enable,
   input  logic [95:0] orx_data,
   input  logic        orx_valid,
   input  logic        clk_dsp,
@@ -108,9 +109,23 @@ module dpd_orx_fifo (
     end
   end
 
-  always_ff @(posedge clk_orx) begin
-    if (write_ack_q && input_valid_q && !full) begin
-      word_q[write_bin_q[2:0]] <= input_data_q;
+  // WORD STORE
+  logic word_write;
+
+  assign word_write = write_ack_q && input_valid_q && !full;
+
+  for (genvar w = 0; w < 8; w++) begin : u_word
+    logic word_clk;
+
+    dpd_clock_gate u_cg (
+      .clk         (clk_orx),
+      .enable      (word_write && (write_bin_q[2:0] == 3'(w))),
+      .test_enable (test_enable),
+      .gclk        (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_q[w] <= input_data_q;
     end
   end
 

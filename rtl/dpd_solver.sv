@@ -4,6 +4,7 @@ module dpd_solver #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
 
   input  logic                  sol_bank_valid,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -78,6 +79,11 @@ module dpd_solver #(
   logic [31:0] fma_a;
   logic [31:0] fma_b;
   logic [31:0] fma_c;
+  logic        fma_issue;
+  logic [2:0]  fma_tag_next;
+  logic [31:0] fma_a_next;
+  logic [31:0] fma_b_next;
+  logic [31:0] fma_c_next;
   logic        fma_valid_out;
   logic [2:0]  fma_tag_out;
   logic [31:0] fma_result;
@@ -235,8 +241,13 @@ module dpd_solver #(
   logic        abort_q;
   logic        reject_q;
   logic        linear_fail;
+  logic        advance;
+  logic        pivot_bad;
 
   logic [31:0] rsqrt_row;
+
+  assign advance = rst_n && (hold == 3'd0);
+  assign pivot_bad = sum_re[31] || (sum_re[30:23] == 8'd0) || arith_error;
 
   always_comb begin
     rsqrt_row = rsqrt_value[0];
@@ -281,7 +292,7 @@ module dpd_solver #(
       abort_q <= 1'b0;
       reject_q <= 1'b0;
     end else begin
-      fma_valid <= 1'b0;
+      fma_valid <= fma_issue;
       sol_re <= 1'b0;
       sol_release <= 1'b0;
 
@@ -314,11 +325,6 @@ module dpd_solver #(
           end
 
           DIAG_LOAD: begin
-            fma_valid <= 1'b1;
-            fma_tag <= DEST_SR;
-            fma_a <= conv_re;
-            fma_b <= FP_ONE;
-            fma_c <= diag_load;
             term <= 4'd0;
             hold <= WAIT_FMA;
             state <= (row == 4'd0) ? PIVOT : DIAG_READ_TERM;
@@ -333,21 +339,11 @@ module dpd_solver #(
           end
 
           DIAG_TERM_RE: begin
-            fma_valid <= 1'b1;
-            fma_tag <= DEST_SR;
-            fma_a <= negate(left_re);
-            fma_b <= left_re;
-            fma_c <= sum_re;
             hold <= WAIT_FMA;
             state <= DIAG_TERM_IM;
           end
 
           DIAG_TERM_IM: begin
-            fma_valid <= 1'b1;
-            fma_tag <= DEST_SR;
-            fma_a <= negate(left_im);
-            fma_b <= left_im;
-            fma_c <= sum_re;
             hold <= WAIT_FMA;
             term <= term + 4'd1;
             state <= (term + 4'd1 == row) ? PIVOT : DIAG_READ_TERM;
@@ -355,53 +351,32 @@ module dpd_solver #(
 
           // RECIPROCAL SQUARE ROOT
           PIVOT: begin
-            if (sum_re[31] || (sum_re[30:23] == 8'd0) || arith_error) begin
+            if (pivot_bad) begin
               pivot_fail <= 1'b1;
               state <= FINISH;
             end else begin
-              fma_valid <= 1'b1;
-              fma_tag <= DEST_H;
-              fma_a <= sum_re;
-              fma_b <= FP_HALF;
-              fma_c <= FP_ZERO;
               iteration <= 2'd0;
               state <= RSQRT_SQUARE;
             end
           end
 
           RSQRT_SQUARE: begin
-            fma_valid <= 1'b1;
-            fma_tag <= DEST_T;
-            fma_a <= y_value;
-            fma_b <= y_value;
-            fma_c <= FP_ZERO;
             hold <= WAIT_FMA;
             state <= RSQRT_STEP;
           end
 
           RSQRT_STEP: begin
-            fma_valid <= 1'b1;
-            fma_tag <= DEST_T;
-            fma_a <= negate(h_value);
-            fma_b <= t_value;
-            fma_c <= FP_THREE_HALVES;
             hold <= WAIT_FMA;
             state <= RSQRT_UPDATE;
           end
 
           RSQRT_UPDATE: begin
-            fma_valid <= 1'b1;
-            fma_tag <= DEST_Y;
-            fma_a <= y_value;
-            fma_b <= t_value;
-            fma_c <= FP_ZERO;
             hold <= WAIT_FMA;
             iteration <= iteration + 2'd1;
             state <= (iteration == 2'd2) ? RSQRT_DONE : RSQRT_SQUARE;
           end
 
           RSQRT_DONE: begin
-            rsqrt_value[row] <= y_value;
             column <= row + 4'd1;
             if (row == 4'(K - 1)) begin
               phase <= PHASE_FORWARD;
@@ -450,39 +425,19 @@ module dpd_solver #(
           end
 
           STEP_OP0: begin
-            fma_valid <= 1'b1;
-            fma_tag <= DEST_SR;
-            fma_a <= negate(left_re);
-            fma_b <= right_re;
-            fma_c <= sum_re;
             state <= STEP_OP2;
           end
 
           STEP_OP2: begin
-            fma_valid <= 1'b1;
-            fma_tag <= DEST_SI;
-            fma_a <= negate(left_re);
-            fma_b <= right_im;
-            fma_c <= sum_im;
             hold <= WAIT_FMA - 3'd1;
             state <= STEP_OP1;
           end
 
           STEP_OP1: begin
-            fma_valid <= 1'b1;
-            fma_tag <= DEST_SR;
-            fma_a <= (phase == PHASE_BACK) ? left_im : negate(left_im);
-            fma_b <= right_im;
-            fma_c <= sum_re;
             state <= STEP_OP3;
           end
 
           STEP_OP3: begin
-            fma_valid <= 1'b1;
-            fma_tag <= DEST_SI;
-            fma_a <= (phase == PHASE_BACK) ? negate(left_im) : left_im;
-            fma_b <= right_re;
-            fma_c <= sum_im;
             hold <= WAIT_FMA;
             if (phase == PHASE_BACK) begin
               column <= column - 4'd1;
@@ -495,29 +450,16 @@ module dpd_solver #(
 
           // SCALE AND WRITE BACK
           SCALE_RE: begin
-            fma_valid <= 1'b1;
-            fma_tag <= DEST_SR;
-            fma_a <= sum_re;
-            fma_b <= rsqrt_row;
-            fma_c <= FP_ZERO;
             state <= SCALE_IM;
           end
 
           SCALE_IM: begin
-            fma_valid <= 1'b1;
-            fma_tag <= DEST_SI;
-            fma_a <= sum_im;
-            fma_b <= rsqrt_row;
-            fma_c <= FP_ZERO;
             hold <= WAIT_FMA;
             state <= WRITE;
           end
 
           WRITE: begin
             sol_we <= 1'b1;
-            sol_wentry <= (phase == PHASE_FACTOR) ? upper_entry(row, column) : vector_entry(row);
-            sol_wdata_re <= {32'd0, sum_re};
-            sol_wdata_im <= {32'd0, sum_im};
             state <= WRITE_WAIT;
           end
 
@@ -543,7 +485,6 @@ module dpd_solver #(
                   state <= LOAD_READ;
                 end
                 default: begin
-                  res_coef[row] <= {quant_re, quant_im};
                   if (quant_re_saturated || quant_im_saturated) begin
                     saturation <= 1'b1;
                   end
@@ -607,11 +548,210 @@ module dpd_solver #(
 
   assign busy = (state != IDLE);
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && sol_bank_valid) begin
-      res_sel <= sol_sel;
-      res_epoch <= sol_epoch;
+  // FMA OPERANDS
+  always_comb begin
+    fma_issue = 1'b0;
+    fma_tag_next = DEST_SR;
+    fma_a_next = FP_ZERO;
+    fma_b_next = FP_ZERO;
+    fma_c_next = FP_ZERO;
+    if (hold == 3'd0) begin
+      case (state)
+        DIAG_LOAD: begin
+          fma_issue = 1'b1;
+          fma_tag_next = DEST_SR;
+          fma_a_next = conv_re;
+          fma_b_next = FP_ONE;
+          fma_c_next = diag_load;
+        end
+
+        DIAG_TERM_RE: begin
+          fma_issue = 1'b1;
+          fma_tag_next = DEST_SR;
+          fma_a_next = negate(left_re);
+          fma_b_next = left_re;
+          fma_c_next = sum_re;
+        end
+
+        DIAG_TERM_IM: begin
+          fma_issue = 1'b1;
+          fma_tag_next = DEST_SR;
+          fma_a_next = negate(left_im);
+          fma_b_next = left_im;
+          fma_c_next = sum_re;
+        end
+
+        PIVOT: begin
+          fma_issue = !pivot_bad;
+          fma_tag_next = DEST_H;
+          fma_a_next = sum_re;
+          fma_b_next = FP_HALF;
+          fma_c_next = FP_ZERO;
+        end
+
+        RSQRT_SQUARE: begin
+          fma_issue = 1'b1;
+          fma_tag_next = DEST_T;
+          fma_a_next = y_value;
+          fma_b_next = y_value;
+          fma_c_next = FP_ZERO;
+        end
+
+        RSQRT_STEP: begin
+          fma_issue = 1'b1;
+          fma_tag_next = DEST_T;
+          fma_a_next = negate(h_value);
+          fma_b_next = t_value;
+          fma_c_next = FP_THREE_HALVES;
+        end
+
+        RSQRT_UPDATE: begin
+          fma_issue = 1'b1;
+          fma_tag_next = DEST_Y;
+          fma_a_next = y_value;
+          fma_b_next = t_value;
+          fma_c_next = FP_ZERO;
+        end
+
+        STEP_OP0: begin
+          fma_issue = 1'b1;
+          fma_tag_next = DEST_SR;
+          fma_a_next = negate(left_re);
+          fma_b_next = right_re;
+          fma_c_next = sum_re;
+        end
+
+        STEP_OP2: begin
+          fma_issue = 1'b1;
+          fma_tag_next = DEST_SI;
+          fma_a_next = negate(left_re);
+          fma_b_next = right_im;
+          fma_c_next = sum_im;
+        end
+
+        STEP_OP1: begin
+          fma_issue = 1'b1;
+          fma_tag_next = DEST_SR;
+          fma_a_next = (phase == PHASE_BACK) ? left_im : negate(left_im);
+          fma_b_next = right_im;
+          fma_c_next = sum_re;
+        end
+
+        STEP_OP3: begin
+          fma_issue = 1'b1;
+          fma_tag_next = DEST_SI;
+          fma_a_next = (phase == PHASE_BACK) ? negate(left_im) : left_im;
+          fma_b_next = right_re;
+          fma_c_next = sum_im;
+        end
+
+        SCALE_RE: begin
+          fma_issue = 1'b1;
+          fma_tag_next = DEST_SR;
+          fma_a_next = sum_re;
+          fma_b_next = rsqrt_row;
+          fma_c_next = FP_ZERO;
+        end
+
+        SCALE_IM: begin
+          fma_issue = 1'b1;
+          fma_tag_next = DEST_SI;
+          fma_a_next = sum_im;
+          fma_b_next = rsqrt_row;
+          fma_c_next = FP_ZERO;
+        end
+
+        default: begin
+        end
+      endcase
     end
+  end
+
+  logic fma_clk;
+
+  dpd_clock_gate u_fma_cg (
+    .clk         (clk),
+    .enable      (fma_issue && rst_n),
+    .test_enable (test_enable),
+    .gclk        (fma_clk)
+  );
+
+  always_ff @(posedge fma_clk) begin
+    fma_tag <= fma_tag_next;
+    fma_a <= fma_a_next;
+    fma_b <= fma_b_next;
+    fma_c <= fma_c_next;
+  end
+
+  // WRITE BACK
+  logic write_clk;
+
+  dpd_clock_gate u_write_cg (
+    .clk         (clk),
+    .enable      (advance && (state == WRITE)),
+    .test_enable (test_enable),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    sol_wentry <= (phase == PHASE_FACTOR) ? upper_entry(row, column) : vector_entry(row);
+    sol_wdata_re <= {32'd0, sum_re};
+    sol_wdata_im <= {32'd0, sum_im};
+  end
+
+  // RECIPROCAL SQUARE ROOTS
+  for (genvar i = 0; i < K; i++) begin : u_rsqrt_row
+    logic rsqrt_clk;
+
+    dpd_clock_gate u_cg (
+      .clk         (clk),
+      .enable      (advance && (state == RSQRT_DONE) && (row == 4'(i))),
+      .test_enable (test_enable),
+      .gclk        (rsqrt_clk)
+    );
+
+    always_ff @(posedge rsqrt_clk) begin
+      rsqrt_value[i] <= y_value;
+    end
+  end
+
+  // COEFFICIENTS
+  // Coefficients load in the default arm of the phase case, which the unused
+  // phase code reaches too, so the enable excludes the two named phases
+  // instead of matching PHASE_BACK.
+  logic coef_write;
+
+  assign coef_write = advance && (state == WRITE_WAIT) && sol_wready
+                   && (phase != PHASE_FACTOR) && (phase != PHASE_FORWARD);
+
+  for (genvar i = 0; i < K; i++) begin : u_coef_row
+    logic coef_clk;
+
+    dpd_clock_gate u_cg (
+      .clk         (clk),
+      .enable      (coef_write && (row == 4'(i))),
+      .test_enable (test_enable),
+      .gclk        (coef_clk)
+    );
+
+    always_ff @(posedge coef_clk) begin
+      res_coef[i] <= {quant_re, quant_im};
+    end
+  end
+
+  // RESULT SELECTION
+  logic result_clk;
+
+  dpd_clock_gate u_result_cg (
+    .clk         (clk),
+    .enable      (state == IDLE && sol_bank_valid),
+    .test_enable (test_enable),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    res_sel <= sol_sel;
+    res_epoch <= sol_epoch;
   end
 
   // RESULT REGISTERS
