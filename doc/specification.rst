@@ -389,6 +389,176 @@ Layout
 - The outline, pins, macro places, power grid and spare islands are those
   of release 1.x.
 
+Area recovery
+-------------
+
+Release 3.0 takes standard-cell area out of the release 2.0 netlist with
+nothing changed at the ports, and lays the block out on a smaller outline
+(section RTL freeze). The 2.0 floorplan netlist holds 14,286 um2 of
+standard cells (``make area-report``, run record R25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - Area (um2)
+     - Share
+   * - Registers (scan flops)
+     - 15,395
+     - 5,617
+     - 39.3%
+   * - Hold muxes (a cell on D that reads the register back)
+     - 4,258
+     - 537
+     - 3.8%
+   * - Inverters on a register's QN output
+     - 8,001
+     - 363
+     - 2.5%
+   * - Arithmetic (full and half adders, XOR)
+     - 14,905
+     - 2,720
+     - 19.0%
+   * - Selection (AND-OR and OR-AND cells)
+     - 25,783
+     - 3,447
+     - 24.1%
+   * - Other logic, clock gates, buffers
+     - 22,790
+     - 1,603
+     - 11.2%
+
+At 66% utilization with 3,558 um2 of macros, each 1% of standard-cell area
+is about 0.8% of die area. The die limit of 27,700 um2 needs the floorplan
+netlist at or under about 13,580 um2, 4.9% less than 2.0. We recover it at
+its causes.
+
+- Hold muxes. Register groups that hold their value are clocked through a
+  gate shared by the group, whose enable is the group's load condition,
+  instead of through a mux on each bit. The gates are written in the RTL
+  (section Load gates): a dpd_clock_gate whose enable is the group's load
+  condition, or'ed with the reset where the group has a reset value, and
+  no enable behind it. A gate's enable may be combinational. Its setup at
+  the gate must be met at SS with the flow's repair margin, and the own
+  clock check times every gate enable at SS, TT and FF in both modes.
+  Every gate has scan_en as its test enable.
+- QN inverters. The kit's scan flops have a QN output only, so a register
+  whose true value is read gets an inverter behind QN. Where a register is
+  a plain copy of another, it holds the complement instead and takes the
+  QN of the one before (section Register polarity).
+- Synthesis effort. The synthesis runs at its highest effort, which maps
+  the same logic into about 3% less area (run record R26).
+
+Tried and not used, each for a reason (run record R26):
+
+- The synthesis's own clock-gate inference (8 bits and more) removed 1,700
+  hold muxes with no RTL change, but the project's equivalence proof found
+  no relation between the registers of the RTL and of the gated netlist
+  within 20 minutes, with the synthesis's hints or without, and the proof
+  must hold. It also leaves every register with a synchronous reset
+  ungated, which are most of the hold muxes in u_config.
+- A netlist step after synthesis that lets flops store the complement
+  where an inverter sits on both sides (1,347 flops, 79 um2): the same
+  proof could not relate the complemented registers. The same saving is
+  taken in the RTL where it is largest.
+- Dropping constant and duplicate registers (the synthesis keeps them, so
+  that registers pair by name with the RTL): about 200 registers and
+  90 um2, against a weaker sign-off comparison of the RTL.
+- The kit's weakest cell sizes (xp): 7% less area, but 200 ps slower paths
+  at synthesis and no margin left for repair.
+- Shorter words or fewer pipeline stages: no report shows an unneeded
+  width or stage. The synthesis already removes bits that nothing reads,
+  and the 16-cycle latency is identical for every configuration by design.
+
+Clock insertion. A load gate in u_solver, u_gram or u_gram_store sits
+behind u_solver_cg, u_gram_cg or u_ram_cg, a second gate level in clk_slv,
+which had 28.5 ps of insertion room at SS in 2.0. These gates are few and
+each drives one register group, and the own clock check measures
+insertion through every gate.
+
+Load gates
+~~~~~~~~~~
+
+A load gate clocks a register group that has no enable of its own. Its
+enable is exactly the condition under which the group loaded in release
+2.0, or'ed with the domain's synchronous reset where the group has a reset
+value, so that the group takes its reset value as before. The gates of
+release 2.0 whose registers keep their own enables are unchanged, except
+u_stage_cg, whose staging set now sits behind a load gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates (clk_dsp unless stated)
+     - Registers
+     - Enable (each or'ed with reset where marked R)
+   * - u_config/u_sym_len_cg, u_sym_long_cg, u_sym_period_cg,
+       u_target_delay_cg, u_gain_i_cg, u_gain_q_cg, u_floor_target_cg,
+       u_floor_orx_cg, u_diag_low_cg, u_diag_high_cg, u_lin_min_cg,
+       u_lin_max_cg
+     - one scalar register each (8 to 16 bits; the low 16 bits of the
+       symbol lengths)
+     - scalar write of its address, R
+   * - u_config/u_host_lane[k].u_sel_cg, u_coef_i_cg, u_coef_q_cg
+     - host selection (5 bits) and coefficient halves (14 bits) of lane k
+     - host write of that field, R
+   * - u_config/u_bank0_cg, u_bank1_cg
+     - live selection and coefficients of bank 0 and 1 (264 bits each)
+     - commit into that bank, R
+   * - u_config/u_staging_cg
+     - solver staging set (280 bits)
+     - res_req_q and not solver_staged and not res_ack, R
+   * - u_config/u_active_sel_cg, u_next_symbol_cg, u_epoch_cg
+     - active selection (40), next symbol (8), epoch (16)
+     - swap, symbol boundary, restart, R
+   * - u_config/u_restarts_cg, u_captures_cg, u_commits_cg
+     - event counters (16 each)
+     - clear command or the counted event, R
+   * - u_capture/u_latch_cg
+     - start latches: gain, delay, epoch, selection (96)
+     - capture start, R
+   * - u_capture/u_row_count_cg, u_age_cg
+     - row counter (7), sample age (8)
+     - idle or row taken; age below 255, R
+   * - u_capture/u_energy_orx_cg, u_energy_target_cg
+     - energy sums (23 each)
+     - idle or a row or energy write
+   * - u_hold_hist/u_load_cg, u_hold_config/u_load_cg
+     - hold registers of the clk_dsp to clk_slv crossing (57, 61)
+     - the clk_dsp cycle that ends with a falling clk_slv edge, R
+
+word_q keeps its mux, since its enable comes straight from the ports and
+the input budget leaves no time for a gate's setup. The 4-bit high halves
+of the symbol lengths keep theirs behind u_bank_cg.
+
+The enables are combinational. Their worst setup at the gate, after the
+flow's repair, is reported per gate by the own clock check. The reset
+term comes from the synchronized reset, which is asserted asynchronously
+like every synchronous reset of the block: a gate whose enable rises
+during a clock edge may pass a short pulse, but its registers are being
+reset and take their reset values on the following edges of the
+24-cycle minimum reset.
+
+A load gate cannot be checked by forcing it open, since its registers
+would then load on every edge. make check-gating holds its RTL to the
+port traces of the release 2.0 RTL instead (section Verification).
+
+Register polarity
+~~~~~~~~~~~~~~~~~
+
+Two register chains are plain copies whose QN would each need an
+inverter: the history taps of the basis generators (u_tx_basis and
+u_orx_basis, taps 1 to 3 copy tap 0) and the kernel register of u_apply,
+which copies the crossbar output. The odd taps hold the complement of the
+tap before, and kern_q holds the complement of the kernel, so that each
+flop takes the QN of its source directly and its own QN gives the true
+value to its readers. The readers invert them in the RTL, and the
+synthesis folds that inversion into QN. This saves 49 um2 at synthesis
+(run record R26). Scan sees these flops as they are, which the test
+program must know when it reads a scan dump (integration notes, section
+Scan).
+
 Resets
 ------
 
@@ -478,7 +648,38 @@ The outline is fixed at RTL freeze from the measured scan netlist.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 4721d3e. Its scan netlist (after the flop
+The RTL of release 3.0 is frozen at commit 39c84c1. Its scan netlist
+(after the flop swap of the floorplan stage) holds 13,463 um2 of standard
+cells (``make area-report``), so the core is (13,463 + 3,558) / 0.66 =
+25,790 um2 on a 3:2 outline. On the site and row grid this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0
+     - Releases 1.0 to 2.0
+   * - Core
+     - 196.83 by 131.22 um (25,828 um2), 3,645 sites by 486 rows
+     - 200.50 by 133.65 um (26,797 um2), 3,713 sites by 495 rows
+   * - Die, with margins of 3.24 and 2.16 um
+     - 203.31 by 135.54 um (27,557 um2)
+     - 206.98 by 137.97 um (28,557 um2)
+   * - Starting utilization
+     - 65.90%
+     - 65.97% at the 1.0 freeze, 66.59% in 2.0
+   * - Outline ratio
+     - 1.5000
+     - 1.5002
+
+The die is 3.5% smaller than that of release 2.0, within the limit of
+27,700 um2. The flow takes the core from its settings and does not size it
+from the netlist, so later netlists keep the outline. The floorplan check
+compares the die with these figures and reports the start utilization on
+it.
+
+The record of release 1.0 follows. The RTL was frozen at commit 4721d3e.
+Its scan netlist (after the flop
 swap of the floorplan stage) holds 14,120 um2 of standard cells, so the
 core is (14,120 + 3,558) / 0.66 = 26,785 um2 on a 3:2 outline. On the
 site and row grid this gives:

@@ -9,11 +9,11 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
 
 # FLOORPLAN
-# The outline is fixed at RTL freeze from the scan netlist and stays as it is
-# whatever later netlists measure; the 3.0 figures are provisional until the
-# 3.0 freeze. Macros, straps and spare islands follow core_sites and
-# core_rows. The pin table does not: the floorplan stops on a new outline
-# until the table is rebuilt for it with scripts/pin_table.py.
+# The outline was fixed at the release 3.0 RTL freeze from the scan netlist
+# and stays as it is whatever later netlists measure. Macros, straps and
+# spare islands follow core_sites and core_rows. The pin table does not:
+# the floorplan stops on a new outline until the table is rebuilt for it
+# with scripts/pin_table.py.
 set core_sites 3645           ;# 196.83 um
 set core_rows 486             ;# 131.22 um
 set core_margin_x 3.24
