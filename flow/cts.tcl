@@ -232,6 +232,37 @@ foreach inst [$block getInsts] {
 }
 puts "clk_slv gates moved up to their tree root: $raised"
 
+# LEAF GATES
+# A gate whose registers hang on it directly stands in for a leaf buffer,
+# but the builder counts it as a sink of one, so its registers land a gate
+# delay after their neighbours (u_age_cg 36 ps after the clk_dsp mean at
+# SS in R27). Such a gate moves up onto the net that feeds its leaf buffer.
+set leaf_gates {}
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]] || [regexp $slv_gate_pattern [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {[$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set direct 1
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && ([regexp {^clkbuf_} [$load getName]] || [[$load getMaster] isBlock])} {
+      set direct 0
+    }
+  }
+  set feeder [net_driver [$clock_pin getNet]]
+  if {!$direct || $feeder eq "" || ![regexp {^clkbuf_} [$feeder getName]]} {
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect [[$feeder findITerm A] getNet]
+  lappend leaf_gates [$inst getName]
+}
+puts "leaf clock gates moved up one level: [llength $leaf_gates] $leaf_gates"
+
 # GATE ROOTS
 # The builder starts the tree behind each clock gate with an ordinary tree
 # buffer, which drove nine branches of the Gram tree with 70 ps edges. It
