@@ -54,3 +54,9 @@ short record beside it. Figures come from the reports of the run named.
      - Release 2.0: clock gates, macro gates fed beside their leaves, setup
        repair to 20 ps, pins of 1.x, make signoff from a clean checkout and
        the release run; the comparison with release 1.2
+   * - R25 to R31
+     - r25_area_recovery.rst
+     - Release 3.0: the area of release 2.0 by unit and function, the
+       synthesis trials and why the synthesis's own clock gates were not
+       used, the load gates, the outline of the 3.0 freeze, leaf gates moved
+       up the tree, make signoff from a clean checkout and the release run

@@ -359,3 +359,171 @@ The highest effort stays. Holding the odd basis taps and the apply kernel
 register as complements took another 49.5 um2 (7,764 QN inverters against
 8,300 at high effort); each module was proved equal to its 2.0 version,
 and the proof failed on a copy that read tap 3 without its inversion.
+
+R27 to R29: first layouts of the frozen RTL
+-------------------------------------------
+
+The frozen RTL (39c84c1) with the load gates of u_config, u_capture, the
+hold banks, the ORx FIFO, the Gram engine and store and the solver gives
+13,463.4 um2 at the floorplan, 822.9 um2 (5.8%) less than release 2.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Release 2.0, cells (um2)
+     - Release 3.0, cells (um2)
+     - Change (um2)
+   * - Registers
+     - 15,395 (5,617.1)
+     - 15,394 (5,616.7)
+     - -0.4
+   * - Hold muxes
+     - 4,258 (537.1)
+     - 1,054 (130.3)
+     - -406.8
+   * - QN inverters
+     - 8,001 (363.2)
+     - 5,908 (270.6)
+     - -92.6
+   * - Arithmetic
+     - 14,905 (2,719.9)
+     - 13,633 (2,558.6)
+     - -161.3
+   * - Selection
+     - 25,783 (3,446.7)
+     - 25,589 (3,468.9)
+     - +22.2
+   * - Other logic
+     - 22,645 (1,578.9)
+     - 20,020 (1,371.0)
+     - -207.9
+   * - Clock gates
+     - 33 (8.7)
+     - 114 (29.9)
+     - +21.2
+   * - Buffers and ties
+     - 112 (14.9)
+     - 162 (17.4)
+     - +2.5
+   * - All
+     - 91,132 (14,286.4)
+     - 81,874 (13,463.4)
+     - -823.0
+
+The 1,054 hold muxes that remain are groups left on their muxes: the
+Gram lane sums (316 bits, which all load on product_valid and are the
+next candidate), the solver's data registers (about 380 bits), word_q,
+the FIFO's upper_q and groups under 5 to 16 bits, and a few dozen counter
+incrementers, which the report counts because they read the register
+back. Arithmetic and other logic fell with the synthesis effort.
+
+The flow's own extraction was used to judge each layout (own clock check
+with the flow's SPEF at every corner; on the 2.0 layout this reads within
+4 ps of the sign-off extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - clk_dsp skew, SS
+     - clk_slv insertion, SS
+     - Setup SS / hold FF (flow)
+   * - R27
+     - first layout on the 3.0 outline
+     - 54.7 ps (281.3 to 336.1)
+     - 412.4 ps
+     - +19.6 / +8.5 ps
+   * - R28
+     - leaf gates moved up one level
+     - 50.4 ps (267.0 to 317.4)
+     - 413.0 ps
+     - +19.8 / +9.2 ps
+   * - R29
+     - leaf gates moved where timed against their own leaf buffer
+     - 63.5 ps, 10 spare flops unusable
+     - 415.6 ps
+     - +19.5 / +9.0 ps
+
+In R27 the latest clk_dsp sinks were the registers of small load gates
+that drive their registers directly (u_age_cg 336.1 ps, u_row_count_cg
+334.2 ps, u_sym_period_cg 331.8 ps): the tree builder counts such a gate
+as a sink of a leaf buffer, so its registers land a gate delay after
+their neighbours. R28 moves each of the 15 gates with no tree behind it
+onto the net above its leaf buffer, which overshoots for some (u_bank_cg's
+direct registers at 267.0 ps) but gives the lowest skew. R29 tried to
+place each gate by timing against its own leaf buffer and made the skew
+worse, because the leaf buffers themselves spread by some 60 ps; a
+version against the domain mean read no usable arrival for most
+registers and was stopped. The flow keeps the R28 rule (df79663), which
+the clean build of R30 repeats.
+
+On R28 every own check that the flow's extraction allows passed: the
+floorplan check (0 misses, 65.90% start utilization), the cell check
+(hold buffers and spares), the crossing check (103 clk_slv endpoints from
+clk_dsp, 119 sources, all hold registers or lockups), the scan shift
+(15,386 stages), the hold check (hold buffers 2.82%) and the clock check
+(114 gate enables, worst setup +81.0 ps at SS; every spare flop usable).
+
+R30 and R31: sign-off of release 3.0
+------------------------------------
+
+R30 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+df79663 (55.5 minutes on this machine). It rebuilt the synthesis and the
+layout, whose final DEF is byte for byte that of R28, and gave:
+
+::
+
+   SIGNOFF PASS crestone_dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... die_area_um2=27557 core_area_um2=25828 cell_area_um2=14698 power_mw=87.768
+            setup_slack_ns=0.023401 hold_slack_ns=0.008688 ...
+
+Every own check passed: the clock check (0 misses; insertion 316.7 /
+413.2 / 197.9 ps and skew 50.8 / 45.9 / 5.1 ps at SS, the same over every
+sink; 114 gate enables, worst setup +86.9 ps and hold +65.1 ps; 206 of 206
+spare flops usable), the hold check (no failing endpoint, hold buffers
+2.82%), the cell check, the scan shift (15,386 stages), the four-state
+reset check, the crossing check, the floorplan check at three stages and
+the gating lockstep (588,615 cycles against the open run and against the
+release 2.0 RTL, 61,216 netlist cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R30
+     - R23 (release 2.0)
+     - Target of release 3.0
+   * - Die
+     - 27,557 um2
+     - 28,557 um2
+     - at most 27,700 um2
+   * - Power, workload (sign-off)
+     - 87.8 mW
+     - 89.1 mW
+     - at most 90.9 mW (2% above 2.0)
+   * - Power, learn_basic (make power-case)
+     - 118.6 mW
+     - 120.4 mW
+     - at most 122.8 mW
+   * - Setup at SS
+     - +23.4 ps
+     - +23.5 ps
+     - at least +18.5 ps
+   * - Hold at FF, func and shift
+     - +8.7 ps
+     - +9.2 ps
+     - at least +4.2 ps
+   * - Hold buffers
+     - 2.82%
+     - 2.28%
+     - at most 7%
+   * - Mutants caught
+     - 27 of 30, 18 of 20
+     - 29 of 30, 19 of 20
+     - at least 85% and 70%
+
+The survivors are listed in the release note. R31 is ``signoff run
+signoff/crestone_dpd.toml --release`` on the R30 build at the commit that
+holds R30's recorded figures.

@@ -1,17 +1,17 @@
 name,figure,value
 crestone_dpd,bench_tx_latency_cycles,16
 crestone_dpd,bench_tx_samples_per_cycle,1
-crestone_dpd,cell_area_um2,15403.2
-crestone_dpd,core_area_um2,26797.1
-crestone_dpd,die_area_um2,28557.3
+crestone_dpd,cell_area_um2,14698.4
+crestone_dpd,core_area_um2,25828
+crestone_dpd,die_area_um2,27556.6
 crestone_dpd,excepted_endpoints,260
 crestone_dpd,exceptions,12
-crestone_dpd,hold_slack_ns,0.009212
+crestone_dpd,hold_slack_ns,0.008688
 crestone_dpd,max_delays_ns,5.77817
 crestone_dpd,period_ns,0.678168
-crestone_dpd,power_mw,89.1262
-crestone_dpd,setup_slack_ns,0.02346
-crestone_dpd,synth_cells,91132
-crestone_dpd,timed_endpoints,79197
+crestone_dpd,power_mw,87.7679
+crestone_dpd,setup_slack_ns,0.023401
+crestone_dpd,synth_cells,81874
+crestone_dpd,timed_endpoints,79305
 crestone_dpd,tx_latency_spread_cycles,0
-crestone_dpd,wire_length_um,647443
+crestone_dpd,wire_length_um,623285
