@@ -424,3 +424,139 @@ turned on where a register sits, the RTL settled it.
      - low
      - Corrected in the specification.
      - None (text)
+
+Release 3.0 review
+------------------
+
+The area plan (specification, section Area recovery, as first written,
+with the synthesis's own clock-gate inference and a polarity step after
+synthesis) was reviewed by a reviewer given only the requirements and the
+specification. Two findings changed the plan before any layout: nothing
+could prove the inferred gates and the complemented flops (A10, A11), and
+the plan now writes every gate in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The area ledger has no margin: 706 um2 of 900 um2 gross must be
+       recovered, and a late change would push the die over 27,700 um2.
+     - high
+     - Every step was measured by trial synthesis before freeze (R26).
+       The frozen scan netlist holds 13,463 um2 against the 13,580 um2
+       that the limit allows, and the die is 27,557 um2.
+     - make area-report; floorplan check (die limit, 66% +- 1%); R26, R27
+   * - A2
+     - Second-level gates under u_gram_cg and u_solver_cg use up the
+       28.5 ps of clk_slv insertion room, the more so if a repair buffer
+       follows a weak inferred gate.
+     - high
+     - No inferred gates. The flow sizes every gate ICGx2 SLVT and places
+       it at its registers, and a leaf gate whose registers land late is
+       moved up the tree. The 20 second-level gates each drive one group
+       of 28 to 135 registers directly.
+     - Own clock check: insertion through every gate (R30)
+   * - A3
+     - A combinational enable must settle before the gate's earlier
+       clock; nothing shows it before the tree. The reset term is asserted
+       asynchronously.
+     - high
+     - The own clock check times every one of the 114 gate enables at SS,
+       TT and FF in both modes on the extracted layout. The reset term is
+       answered in the specification (section Load gates): the registers
+       behind are being reset and take their values on later edges.
+     - Own clock check, gate enables (R30)
+   * - A4
+     - Gated sinks raise skew, and macro-input registers launch a gate
+       delay later against macros clocked 25 ps ahead.
+     - medium
+     - Skew is judged over every sink, register-file pins included, and a
+       leaf gate whose registers land late is moved up the tree. Setup at
+       the macro pins is signed off at SS with the macro derate.
+     - Own clock check (domain:all rows); sign-off slack
+   * - A5
+     - Fewer cells on short paths and later gated clocks raise hold
+       misses while the 7% budget shrinks.
+     - medium
+     - Hold is repaired by the flow at every corner; the share is judged
+       on the final layout.
+     - Own hold check (share and margins); sign-off slack (R30)
+   * - A6
+     - clk_dsp to clk_slv paths now end at gate enables, and the hold
+       registers move behind a gate.
+     - medium
+     - The crossing check traces every clk_dsp to clk_slv timing endpoint,
+       gate enables included, back to hold registers; its pattern follows
+       the hold registers' new names. The hold gate's enable is the same
+       load phase as before, and both assertions still hold.
+     - make check-crossings; check-gating (assertions)
+   * - A7
+     - Nothing proves that every gate's test enable reaches scan_en; a
+       gate tied low or on scan_mode would pass the proof.
+     - high
+     - The scan_en report counts every clock gate in the layout against
+       the test enables that the scan_en tree reaches.
+     - make integration-figures and its bad case (a gate's test enable
+       held low)
+   * - A8
+     - Scan shift from an ungated into a gated flop misses hold.
+     - medium
+     - Shift-mode hold is repaired and signed off at every corner.
+     - Sign-off slack in shift mode; own hold check
+   * - A9
+     - A gated register's capture now follows a combinational enable
+       cone, which may be unknown in capture.
+     - medium
+     - The integration notes state the rule for the test program. No
+       ATPG is run; this stays a listed gap.
+     - None (listed)
+   * - A10
+     - Nothing shows that the load gates behave as release 2.0: each
+       enable must equal the old load condition bit for bit.
+     - high
+     - make check-gating runs eight bench runs of the release 2.0 RTL
+       (5fb366b) against today's RTL, port traces equal cycle for cycle,
+       and each changed module was proved equal to its previous version.
+       Inferred gates were dropped, since eqcheck could not relate their
+       registers.
+     - check-gating (in CI) and its load bad case; make equiv; sign-off
+       rtl and equiv
+   * - A11
+     - A polarity step after synthesis needs polarity-aware matching and
+       exclusions, and loads the flop's QN with the inverter's fan-out.
+     - medium
+     - The step was dropped: eqcheck could not relate the complemented
+       flops. Only the basis taps and the apply kernel register hold
+       complements, written in the RTL and proved against their 2.0
+       versions.
+     - make equiv; sign-off rtl and equiv; R26
+   * - A12
+     - An unknown enable makes a gated clock unknown in a four-state
+       netlist run.
+     - medium
+     - The gates are kit cells in the RTL too, so RTL and netlist runs see
+       the same latch model. Every load gate with a reset value opens in
+       reset.
+     - Four-state reset check (make check-reset); check-gating netlist
+       runs; sign-off gatesim
+   * - A13
+     - Workload power is not measured where the change acts.
+     - medium
+     - The gates are in the RTL, so the activity of the power runs
+       includes them. Power is measured on the workload by sign-off and on
+       learn_basic by make power-case.
+     - Sign-off power; make power-case (R30)
+   * - A14
+     - The new outline moves every pin, and the same macro power sits on a
+       smaller grid.
+     - medium
+     - The floorplan follows the outline figures; pins come from a 3.0
+       table with the 1.x sides and order; the grid is derived again; the
+       integration notes state the change.
+     - Floorplan check and its bad case; sign-off ir

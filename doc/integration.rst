@@ -9,11 +9,12 @@ ports, registers and behaviour are specified in the Crestone-DPD interface,
 and the structure and budgets are derived in the Crestone-DPD
 specification.
 
-Figures that come from the layout are those of run R23 (commit 5fb366b),
-the release 2.0 layout that ``make signoff`` rebuilt from a clean checkout
-and signed off, and must be renewed on every new layout. The outline, pins,
-straps and spare islands are those of release 1.x, and figures marked R12
-are release 1.1's where 2.0 keeps them. The commands below read
+Figures that come from the layout are those of run R30 (commit df79663),
+the release 3.0 layout that ``make signoff`` rebuilt from a clean checkout
+and signed off, and must be renewed on every new layout. Release 3.0 has a
+new outline and new pin places (section Outline and pins). Figures marked
+R12 or R23 are those of earlier releases that were not measured again on
+R30, and say so where they stand. The commands below read
 build/final as it stands and write the tables that the figures are taken
 from:
 
@@ -26,10 +27,17 @@ from:
 Outline and pins
 ----------------
 
-The block is a hard macro of 206.982 by 137.970 um. Its core starts 3.24 um
-in from the west and east edges and 2.16 um in from the south and north
-edges. Signals are routed on M2 to M7 inside the block, so the parent may
-route over it on M8 and M9 only.
+The block is a hard macro of 203.310 by 135.540 um (27,557 um2). Its core
+starts 3.24 um in from the west and east edges and 2.16 um in from the
+south and north edges. Signals are routed on M2 to M7 inside the block, so
+the parent may route over it on M8 and M9 only.
+
+Release 3.0 changes the outline and every pin place. Releases 1.0 to 2.0
+were 206.982 by 137.970 um. Each pin keeps its edge, its layer and its
+order along the edge, so the parent's channels and pin order stand, but
+the slot, the pin map and the LEF must be taken anew. The pins come from
+the table flow/pins_release_3x.csv (generated from the 1.x table), which
+the floorplan check compares with the layout.
 
 Pin positions are measured along the edge, from the west end for north and
 south pins and from the south end for west and east pins.
@@ -44,23 +52,23 @@ south pins and from the south end for west and east pins.
    * - West
      - tx_in_data[31:0], tx_in_valid, tx_in_flag
      - M4
-     - 38.0 to 48.5
+     - 37.2 to 47.8
    * - East
      - tx_out_data[31:0], tx_out_valid, tx_out_flag
      - M4
-     - 56.8 to 65.4
+     - 55.7 to 64.4
    * - North
      - orx_data[95:0], orx_valid
      - M5
-     - 100.4 to 135.9
+     - 100.3 to 134.6
    * - South
      - clk_dsp, clk_orx, scan_clk, rst_dsp_n, rst_orx_n, scan_mode, scan_en
      - M5
-     - 93.3 to 100.4
+     - 91.6 to 98.6
    * - South
      - scan_out[15:0]
      - M5
-     - 98.5 to 102.7
+     - 96.7 to 100.9
    * - South
      - scan_in[0], scan_in[10]
      - M5
@@ -68,7 +76,7 @@ south pins and from the south end for west and east pins.
    * - South
      - scan_in[15:11], scan_in[9:1]
      - M5
-     - 203.7 to 206.2
+     - 200.0 to 202.5
 
 The TX ports face the crest-factor stage on the west and the DAC
 serializer on the east, and the ORx ports enter near the middle of the
@@ -99,34 +107,34 @@ domain, which is:
      - FF (ps)
    * - clk_dsp
      - clk_dsp
-     - 306.4 (298.3 to 335.9)
-     - 216.6 (209.9 to 236.4)
-     - 166.8 (159.2 to 180.9)
+     - 296.8 (265.9 to 316.7)
+     - 210.9 (187.3 to 223.1)
+     - 162.7 (142.9 to 171.4)
    * - clk_slv
      - clk_dsp
-     - 400.3 (395.2 to 421.5)
-     - 286.2 (282.2 to 302.2)
-     - 222.5 (218.0 to 235.8)
+     - 391.1 (367.3 to 413.2)
+     - 279.8 (262.2 to 298.5)
+     - 218.1 (203.5 to 234.3)
    * - clk_orx
      - clk_orx
-     - 204.5 (197.3 to 207.1)
-     - 143.7 (139.3 to 146.2)
-     - 110.4 (106.5 to 113.0)
+     - 195.1 (192.7 to 197.9)
+     - 140.0 (138.1 to 141.7)
+     - 109.3 (107.0 to 110.7)
    * - scan_clk, shift mode, at the clk_dsp registers
      - scan_clk
-     - 313.2 (305.1 to 342.7)
-     - 222.0 (215.3 to 241.8)
-     - 171.5 (163.9 to 185.6)
+     - 301.0 (270.1 to 320.9)
+     - 214.4 (190.8 to 226.6)
+     - 165.9 (146.1 to 174.5)
 
 Each entry is the mean over the domain's flop and latch clock pins, the
 gated ones included, with the earliest and latest in parentheses, from the
-clock check of the R23 layout (``make check-clocks``,
+clock check of the R30 layout (``make check-clocks``,
 build/reports/clocks.csv). The register-file clock pins are clocked ahead
 of their flops and have rows of their own there. clk_slv counts from the
 clk_dsp port. Only clk_dsp registers face the TX ports and only clk_orx
 registers face the ORx ports, so clk_slv needs no balancing at the parent.
 In shift mode the three trees hang from scan_clk unbalanced to one another
-(over all 15,601 flop and latch clock pins, 190.9 to 342.7 ps at SS), which the lockup
+(over every flop and latch clock pin, 193.8 to 320.9 ps at SS), which the lockup
 latch of the one chain that changes trees allows. The spare flops are
 sinks of the root nets and count in these figures.
 
@@ -140,8 +148,10 @@ Clocks must run during a reset (see Resets).
 Clock gating
 ~~~~~~~~~~~~
 
-Release 2.0 stops the clocks of storage that holds its value. The gates
-sit inside the block and need nothing from the parent in functional mode.
+Release 2.0 stops the clocks of storage that holds its value, and release
+3.0 clocks every larger register group that holds its value through a load
+gate instead of a mux on each bit (114 gates in all). The gates sit inside
+the block and need nothing from the parent in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -165,11 +175,18 @@ sit inside the block and need nothing from the parent in functional mode.
      - a command passes the stage
    * - Gram engine, solver, Gram RAMs (as in 1.x)
      - the engine or the solver is busy, or a history is held
+   * - Load gates of release 3.0: scalar, host, live and staging registers,
+       counters and epoch of u_config, capture start latches, counters and
+       energy sums, hold registers, ORx FIFO words, Gram selection and bank
+       records, solver operands, write-back data, results and per-row values
+     - their registers load (each enable is the group's load condition,
+       or'ed with the reset where the group has a reset value)
 
 Insertion and skew are judged over every sink, the gated ones and the
-register-file clock pins included (table above). The enables come from
-registers of the gated clock, and the clock check times each enable at
-every corner in both modes (build/reports/clock_gates.csv).
+register-file clock pins included (table above). The enables of the 2.0
+gates come from registers of the gated clock; those of the load gates are
+combinational. The clock check times each enable at every corner in both
+modes (build/reports/clock_gates.csv).
 
 A test program must know the following.
 
@@ -180,9 +197,13 @@ A test program must know the following.
   enable registers as ordinary scan flops that control those captures.
 - The history read gates sit behind u_gram_cg, so a capture into a history
   RAM's read port needs both enable registers loaded with 1.
-- A functional reset opens the gates of the set, scalar and staging
-  registers from its second clk_dsp edge, so the minimum reset of 24
-  cycles is unchanged.
+- In a capture cycle a load gate follows its combinational enable, whose
+  sources scan has loaded. Where the cone reaches a register-file output
+  or a port, ATPG must model that source or mask the registers behind the
+  gate. No ATPG has been run on the block.
+- A functional reset opens the bank gate from its second clk_dsp edge and
+  every load gate with a reset value from its first, so the minimum reset
+  of 24 cycles is unchanged.
 
 Port budgets
 ------------
@@ -232,7 +253,11 @@ The block has 16 chains from scan_in[i] to scan_out[i], stitched by
 location. A chain passes from one clock tree to another only through a
 lockup latch, and no chain ends on a synchronizer's first stage. ASAP7's
 scan flop has only an inverted output, so a chain inverts when it holds an
-odd number of flops.
+odd number of flops. In release 3.0 the odd history taps of u_tx_basis and
+u_orx_basis (tap_q[1] and tap_q[3]) and the kernel register of u_apply
+(kern_q) hold the complement of their value in the RTL, so a scan dump
+shows them inverted against the function (Crestone-DPD specification,
+section Register polarity).
 
 .. list-table::
    :header-rows: 1
@@ -242,12 +267,12 @@ odd number of flops.
      - Clock domain in functional mode
      - Lockup latches
      - Inverts
-   * - 0, 1, 3, 4, 5, 6, 8, 9, 10
+   * - 0, 2, 3, 4, 6, 7, 8, 10
      - 967 each
      - clk_dsp
      - 0
      - yes
-   * - 2, 7
+   * - 1, 5, 9
      - 966 each
      - clk_dsp
      - 0
@@ -257,24 +282,24 @@ odd number of flops.
      - 523 on clk_dsp, then 444 on clk_slv
      - 1
      - yes
-   * - 12
-     - 966
-     - clk_slv
-     - 0
-     - no
-   * - 13, 14
+   * - 12, 14
      - 967 each
      - clk_slv
      - 0
      - yes
+   * - 13
+     - 966
+     - clk_slv
+     - 0
+     - no
    * - 15
      - 885
      - clk_orx
      - 0
      - yes
 
-The chain lengths, first and last flops and port positions come from
-``make integration-figures`` (build/reports/integration/chains.csv), which
+The chain lengths, first and last flops and port positions of R30 come
+from ``make integration-figures`` (build/reports/integration/chains.csv), which
 traces the final netlist. The scan shift testbench (``make check-scan``)
 shifts every chain through the final netlist.
 
@@ -283,8 +308,8 @@ shifts every chain through the final netlist.
   clk_dsp, clk_orx and scan_clk are stopped, since the root muxes may pass
   a short pulse while they switch, and a functional reset (rst_dsp_n and
   rst_orx_n) follows every return to functional mode.
-- scan_en high shifts the chains and opens every clock gate (33 in
-  release 2.0).
+- scan_en high shifts the chains and opens every clock gate (114 in
+  release 3.0).
 - Shift mode is scan_mode high, with scan_clk at up to 200 MHz. Functional
   mode is scan_mode and scan_en both low. Only these two modes are timed.
 - In shift mode scan_en is not held. It takes the scan input budget (0 to
@@ -359,7 +384,7 @@ The shift-mode hold check splits the capture paths by the former domain of
 launch and capture, which is the functional clock whose root mux drives
 each clock pin (``make check-hold``, rows domain and domain_macro; the hold
 report gives the worst endpoint of each row). The figures are those of the
-R23 layout. Slacks are in ps.
+R30 layout. Slacks are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -369,37 +394,37 @@ R23 layout. Slacks are in ps.
      - Hold at SS
      - Hold at FF
    * - clk_dsp to clk_dsp
-     - 11,077
-     - +30.0
-     - +16.4
+     - 10,848
+     - +36.4
+     - +14.2
    * - clk_slv to clk_slv
-     - 3,350
-     - +55.1
-     - +17.5
+     - 3,251
+     - +38.8
+     - +14.6
    * - clk_orx to clk_orx
-     - 784
+     - 792
      - +56.8
-     - +21.7
+     - +21.6
    * - clk_dsp to clk_slv
-     - 101
-     - +193.4
+     - 102
+     - +181.5
      - +77.2
    * - clk_slv to clk_dsp
-     - 303
-     - +66.6
-     - +24.7
+     - 302
+     - +59.9
+     - +21.2
    * - clk_orx to clk_dsp
      - 102
-     - +80.1
-     - +28.0
+     - +53.0
+     - +17.3
    * - clk_dsp to clk_orx
      - 5
-     - +154.2
-     - +70.4
+     - +155.1
+     - +68.7
    * - Macro inputs, clk_dsp and clk_slv
      - 407 and 664
-     - +107.6 and +100.1
-     - +16.8 and +17.7 (estimates)
+     - +102.7 and +111.6
+     - +15.0 and +20.7 (estimates)
 
 These rest on the following lines, read on the R09 layout of release 1.0,
 whose cells and constraints in these respects are those of R12:
@@ -428,8 +453,8 @@ whose cells and constraints in these respects are those of R12:
   scan_mode overrides.
 
 scan_en itself is timed in shift mode within the scan input budget. In
-R23 its tree of 945 buffers and inverters reaches the 15,387 SE pins and
-the 33 clock gates' test enables in up to 10 levels, and the worst slack
+R30 its tree of 889 buffers and inverters reaches the 15,386 SE pins and
+the 114 clock gates' test enables in up to 9 levels, and the worst slack
 from the port is (``make integration-figures``, build/reports/integration/
 scan_en_*.csv):
 
@@ -441,17 +466,17 @@ scan_en_*.csv):
      - Hold
      - Worst transition at a load
    * - SS
-     - +2,901.7
-     - +64.1
-     - 268.8
+     - +2,929.7
+     - +79.1
+     - 286.9
    * - TT
-     - +3,230.8
-     - +43.4
-     - 174.7
+     - +3,257.1
+     - +55.7
+     - 187.7
    * - FF
-     - +3,416.5
-     - +28.6
-     - 128.1
+     - +3,441.8
+     - +39.8
+     - 138.8
 
 The tester may change scan_en from 0 to 1,000 ps after the mean scan_clk
 arrival at the registers, in either direction, ahead of a shift or a
@@ -465,11 +490,14 @@ Spare cells
 The block carries 103 islands of spare cells for metal-only changes, on a
 grid of about 15 um over the core and in the channels between the macros
 (outlined in white in the layout picture). The specification derives the
-pitch and the set (Crestone-DPD specification, section Spare cells). The
-figures are those of run R12, read by ``make check-floorplan`` and ``make
-check-cells``: every register lies within 11.1 um of an island centre (the
-limit is 12 um), and the spares take 192.2 um2, 1.26% of the standard-cell
-area with them.
+set (Crestone-DPD specification, section Spare cells); in release 3.0 the
+grid is chosen to give the same 103 islands on the smaller core. The
+figures are those of run R30, read by ``make check-floorplan`` and ``make
+check-cells``: every register lies within 11.0 um of an island centre (the
+limit is 12 um), and the spares take 192.2 um2, 1.31% of the standard-cell
+area with them. All 206 spare flops land within their domain's insertion
+and skew limits (``make check-clocks``), so each can be used in a
+metal-only change.
 
 .. list-table::
    :header-rows: 1
@@ -646,41 +674,46 @@ Power
 -----
 
 The block has one supply, VDD, and one ground, VSS. Their pins are the 25
-M6 straps of each net, 0.288 um wide at a pitch of 5.4 um, across the
+M6 straps of each net, 0.288 um wide at a pitch of 5.408 um, across the
 whole core width. M7 carries signals above them, so the parent connects
-from M8 through the gaps in M7. The abstract keeps those gaps, and 69% of
+from M8 through the gaps in M7. The abstract keeps those gaps, and 74% of
 the strap length has no M7 obstruction above it (read back by ``make
-views`` from the R23 layout).
+views`` from the R30 layout).
 
 The macros have no supply rings. Inside the block, M5 straps of 0.12 um at
-a pitch of 5.4 um cross the macros' M4 supply stripes, and every macro has
+a pitch of 5.445 um cross the macros' M4 supply stripes, and every macro has
 at least one M5 strap of each net and five M6 straps of each net above it
 (build/reports/integration/supply.csv). The parent has nothing to connect
 at the macros.
 
 The static drop is limited to 2% of the supply on each rail for the whole
 path from the bumps to the cells. Fed at its own pins, the block dropped
-0.52% (3.65 mV) at 89.1 mW in the sign-off ir and power checks of R23, so
+0.565% (3.95 mV) at 87.8 mW in the sign-off ir and power checks of R30, so
 the parent's grid must hold its own drop up to the block's pins within the
-remaining 1.48%. Both figures are estimates, because the macro power is an
+remaining 1.435%. Both figures are estimates, because the macro power is an
 assumed figure, and they are renewed by the sign-off command's ir and power
 checks.
 
 Power depends on what the block does, since the clock gates stop storage
-that holds its value. At TT on the R23 layout (``make power-case``, which
-simulates the final netlist with a bench run and adds 44 mW of assumed
-register-file array power):
+that holds its value. At TT (``make power-case``, which simulates the
+final netlist with a bench run and adds 44 mW of assumed register-file
+array power; release 3.0 on the R30 layout, release 2.0 on R23; the
+workload case of release 3.0 was measured by the sign-off power check
+only):
 
 .. list-table::
    :header-rows: 1
 
    * - Case
+     - Release 3.0
      - Release 2.0
      - Release 1.2
    * - workload: TX stream, learning idle
+     - sign-off 87.8 mW
      - 89.7 mW (sign-off 89.1 mW)
      - 129.3 mW (sign-off 128.6 mW)
    * - learn_basic: a capture, Gram accumulation and a solve
+     - 118.6 mW
      - 120.4 mW
      - 169.8 mW
 
@@ -689,8 +722,8 @@ Macro timing
 
 The 14 register-file macros have a typical Liberty view only, which is
 used at every corner with a 10% derate each way. Every figure that rests
-on them is an estimate: the macro input hold (+16.8 ps on clk_dsp and
-+17.7 ps on clk_slv at FF, from the hold report of R23), the read paths, and the
+on them is an estimate: the macro input hold (+15.0 ps on clk_dsp and
++20.7 ps on clk_slv at FF, from the hold report of R30), the read paths, and the
 arcs of the timing models that pass through a macro. The kit has no layout
 for these macros, so their cells in the block's GDS hold no shapes, and
 the parent's GDS merge must not expect any.

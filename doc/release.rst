@@ -1,6 +1,227 @@
 Release note
 ============
 
+Release 3.0
+-----------
+
+Release 3.0 of Crestone-DPD takes standard-cell area out of release 2.0
+with nothing changed at the ports, and lays the block out on a smaller
+outline. The floorplan netlist holds 13,463 um2 of standard cells against
+14,286 um2 (5.8% less), and the die is 203.31 by 135.54 um, 27,557 um2
+against 28,557 um2 (3.5% less), at 65.90% start utilization. From a clean
+checkout of commit df79663, ``make signoff`` rebuilt the layout and gave
+SIGNOFF PASS (28 passed) with every own check passing (run R30, with
+--record), and ``signoff run signoff/crestone_dpd.toml --release`` passed
+the same build at the commit that holds R30's recorded figures (run R31).
+The hold report, views, integration figures, layout picture and power by
+case come from that layout. The run record is runs/r25_area_recovery.rst.
+
+What changed since 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+- 82 load gates in the RTL: register groups that held their value through
+  a mux on each bit are clocked through a dpd_clock_gate whose enable is
+  the group's load condition, or'ed with the reset where the group has a
+  reset value (specification, section Load gates). u_stage_cg and its
+  enable register give way to the load gate of the staging set. 20 of the
+  gates are a second gate level on clk_slv. Every gate has scan_en as its
+  test enable.
+- The odd history taps of both basis generators and the apply kernel
+  register hold the complement of their value, which saves the inverters
+  behind QN (specification, section Register polarity).
+- The synthesis runs at its highest effort. Its own clock-gate inference
+  and a polarity step after synthesis saved more area, but the
+  equivalence proof could not relate their registers, so neither is used
+  (run record, R26).
+- The outline was derived again at the 3.0 RTL freeze (39c84c1). Macros
+  keep their arrangement, pins keep their edges, layers and order from a
+  3.0 pin table, the power grid is derived for the new core, and the 1,545
+  spare cells of 2.0 are spread over it. Chip integration must take the
+  new outline and pin places (integration notes, section Outline and
+  pins).
+- A gate that drives its registers directly moves up one level of the
+  clock tree once the tree is built.
+- Checks: make check-gating holds each gate to a class (open, load,
+  inferred): load gates against the port traces of the release 2.0 RTL,
+  and the synthesized netlist against the RTL; the clock check judges skew
+  over every sink, register-file pins included, and whether every spare
+  flop is usable in a metal-only change; the scan_en report counts every
+  gate's test enable; make area-report splits the area by unit and
+  function.
+
+Area by function
+~~~~~~~~~~~~~~~~
+
+Floorplan netlist, after the flop swap (``make area-report``), in um2 with
+cell counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Release 3.0
+     - Release 2.0
+   * - Registers
+     - 5,616.7 (15,394)
+     - 5,617.1 (15,395)
+   * - Hold muxes
+     - 130.3 (1,054)
+     - 537.1 (4,258)
+   * - Inverters behind QN
+     - 270.6 (5,908)
+     - 363.2 (8,001)
+   * - Arithmetic
+     - 2,558.6 (13,633)
+     - 2,719.9 (14,905)
+   * - Selection
+     - 3,468.9 (25,589)
+     - 3,446.7 (25,783)
+   * - Other logic
+     - 1,371.0 (20,020)
+     - 1,578.9 (22,645)
+   * - Clock gates
+     - 29.9 (114)
+     - 8.7 (33)
+   * - Buffers and ties
+     - 17.4 (162)
+     - 14.9 (112)
+   * - All
+     - 13,463.4 (81,874)
+     - 14,286.4 (91,132)
+
+Area by unit
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 3.0 (um2)
+     - Release 2.0 (um2)
+   * - u_apply
+     - 3,850.1
+     - 4,028.6
+   * - u_gram
+     - 1,839.0
+     - 1,886.4
+   * - u_solver
+     - 1,533.5
+     - 1,673.2
+   * - u_config
+     - 1,113.6
+     - 1,283.0
+   * - u_orx_basis, u_tx_basis
+     - 967.4, 937.6
+     - 1,026.2, 993.1
+   * - u_capture
+     - 669.4
+     - 698.3
+   * - u_tx_xbar, u_orx_xbar
+     - 671.6, 662.0
+     - 672.9, 661.6
+   * - u_orx_align
+     - 571.3
+     - 585.6
+   * - u_orx_fifo
+     - 457.4
+     - 566.3
+   * - u_gram_store
+     - 51.0
+     - 66.4
+   * - u_hold_config, u_hold_hist
+     - 25.2, 23.6
+     - 32.2, 27.5
+   * - Logic that feeds ports only, clock root and top gates
+     - 90.5
+     - 85.3
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0 (R30)
+     - Release 2.0 (R23)
+   * - Die
+     - 203.31 by 135.54 um (27,557 um2, limit 27,700)
+     - 206.98 by 137.97 um (28,557 um2)
+   * - Start utilization
+     - 65.90%
+     - 66.59%
+   * - Power, workload at TT (estimate)
+     - 87.8 mW (goal at most 109; own goal at most 90.9)
+     - 89.1 mW
+   * - Power, learn_basic at TT, own measurement (estimate)
+     - 118.6 mW (own goal at most 122.8)
+     - 120.4 mW
+   * - Setup, worst (func, SS)
+     - +23.4 ps
+     - +23.5 ps
+   * - Hold, worst at SS / TT / FF (func and shift)
+     - +23.1 / +15.9 / +8.7 ps
+     - +24.6 / +17.2 / +9.2 ps
+   * - Clock-gate enables, worst setup / hold over SS, TT, FF and both modes
+     - 114 gates, +86.9 / +65.1 ps
+     - 33 gates, +159.9 / +71.5 ps
+   * - Insertion at SS, clk_dsp / clk_slv / clk_orx
+     - 316.7 / 413.2 / 197.9 ps
+     - 335.9 / 421.5 / 207.1 ps
+   * - Skew at SS over flops, clk_dsp / clk_slv / clk_orx
+     - 50.8 / 45.9 / 5.1 ps
+     - 37.6 / 26.3 / 9.8 ps
+   * - Skew at SS over every sink, register-file pins included
+     - 50.8 / 45.9 / 5.1 ps
+     - 57.7 / 26.3 / 9.8 ps
+   * - Spare flops usable in a metal-only change
+     - 206 of 206
+     - 206 of 206
+   * - Hold buffers
+     - 2.82% of standard-cell area
+     - 2.28%
+   * - Static IR drop (estimate)
+     - 0.565%
+     - 0.52%
+   * - Spare cells free (tie cells included)
+     - 1,545
+     - 1,545
+   * - Mutants, coverage
+     - 27 of 30 and 18 of 20; 99.5% of lines, 98.3% of branches
+     - 29 of 30 and 19 of 20; 99.3%, 97.8%
+
+The clock and hold figures come from the own checks reading each layout's
+sign-off extraction.
+
+Known weaknesses and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every power figure rests on the register files' typical-only Liberty and
+  an assumed array power of 44 mW, as in 2.0.
+- Skew over the flops grew from 37.6 to 50.8 ps on clk_dsp and from 26.3
+  to 45.9 ps on clk_slv, within the 60 ps limit. Small load gates land
+  either a gate delay late (left as built) or a level early (moved up),
+  and the 20 second-level gates on clk_slv add their delay; hold buffers
+  grew from 2.28% to 2.82%, setup lost 0.1 ps and hold at FF 0.5 ps.
+- Three mutants survived the sign-off bench where two did in 2.0 (the
+  draw follows the RTL): the hold bank gate's reset term stuck at 1, the
+  Gram selection gate's idle term inverted, and a clock mux input
+  inverted on the scan leg, besides the two of 2.0 (the Gram gate's reset
+  term and a floating-point special case). The first two open a gate on
+  more edges than it needs, which the port traces do not show in the
+  bench; the own lockstep check's assertions hold the hold bank's load
+  phase, but the sign-off mutants run does not read them. No better test
+  was written for them in this release.
+- The load gates' enables are combinational, so a capture cycle's gating
+  follows a cone of logic; ATPG must model it. No ATPG was run.
+- 1,054 hold muxes remain (the Gram lane sums, the solver's data
+  registers, word_q, small groups and counter incrementers).
+- The sign-off RTL comparison leaves some compare points to random cycles,
+  as in 2.0.
+- The integration notes renew the outline, pins, clock, scan, hold and
+  power figures on R30; the port-register and spare-island figures marked
+  R12 were not measured again.
+
 Release 2.0
 -----------
 

@@ -330,7 +330,8 @@ release 1.x and are kept as they are. Their enables are an OR of
 registers: the busy flags and the synchronized reset of clk_slv, and for
 u_gram_cg the held history flag, a clk_dsp hold register that loads while
 clk_slv is high. The Gram engine and the solver are already stopped while idle,
-so their register banks are not gated further.
+so their register banks were not gated further in release 2.0. Release 3.0
+adds load gates behind them (section Load gates).
 
 Enables
 ~~~~~~~
@@ -352,17 +353,19 @@ Enables
   slot, solver_staged or res_req_q. A live set, host set, scalar or symbol
   register loads only one edge after a command slot (command_slot_q) or
   with solver_staged high, and solver_staged rises only after res_req_q.
-- stage_enable is a copy of res_req_q (the same next value), set in
-  reset. The staging set loads
-  only while res_req_q is high.
+- stage_enable was a copy of res_req_q in release 2.0. Release 3.0 clocks
+  the staging set through the load gate u_staging_cg instead.
 - Read stage A loads in the decode cycle of a command, when command_slot_q
   is high, and answer stage s only when command_pipe[s-1] shows a command
   moving into it. The output register takes the answer only with
   command_pipe[15].
 
 The energy sums, the registers that feed the delay RAM's write port and
-the bypass taps stay on the free clock: they must keep running between captures, since a capture can
-start in any cycle and reads up to 255 samples back.
+the bypass taps stay on the free clock in release 2.0: they must keep
+running between captures, since a capture can start in any cycle and
+reads up to 255 samples back. In release 3.0 the energy sums sit behind
+load gates that are open in every idle cycle and on every row and energy
+write, which are exactly the edges at which they loaded.
 
 Test and reset
 ~~~~~~~~~~~~~~
@@ -370,10 +373,12 @@ Test and reset
 In shift every gate is open through scan_en. In the capture cycle scan_en
 is low and each gate follows its enable register, which scan has loaded, so
 the test program must treat a gated register's capture as conditional on
-that register (integration notes, section Clock gating). pipe_enable, bank_enable
-and stage_enable are set by the synchronous reset, so their gates open from
-the second edge in reset and the registers behind the bank and staging gates
-take their reset values. The gates of the RAMs, the read stage and the
+that register (integration notes, section Clock gating). In release 3.0 a
+load gate follows its combinational enable, whose sources scan has loaded.
+pipe_enable and bank_enable are set by the synchronous reset, so their
+gates open from the second edge in reset and the registers behind the bank
+gate take their reset values. A load gate with a reset value opens from the
+first edge in reset, since its enable takes the reset directly. The gates of the RAMs, the read stage and the
 answer stages stay shut in reset; nothing behind them has a reset.
 
 Layout
@@ -386,8 +391,13 @@ Layout
   clocked about 25 ps ahead of its leaf flops, as in release 1.x.
 - Every other gate is moved to the middle of its registers before the tree
   is built, and the tree is built through it.
-- The outline, pins, macro places, power grid and spare islands are those
-  of release 1.x.
+- A gate whose registers hang on it directly (no tree behind it) stands in
+  for a leaf buffer. The builder counts it as a sink of a leaf buffer, so
+  after the tree is built it moves up onto the net that feeds that buffer,
+  and its registers land with their neighbours.
+- Release 2.0 kept the outline, pins, macro places, power grid and spare
+  islands of release 1.x. Release 3.0 has its own outline (section RTL
+  freeze), with the same arrangement.
 
 Area recovery
 -------------
@@ -1118,3 +1128,19 @@ testbench compares. The self-checking testbench (tb/) is written from the
 interface specification, separately from the RTL. Every run prints the
 measured TX latency, and the sustained workload prints the throughput over
 a window with tx_in_valid held high.
+
+Every clock gate is in one class of tests/gating/gates.txt, and ``make
+check-gating`` covers each class on the 8 learning runs of the bench:
+
+- open (the gates of release 2.0 whose registers keep their own enables):
+  forced open, the port traces must equal those of the run as built;
+- load (the gates of release 3.0): the port traces of today's RTL must
+  equal those of the release 2.0 RTL (commit 5fb366b), cycle by cycle;
+- inferred (gates that the synthesis would add; none today): the
+  synthesized netlist, simulated with the kit's cell models on three runs,
+  must give the port traces of the RTL.
+
+A gate in no class fails the check, and each class has a bad case that
+holds one gate closed for four edges. The equivalence proof (``make
+equiv``) and the sign-off comparisons cover the final netlist against the
+RTL.
