@@ -255,6 +255,10 @@ The rules are:
 - Each gate clocks one macro port, or at least 32 register bits.
 - Each gate's test enable is scan_en.
 
+These rules hold for the 32 gates of release 2.0 that remain. The load
+gates of release 3.0 take the group's load condition as their enable and
+have no enables behind them (section Load gates).
+
 The synthesis tool's clock-gating inference was tried at a minimum of 16
 bits. It gated 1,614 bits, most of them in the ORx FIFO, whose write enables
 come from the orx_valid port, and left u_config's enables ungated as late at
