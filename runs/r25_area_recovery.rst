@@ -525,5 +525,15 @@ release 2.0 RTL, 61,216 netlist cycles).
      - at least 85% and 70%
 
 The survivors are listed in the release note. R31 is ``signoff run
-signoff/crestone_dpd.toml --release`` on the R30 build at the commit that
-holds R30's recorded figures.
+signoff/crestone_dpd.toml --release`` on the R30 build at 0330e3f, the
+commit that holds R30's recorded figures (44 minutes, beside the CI run):
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS crestone_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``bash .ci/run`` with HOME unset, on a fresh clone of 0330e3f, beside
+R31): 9 of 9 steps passed in 27 minutes 8 seconds, among them the gating
+lockstep in 126 s and the equivalence proof of the 3.0 final netlist and
+its bad case in 208 s.
