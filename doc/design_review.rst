@@ -523,7 +523,7 @@ the plan now writes every gate in the RTL.
      - make check-gating runs eight bench runs of the release 2.0 RTL
        (5fb366b) against today's RTL, port traces equal cycle for cycle,
        and each changed module was proved equal to its previous version.
-       Inferred gates were dropped, since eqcheck could not relate their
+       Inferred gates were dropped, since the proof could not relate their
        registers.
      - check-gating (in CI) and its load bad case; make equiv; sign-off
        rtl and equiv
@@ -531,7 +531,7 @@ the plan now writes every gate in the RTL.
      - A polarity step after synthesis needs polarity-aware matching and
        exclusions, and loads the flop's QN with the inverter's fan-out.
      - medium
-     - The step was dropped: eqcheck could not relate the complemented
+     - The step was dropped: the proof could not relate the complemented
        flops. Only the basis taps and the apply kernel register hold
        complements, written in the RTL and proved against their 2.0
        versions.

@@ -318,12 +318,13 @@ and every register with a synchronous reset. A netlist step that let flops
 store the complement where an inverter sat on both D and QN took 1,347
 flops and 79 um2 off the high-effort netlist with inference.
 
-Neither could be proved. eqcheck, run as ``make equiv`` runs it (free
-registers, mode replace, the synthesis stages as hints), proved the
+Neither could be proved. The equivalence checker, run as ``make equiv``
+runs it (free registers, mode replace, the synthesis stages as hints),
+proved the
 high-effort and the highest-effort netlists equal to the RTL in about a
 minute, but found no relation between the registers within 15 to 20
 minutes for the netlist with inference (with the stages, with the hints of
-the synthesis's ``write_hints`` and clock gates taken as enables, and with
+the synthesis's own hint files and clock gates taken as enables, and with
 a named reset), for the complemented netlist, and with registers paired by
 name (unmatched registers). The gates of release 3.0 are therefore written
 in the RTL, and the complement is taken in the RTL where it pays most.

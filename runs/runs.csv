@@ -23,7 +23,7 @@ R22,2026-12-25,e362c89,signoff --record (make signoff from a clean checkout),8,,
 R23,2026-12-25,5fb366b,signoff --record (make signoff from a clean checkout),8,103370,15403,66.59,23.5,,,0,9.2,0,0,"SIGNOFF PASS, 28 passed, figures recorded; 89.1 mW; own checks pass: insertion 335.9 / 421.5 / 207.1 ps, skew 37.6 / 26.3 / 9.8 ps at SS, hold buffers 2.28%, 33 gate enables timed, 204 pins at 1.x places"
 R24,2026-12-25,5b32492,signoff --release (R23 build),8,103370,15403,66.59,23.5,,,0,9.2,0,0,"SIGNOFF PASS with the release bars, 29 passed, record compared"
 R25,2026-12-25,5fb366b,area report (release 2.0 floorplan netlist),8,91132,14286,66.59,,,,,,,,"baseline of release 3.0: 4,258 hold muxes (537 um2), 8,001 QN inverters (363 um2)"
-R26,2026-12-25,f261096,synthesis trials,8,87242,12782,,,,,,,,,"highest effort 12,781.7 um2 before scan; inference and a polarity step saved more but eqcheck could not relate their registers"
+R26,2026-12-25,f261096,synthesis trials,8,87242,12782,,,,,,,,,"highest effort 12,781.7 um2 before scan; inference and a polarity step saved more but the equivalence proof could not relate their registers"
 R27,2026-12-25,39c84c1,flow (frozen RTL on the 3.0 outline),8,,13463,65.90,19.6,,,,8.5,0,0,"flow's own extraction; clk_dsp skew 54.7 ps, leaf load gates late"
 R28,2026-12-25,df79663,flow (leaf gates moved up one level),8,,13463,65.90,19.8,57.2,,,9.2,0,0,"flow's own extraction; clk_dsp skew 50.4 ps, clk_slv insertion 413.0 ps"
 R29,2026-12-25,not committed,flow (leaf gates timed against their leaf),8,,13463,65.90,19.5,73.9,,,9.0,0,0,"clk_dsp skew 63.5 ps and 10 spare flops unusable; dropped"
