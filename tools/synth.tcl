@@ -37,7 +37,12 @@ set_keep_registers
 # Flattened levels are joined with a slash, so that the pin names of the
 # constraints hold in this netlist and in the layout alike.
 set_flatten_separator /
-read_rtl -top crestone_dpd -parameter K=[setting DESIGN_K 8] [setting SYNTH_RTL [lsort [glob rtl/*.sv]]]
+# The top's name and the design file's defines choose the part: crestone_dpd
+# (K = 8) or crestone_dpd_k4 (K = 4, define CRESTONE_DPD_K4).
+set top [setting DESIGN crestone_dpd]
+set define_options {}
+foreach define [setting DESIGN_DEFINES ""] { lappend define_options -define $define }
+read_rtl -top $top {*}$define_options [setting SYNTH_RTL [lsort [glob rtl/*.sv]]]
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # The clock gates and root muxes are kit cells that the constraints and the
@@ -48,7 +53,7 @@ set_dont_touch [get_cells -hierarchical */u_cell]
 # The highest effort maps the same logic into about 3% less cell area, at
 # the same slack after layout (run record R26).
 synthesize -effort max
-write_netlist $out_dir/crestone_dpd.v
+write_netlist $out_dir/$top.v
 
 # REPORTS
 report_results > $out_dir/results.rpt

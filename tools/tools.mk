@@ -5,7 +5,7 @@ SIM_THREADS ?= 4
 EQUIV_THREADS ?= 4
 
 # DESIGN
-DESIGN_K ?= 8
+DESIGN_DEFINES ?=
 SYNTH_DIR ?= build/synth
 
 # KIT
@@ -37,7 +37,7 @@ TECH_LEF = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach flavour,L R SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
 # SYNTHESIS
-export SYNTH_THREADS DESIGN_K SYNTH_DIR
+export SYNTH_THREADS DESIGN_DEFINES SYNTH_DIR
 export SYNTH_LIBS = $(LIBS_SS)
 export SYNTH_MACRO_LIBS = $(MACRO_LIBS)
 SYNTH = gatesyn tools/synth.tcl
