@@ -1,7 +1,17 @@
 // Top level of the adaptive digital predistortion block.
+//
+// The size parameter K sets the part: crestone_dpd at K = 8, and the
+// derivative crestone_dpd_k4 at K = 4 when the design file defines
+// CRESTONE_DPD_K4. Both parts have the same ports.
+`ifdef CRESTONE_DPD_K4
+module crestone_dpd_k4 #(
+  parameter int K = 4
+) (
+`else
 module crestone_dpd #(
   parameter int K = 8
 ) (
+`endif
   input  logic [31:0] tx_in_data,
   input  logic        tx_in_valid,
   input  logic        tx_in_flag,
