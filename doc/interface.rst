@@ -3,7 +3,9 @@ Crestone-DPD interface
 
 This note specifies what is seen at the ports and in the registers of
 ``crestone_dpd``, closely enough to verify the block from it. The size
-parameter K (kernel lanes, even, 4 to 10) is 8 in the delivered design.
+parameter K (kernel lanes, even, 4 to 10) is 8 in crestone_dpd and 4 in the
+derivative crestone_dpd_k4, which has the same ports, registers and
+behaviour with the K-dependent figures given here for both parts.
 Cycle numbers count rising edges of clk_dsp unless another clock is named.
 
 Ports
@@ -246,8 +248,8 @@ K-1; addresses for k of K or more are unused.
    * - 0x0001
      - PARAM
      - RO
-     - 0x0108 in 1.1, 0x0208 in 1.2
-     - [15:8] version (1 in release 1.1, 2 in release 1.2), [7:0] K
+     - 0x0108 in 1.1, 0x0208 from 1.2; 0x0204 in crestone_dpd_k4
+     - [15:8] version (1 in release 1.1, 2 from release 1.2), [7:0] K
    * - 0x0002
      - CTRL
      - RW
@@ -287,7 +289,7 @@ K-1; addresses for k of K or more are unused.
      - GRAM_CYCLES
      - RO
      - 0
-     - clk_slv cycles in which the engine read the history for the last capture (1,408 at K=8)
+     - clk_slv cycles in which the engine read the history for the last capture (1,408 at K=8, 896 at K=4)
    * - 0x0010, 0x0011
      - SYM_LEN
      - RW
@@ -598,10 +600,10 @@ products of the 16-bit parts. Entry e (0 to K(K+3)/2 - 1) is G[i][j] in
 row-major order of the upper triangle, then B[0] to B[K-1]. In pass p, lane
 l (0 to K/2 - 1) computes entry (K/2)p + l. There are K(K+3)/2 entries, so
 K+3 passes, and a pass reads the 128 rows once: a capture takes 128(K+3)
-clk_slv cycles of history reads (GRAM_CYCLES, 1,408 at K=8). For a capture
-that finds a free Gram bank, GRAM_BUSY reads 1 in exactly 2 x 128(K+3) + 18
-consecutive clk_dsp cycles (2,834 at K=8): the history reads and 18 cycles
-of hand-over, drain and bank write.
+clk_slv cycles of history reads (GRAM_CYCLES, 1,408 at K=8, 896 at K=4).
+For a capture that finds a free Gram bank, GRAM_BUSY reads 1 in exactly
+2 x 128(K+3) + 18 consecutive clk_dsp cycles (2,834 at K=8, 1,810 at K=4):
+the history reads and 18 cycles of hand-over, drain and bank write.
 
 GRAM_BUSY rises 3 or 4 cycles after CAPTURE_BUSY falls at the hand-over of
 such a capture, depending on the phase of clk_slv. With slots counted from

@@ -603,7 +603,7 @@ Memories
 
    * - Instance
      - Macro
-     - Count at K = 8
+     - Count at K = 8 (K = 4)
      - Write clock
      - Read clock
    * - u_capture/u_delay_ram
@@ -613,7 +613,7 @@ Memories
      - clk_dsp through u_delay_rcg
    * - u_capture/u_history_ram[i]
      - fakeregfile_128x64
-     - K/2 = 4
+     - K/2 = 4 (2)
      - clk_dsp through u_wcg
      - clk_slv through u_gram_cg and u_rcg
    * - u_capture/u_target_ram
@@ -623,7 +623,7 @@ Memories
      - clk_slv through u_gram_cg and u_target_rcg
    * - u_gram_store/u_gram_ram[j]
      - fakeregfile_64x64
-     - K = 8
+     - K = 8 (4)
      - clk_slv through u_ram_cg
      - clk_slv through u_ram_cg
 
@@ -649,6 +649,81 @@ three and about 18% of area. The first synthesis at K = 8 is counted, and K
 is set to the even value whose scaled count comes nearest 85,000 cells
 (cells scale about as 1/3 + K/12 of the K = 8 count). The trial count and
 the choice are in the run records.
+
+Derivative crestone_dpd_k4
+--------------------------
+
+Release 4.0 adds a second part, ``crestone_dpd_k4``, for radios whose power
+amplifiers need fewer kernels. It is the same RTL at K = 4, chosen by the
+define CRESTONE_DPD_K4, which also gives the top its own name, so that the
+two parts cannot be confused in a chip database. The cell is named
+crestone_dpd_k4 in every hand-off view (GDS, LEF, Liberty, netlist, SPEF).
+Without the define the RTL elaborates to crestone_dpd at K = 8, unchanged
+from release 3.0.
+
+The derivative keeps every port, pin edge and pin order, clock, mode, reset
+and register address of crestone_dpd, and the TX latency of 16 clk_dsp
+cycles, so the radio's latency budget and firmware do not change between
+the parts. Firmware reads K from PARAM and uses lanes 0 to K-1. The
+number formats, the exact solver arithmetic, the clock-gating rules and
+every timing, power and layout target are the same.
+
+What changes with K:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - crestone_dpd (K = 8)
+     - crestone_dpd_k4 (K = 4)
+   * - Kernels selected of the 24 candidates, complex MACs in the apply array
+     - 8
+     - 4
+   * - HOST_SEL, HOST_COEF_I and HOST_COEF_Q lanes (0x0100 + k, 0x0200 + k, 0x0300 + k), and the ACTIVE and SOLVER arrays likewise
+     - k = 0 to 7
+     - k = 0 to 3; addresses of k = 4 to 7 are unused (read 0, writes ignored)
+   * - PARAM
+     - 0x0208
+     - 0x0204
+   * - Gram lanes (K/2)
+     - 4
+     - 2
+   * - Gram entries K(K+3)/2, passes K+3
+     - 44, 11
+     - 14, 7
+   * - GRAM_CYCLES, history reads of a capture, 128(K+3) clk_slv cycles
+     - 1,408
+     - 896
+   * - GRAM_BUSY high for a capture with a free bank, 2 x 128(K+3) + 18 clk_dsp cycles
+     - 2,834
+     - 1,810
+   * - Cholesky solve, K by K
+     - 8 by 8
+     - 4 by 4
+   * - Macros: fakeregfile_128x64 (delay, K/2 history, target), fakeregfile_64x64 (Gram, K)
+     - 6 and 8, 14 in all
+     - 4 and 4, 8 in all
+   * - Synthesized cells (trial, same script)
+     - 81,888
+     - 55,939
+   * - Cell ceiling of the sign-off limits
+     - 170,000
+     - 114,000
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is judged by signoff/crestone_dpd_k4.toml with its own
+design file, design_k4.json, which passes CRESTONE_DPD_K4 to the RTL and to
+the testbench. The testbench follows the define, since a bench may not
+override parameters, and the reference model takes K, so both parts are
+verified from the same sources. The derivative is built in build/k4 by
+its own make targets, and ``make signoff`` keeps building and judging
+crestone_dpd.
+
+An RTL change made for the derivative must not change crestone_dpd: the
+K = 8 elaboration is proved equivalent to the release 3.0 netlist after
+each such change, or crestone_dpd is rebuilt and signed off again.
 
 Floorplan
 ---------
