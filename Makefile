@@ -376,6 +376,11 @@ integration-figures:
 	    > $(REPORT_DIR)/integration/scan_en_$$corner.log 2>&1 || { tail -5 $(REPORT_DIR)/integration/scan_en_$$corner.log; exit 1; }; \
 	  grep "^scan_en $$corner:" $(REPORT_DIR)/integration/scan_en_$$corner.log; \
 	done
+	@for mode in func shift; do \
+	  CHECK_MODE=$$mode CHECK_CORNER=FF $(CHECK_ENV) timeout $(CHECK_TIMEOUT) $(PNR) scripts/capture_report.tcl \
+	    > $(REPORT_DIR)/integration/capture_$$mode.log 2>&1 || { tail -5 $(REPORT_DIR)/integration/capture_$$mode.log; exit 1; }; \
+	  grep "^capture:" $(REPORT_DIR)/integration/capture_$$mode.log; \
+	done
 	$(MAKE) --no-print-directory check-clocks
 
 integration-figures-bad:
@@ -388,6 +393,17 @@ integration-figures-bad:
 	@grep -q "neither SE nor a clock gate's test enable: .*aborted_toggle_prev" $(B)/reports/scan_enable_bad.log
 	@grep -q "have a test enable off the scan_en tree: .*u_orx_cg.*u_cell" $(B)/reports/scan_enable_bad.log
 	@echo "scan_enable_report failed on the inverted SE pin, the D pin on scan_en and the gate off the tree, as it must"
+	@mkdir -p $(REPORT_DIR)/bad
+	@for mode in func shift; do \
+	  if CHECK_MODE=$$mode CHECK_CORNER=FF CHECK_REPORT_DIR=$(REPORT_DIR)/bad CHECK_SPEF_DIR=$(CHECK_SPEF_DIR) \
+	      CHECK_PERTURB=tests/cases/capture_bad.tcl timeout $(CHECK_TIMEOUT) $(PNR) scripts/capture_report.tcl \
+	      > $(REPORT_DIR)/capture_bad_$$mode.log 2>&1; then \
+	    echo "capture_report passed a layout without the pointer flop and the reset synchronizer in $$mode mode"; exit 1; \
+	  fi; \
+	  grep -F 'missing in the layout: u_orx_fifo/u_write_pointer_sync/stage_q[1]$$_DFF_P_, u_clock_reset/u_slv_reset_sync/stage_q[2]$$_DFF_PP0_' \
+	    $(REPORT_DIR)/capture_bad_$$mode.log || { tail -5 $(REPORT_DIR)/capture_bad_$$mode.log; exit 1; }; \
+	done
+	@echo "capture_report failed on the renamed pointer flop and the missing reset synchronizer, as it must"
 
 check-cells-bad:
 	@mkdir -p $(B)/reports/bad
