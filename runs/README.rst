@@ -60,3 +60,8 @@ short record beside it. Figures come from the reports of the run named.
        synthesis trials and why the synthesis's own clock gates were not
        used, the load gates, the outline of the 3.0 freeze, leaf gates moved
        up the tree, make signoff from a clean checkout and the release run
+   * - R32 onwards
+     - r32_k4_derivative.rst
+     - Release 4.0, the K = 4 derivative crestone_dpd_k4: its trial
+       synthesis by unit beside K = 8, and the proof that crestone_dpd is
+       unchanged by the RTL that allows it

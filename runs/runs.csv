@@ -29,3 +29,5 @@ R28,2026-12-25,df79663,flow (leaf gates moved up one level),8,,13463,65.90,19.8,
 R29,2026-12-25,not committed,flow (leaf gates timed against their leaf),8,,13463,65.90,19.5,73.9,,,9.0,0,0,"clk_dsp skew 63.5 ps and 10 spare flops unusable; dropped"
 R30,2026-12-25,df79663,signoff --record (make signoff from a clean checkout),8,81874,14698,65.90,23.4,,,0,8.7,0,0,"SIGNOFF PASS, 28 passed, figures recorded; 87.8 mW; die 27,557 um2; own checks pass: insertion 316.7 / 413.2 / 197.9 ps, skew 50.8 / 45.9 / 5.1 ps at SS, hold buffers 2.82%, 114 gate enables timed, every spare flop usable"
 R31,2026-12-25,0330e3f,signoff --release (R30 build),8,81874,14698,65.90,23.4,,,0,8.7,0,0,"SIGNOFF PASS with the release bars, 29 passed, record compared"
+R32,2026-12-25,e3572cc,synthesis trial (K=4),4,55939,10497,,,,,,,,,"8 macros, 13.9% SLVT; estimate 57,000 cells; -208 ps with ideal clocks"
+R33,2026-12-25,e3572cc,equivalence (K=8 RTL against the R30 final netlist),8,,,,,,,,,,,"proved in 1 min 39 s; K=8 synthesis again identical to R30"
