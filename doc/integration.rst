@@ -13,8 +13,8 @@ Figures that come from the layout are those of run R30 (commit df79663),
 the release 3.0 layout that ``make signoff`` rebuilt from a clean checkout
 and signed off, and must be renewed on every new layout. Release 3.0 has a
 new outline and new pin places (section Outline and pins). Figures marked
-R12 or R23 are those of earlier releases that were not measured again on
-R30, and say so where they stand. The commands below read
+R23 are those of release 2.0 that were not measured again on R30, and say
+so where they stand. The commands below read
 build/final as it stands and write the tables that the figures are taken
 from:
 
@@ -328,9 +328,9 @@ check on D beside the two qualified by !SE, and the clock gates (ICGx*) one
 on ENA beside the one qualified by !SE. Shift mode therefore times every
 functional path into a register, a clock gate or a macro on scan_clk,
 including the paths between the former clock domains. The unconditional
-check has the larger of the qualified values, so on the R09 layout of
-release 1.0 the capture figures came out the same with scan_en held at 1,
-as release 1.0 timed it, and with scan_en free, as now.
+check has the larger of the qualified values, so the capture figures come
+out the same with scan_en held at 1, as release 1.0 timed it, and with
+scan_en free, as now.
 
 .. list-table::
    :header-rows: 1
@@ -426,31 +426,41 @@ R30 layout. Slacks are in ps.
      - +102.7 and +111.6
      - +15.0 and +20.7 (estimates)
 
-These rest on the following lines, read on the R09 layout of release 1.0,
-whose cells and constraints in these respects are those of R12:
+These rest on the following lines, read on the R30 layout of release 3.0
+at FF with the sign-off extraction (``make integration-figures``, lines
+``capture:`` in build/reports/integration/capture_*.log):
 
 - The kit's Liberty for SDFHx1_ASAP7_75t_R gives pin D three
   ``hold_rising`` and three ``setup_rising`` groups on CLK, with ``when``
   ``(!SE * SI)``, ``(!SE * !SI)`` and none. ICGx1_ASAP7_75t_R gives ENA a
   ``hold_rising`` and a ``setup_rising`` group with ``when : "!SE"`` and one
   of each without. SDFLx1_ASAP7_75t_R has the same groups on the falling
-  edge.
+  edge. Every size of SDFH, SDFL and ICG in the three flavours has the same
+  groups, so they hold for the SDFHx1 to x3 and the ICGx2 and x4 (SLVT)
+  that the block uses.
 - ``report_edges`` from CLK to D of
-  ``u_orx_fifo/u_write_pointer_sync/stage_q[1]$_DFF_P_`` at FF with scan_en
-  held at 1 lists the unconditional ``CLK -> D hold`` (``^ -> v
-  7.32:5.82``) as enabled and both qualified ones as ``Disabled by
-  constant``.
-- ``report_checks -path_delay min`` to that flop's D in shift mode at FF
-  starts at ``u_orx_fifo/write_gray_q[1]$_DFFE_PP_`` on scan_clk and ends
-  ``32.4 slack (MET)`` after a library hold time of 7.3 ps. The same path
-  has ``4820.4 slack (MET)`` for setup.
-- ``report_checks -path_delay min`` to ``u_solver_cg/u_cell/ENA`` at FF
-  with scan_en held at 1 ends ``226.1 slack (MET)`` on a clock
-  gating-check endpoint clocked by scan_clk.
-- The 100 functional-mode clk_slv to clk_dsp endpoints that shift mode does
-  not time are all launched by
-  ``u_clock_reset/u_slv_reset_sync/stage_q[2]$_DFF_PP0_``, whose output
-  scan_mode overrides.
+  ``u_orx_fifo/u_write_pointer_sync/stage_q[1]$_DFF_P_`` with scan_en held
+  at 1 lists the unconditional ``CLK -> D hold`` (``^ -> v 7.71:7.01``) as
+  enabled and both qualified ones as ``Disabled by constant``. The setup
+  arcs are split the same way.
+- ``report_checks -path_delay min`` to that flop's D in shift mode starts
+  at ``u_orx_fifo/write_gray_q[1]$_DFFE_PP_`` on scan_clk and ends
+  ``28.8 slack (MET)`` after a library hold time of 7.7 ps, with scan_en
+  free and held at 1 alike. The same path has ``4831.9 slack (MET)`` for
+  setup.
+- ``report_checks -path_delay min`` to ``u_solver_cg/u_cell/ENA`` (an
+  ICGx2_ASAP7_75t_SL) with scan_en held at 1 starts at
+  ``u_gram_store/bank_full[1]$_DFFE_PP_`` and ends ``219.6 slack (MET)`` on
+  a clock gating-check endpoint clocked by scan_clk. With scan_en free the
+  slack is the same.
+- In functional mode 308 endpoints have a clk_slv to clk_dsp hold path. The
+  clk_slv registers other than the reset synchronizer launch 302 of them,
+  as many as the clk_slv to clk_dsp row above counts in shift mode.
+  ``u_clock_reset/u_slv_reset_sync/stage_q[2]$_DFF_PP0_`` reaches 27, and
+  launches 6 of them alone: capture_busy, pipe_enable and state_q[0] to
+  state_q[2] of u_capture, and the enable of u_capture/u_latch_cg. scan_mode
+  overrides the synchronizer output, so shift mode has no path from it and
+  does not time these 6 as clk_slv to clk_dsp.
 
 scan_en itself is timed in shift mode within the scan input budget. In
 R30 its tree of 889 buffers and inverters reaches the 15,386 SE pins and
