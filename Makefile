@@ -1,4 +1,19 @@
+# PARTS
+# The top names the part, and the part gives the defines, design file, pin
+# table and build folder. make k4-TARGET runs any target for the K = 4
+# derivative.
 DESIGN := crestone_dpd
+ifeq ($(DESIGN),crestone_dpd)
+PIN_TABLE := flow/pins_release_3x.csv
+else ifeq ($(DESIGN),crestone_dpd_k4)
+DESIGN_DEFINES := CRESTONE_DPD_K4
+DESIGN_JSON := design_k4.json
+PIN_TABLE := flow/pins_k4.csv
+BUILD_DIR ?= build/k4
+else
+$(error no part is named $(DESIGN))
+endif
+
 THREADS ?= 8
 BUILD_DIR ?= build
 
@@ -26,7 +41,6 @@ SHELL := bash
 
 B := $(BUILD_DIR)
 FLOW_COMMON := flow/settings.tcl flow/lefs.tcl flow/libraries.tcl
-PIN_TABLE := flow/pins_release_3x.csv
 # The mode SDC sources the other constraint files
 SDC_FILES := $(sort $(SDC) $(wildcard constraints/*.sdc))
 SYNTH_DEPS ?= $(wildcard tools/synth.tcl) $(TOOLS_MK)
@@ -163,6 +177,11 @@ check-floorplan-bad: $(B)/place/$(DESIGN).odb
 
 early: $(B)/place/$(DESIGN).odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/place/$(DESIGN).def
+
+# The folders that this make exports follow the default part, so the part's
+# make must work them out afresh
+k4-%:
+	env -u BUILD_DIR -u SYNTH_DIR -u NETLIST $(MAKE) --no-print-directory $* DESIGN=crestone_dpd_k4
 
 FORCE:
 

@@ -1,4 +1,4 @@
-set design crestone_dpd
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "crestone_dpd"}]
 set platform_dir $::env(PLATFORM_DIR)
 set build_dir $::env(BUILD_DIR)
 
@@ -8,14 +8,31 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
 
+# PARTS
+# Each part's outline was fixed at its RTL freeze from the scan netlist and
+# stays as it is whatever later netlists measure. Macros, straps and spare
+# islands follow core_sites and core_rows. The pin table does not: the
+# floorplan stops on a new outline until the table is rebuilt for it with
+# scripts/pin_table.py.
+switch $design {
+  crestone_dpd {
+    set core_sites 3645       ;# 196.83 um
+    set core_rows 486         ;# 131.22 um
+    set pin_table pins_release_3x.csv
+    set spare_cells 1545      ;# tie cells included, as in release 2.0
+  }
+  crestone_dpd_k4 {
+    set core_sites 2978       ;# 160.812 um
+    set core_rows 397         ;# 107.19 um
+    set pin_table pins_k4.csv
+    set spare_cells 1050      ;# 70 islands, the K = 8 share of synthesized cells
+  }
+  default {
+    error "no floorplan settings for the part $design"
+  }
+}
+
 # FLOORPLAN
-# The outline was fixed at the release 3.0 RTL freeze from the scan netlist
-# and stays as it is whatever later netlists measure. Macros, straps and
-# spare islands follow core_sites and core_rows. The pin table does not:
-# the floorplan stops on a new outline until the table is rebuilt for it
-# with scripts/pin_table.py.
-set core_sites 3645           ;# 196.83 um
-set core_rows 486             ;# 131.22 um
 set core_margin_x 3.24
 set core_margin_y 2.16
 set macro_halo 2.0
@@ -26,7 +43,6 @@ set pin_face_phase {R0 0.028 MY 0.044}
 set tap_distance 25
 set pin_layers_horizontal M4
 set pin_layers_vertical M5
-set pin_table pins_release_3x.csv
 
 # SCAN
 set scan_chain_count 16
@@ -49,7 +65,6 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set hold_buffer HB1xp67_ASAP7_75t_R
 
 # SPARES
-set spare_cells 1545           ;# tie cells included, as in release 2.0
 set spare_island {SDFHx1 2 NAND2x1 2 NOR2x1 2 INVx1 2 AOI21x1 1 OAI21x1 1 AO22x1 1 XOR2x1 1 BUFx2 1 TIEHIx1 1}
 set spare_tie TIELOx1
 set spare_flavour R
