@@ -96,27 +96,34 @@ foreach {west east} $capture_rams {
 }
 
 # GRAM RAMS
-# Two rows of four in the north-east corner, laid from the east edge. Lane l
-# uses RAMs 2l and 2l+1, which face each other across the lane's channel.
+# Rows of up to two lanes in the north-east corner, laid from the east edge
+# and stacked southwards. Lane l uses RAMs 2l and 2l+1, which face each other
+# across the lane's channel. Each channel runs from the lowest row of its
+# column up to the north edge.
 lassign [macro_size [lindex $gram_rams 0]] width height
+set lanes_per_row 2
+set gram_lanes [expr {[llength $gram_rams] / 2}]
+set gram_rows [expr {($gram_lanes + $lanes_per_row - 1) / $lanes_per_row}]
 set gram_west $core_ux
-for {set row 0} {$row < 2} {incr row} {
+set gram_channels [dict create]
+for {set row 0} {$row < $gram_rows} {incr row} {
   set y [track_floor [expr {$core_uy - ($row + 1) * $height - $row * 2 * $macro_halo}] $macro_track_pitch]
   set east_edge $core_ux
-  foreach lane {1 0} {
-    set real_ram [lindex $gram_rams [expr {4 * $row + 2 * $lane}]]
-    set imag_ram [lindex $gram_rams [expr {4 * $row + 2 * $lane + 1}]]
+  set row_lanes [expr {min($lanes_per_row, $gram_lanes - $row * $lanes_per_row)}]
+  for {set lane [expr {$row_lanes - 1}]} {$lane >= 0} {incr lane -1} {
+    set first [expr {2 * ($row * $lanes_per_row + $lane)}]
+    set real_ram [lindex $gram_rams $first]
+    set imag_ram [lindex $gram_rams [expr {$first + 1}]]
     set imag_x [face_floor [expr {$east_edge - $width}] R0]
     set real_face [face_floor [expr {$imag_x - $channel_width}] MY]
     place_macro -macro_name [$imag_ram getName] -location [list $imag_x $y] -orientation R0
     place_macro -macro_name [$real_ram getName] -location [list [expr {$real_face - $width}] $y] -orientation MY
-    if {$row == 1} {
-      lappend channels [list $real_face $y $imag_x $core_uy]
-    }
+    dict set gram_channels [expr {$row_lanes - 1 - $lane}] [list $real_face $y $imag_x $core_uy]
     set east_edge [expr {$real_face - $width}]
   }
   set gram_west [expr {min($gram_west, $east_edge)}]
 }
+lappend channels {*}[dict values $gram_channels]
 
 # The ORx pins take the stretch of the north edge between the capture row
 # and the Gram RAMs, clear of both halos

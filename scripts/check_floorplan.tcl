@@ -6,11 +6,25 @@ set target_utilization 0.66
 set utilization_tolerance 0.01
 set target_aspect_ratio 1.5
 set aspect_tolerance 0.01
-set max_die_area 27700.0
-set target_spare_cells 1545
 set target_chain_count 16
 set min_channel 14.0
 set allowed_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# Die ceiling, spare cells and macros of each part
+switch $design {
+  crestone_dpd {
+    set max_die_area 27700.0
+    set target_spare_cells 1545
+    set target_capture_rams 6
+    set target_gram_rams 8
+  }
+  crestone_dpd_k4 {
+    set max_die_area 18700.0
+    set target_spare_cells 1050
+    set target_capture_rams 4
+    set target_gram_rams 4
+  }
+}
 
 set misses 0
 proc miss {message} {
@@ -131,8 +145,8 @@ foreach inst [$block getInsts] {
 }
 set capture [lmap entry [lsort -integer -index 0 $capture] {lindex $entry 1}]
 set gram [lmap entry [lsort -integer -index 0 $gram] {lindex $entry 1}]
-if {[llength $capture] != 6 || [llength $gram] != 8} {
-  miss "[llength $capture] capture RAMs and [llength $gram] Gram RAMs, expected 6 and 8"
+if {[llength $capture] != $target_capture_rams || [llength $gram] != $target_gram_rams} {
+  miss "[llength $capture] capture RAMs and [llength $gram] Gram RAMs, expected $target_capture_rams and $target_gram_rams"
 }
 
 set macros [concat $capture $gram]
@@ -207,8 +221,9 @@ foreach inst [concat $capture [lrange $gram 0 3]] {
     incr macro_misses
   }
 }
-foreach index {3 7} {
-  set inst [lindex $gram $index]
+# The Gram RAMs stand in rows of four, the last of each row at the east edge
+for {set first 0} {$first < [llength $gram]} {incr first 4} {
+  set inst [lindex $gram [expr {min($first + 3, [llength $gram] - 1)}]]
   if {[um [expr {[$core xMax] - [[$inst getBBox] xMax]}]] > 0.05} {
     miss "[$inst getName] is not flush with the east core edge"
     incr macro_misses
@@ -242,8 +257,9 @@ foreach blockage [$block getBlockages] {
     incr soft_blockages
   }
 }
-if {$soft_blockages < 5} {
-  miss "$soft_blockages soft blockages, expected one for each of the 5 channels"
+set channel_count [expr {$target_capture_rams / 2 + min($target_gram_rams / 2, 2)}]
+if {$soft_blockages < $channel_count} {
+  miss "$soft_blockages soft blockages, expected one for each of the $channel_count channels"
   incr keepout_misses
 }
 if {$keepout_misses == 0} {
