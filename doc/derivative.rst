@@ -1,0 +1,265 @@
+K = 4 derivative: physical plan
+===============================
+
+crestone_dpd_k4 is the RTL of release 3.0 elaborated at K = 4 with the
+define CRESTONE_DPD_K4. It keeps every port, pin edge and pin order, clock,
+mode and timing target of crestone_dpd, and is hardened flat by the same
+flow in ASAP7. Synthesis gives 55,939 cells (13.9% SLVT) and eight register
+files, half of the 14 of the K = 8 part. This note gives the floorplan,
+outline, pins, grid, clock tree, spares and scan of the derivative, and the
+figures that the floorplan check holds it to.
+
+The part is built with ``make k4-TARGET`` (or ``DESIGN=crestone_dpd_k4``),
+which takes the define, the design file design_k4.json, the pin table
+flow/pins_k4.csv, the sign-off configuration signoff/crestone_dpd_k4.toml
+and the build folder build/k4. Every other target, ``make signoff`` among
+them, still builds and judges crestone_dpd in build/.
+
+Data flow
+---------
+
+The placement follows what the K = 4 part moves, not the K = 8 floorplan
+scaled down:
+
+- The TX path (basis generator, crossbar, apply array, output register) is
+  the bulk of the logic and runs west to east across the south, from the
+  tx_in pins on the west edge to the tx_out pins on the east edge.
+- The ORx stream enters at the north edge between the two macro groups,
+  passes u_orx_fifo and the aligner, and is written by u_capture into the
+  delay, history and target RAMs.
+- u_gram reads the history and target RAMs on clk_slv and keeps its sums in
+  the Gram RAMs, two per lane. The solver reads the Gram RAMs and sends
+  coefficients south to the apply array.
+
+Every macro therefore stands along the north edge, which leaves the south
+two thirds of the core free for the TX path, and the history and target
+RAMs face the Gram lanes across the ORx pins.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Origin (um)
+     - Orientation
+   * - u_capture/u_delay_ram
+     - fakeregfile_128x64
+     - 18.232, 75.744
+     - R0
+   * - u_capture/u_history_ram[0]
+     - fakeregfile_128x64
+     - 26.592, 75.744
+     - MY
+   * - u_capture/u_history_ram[1]
+     - fakeregfile_128x64
+     - 49.912, 75.744
+     - R0
+   * - u_capture/u_target_ram
+     - fakeregfile_128x64
+     - 58.272, 75.744
+     - MY
+   * - u_gram_store/u_gram_ram[0]
+     - fakeregfile_64x64
+     - 100.560, 81.312
+     - MY
+   * - u_gram_store/u_gram_ram[1]
+     - fakeregfile_64x64
+     - 123.928, 81.312
+     - R0
+   * - u_gram_store/u_gram_ram[2]
+     - fakeregfile_64x64
+     - 132.288, 81.312
+     - MY
+   * - u_gram_store/u_gram_ram[3]
+     - fakeregfile_64x64
+     - 155.656, 81.312
+     - R0
+
+- The four 128x64 RAMs form two back-to-back pairs in the north-west,
+  flush with the north core edge. The register file pins are all on one
+  face, so the first RAM of a pair stays R0 (pins west) and the second is
+  mirrored (pins east), and each pair's west face looks into a 15 um
+  channel of logic. The history and target RAMs are the eastern pair,
+  nearest u_gram.
+- The four 64x64 RAMs stand in one row in the north-east corner, flush with
+  the north and east core edges. Lane 1 (RAMs 2 and 3) is at the east edge
+  and lane 0 (RAMs 0 and 1) west of it. The two RAMs of a lane face each
+  other across a 15 um channel, where the lane's read and write logic sits.
+  K = 8 needs two such rows; at K = 4 a second row would only push the
+  Gram RAMs 30 um further south on the east side, towards the tx_out pins.
+- Every macro has a 2 um halo. The four channels carry soft placement
+  blockages, so that logic does not crowd the pin faces, and rows shorter
+  than 14 um beside a macro are cut (they would get no tap cell).
+- The ORx pins take the stretch of north edge between the capture pair
+  and the Gram row, 68.6 to 98.6 um, clear of both halos.
+
+The floorplan script finds the macros by their names and lays them out
+from the core edges: capture RAMs in pairs from the west, Gram RAMs in rows
+of up to two lanes from the east, one row per two lanes. The same script
+places the K = 8 macros exactly where release 3.0 has them.
+
+Outline
+-------
+
+We sized the outline as at the release 3.0 RTL freeze (Crestone-DPD
+specification, section RTL freeze), from the scan netlist of the floorplan
+stage (after the flop swap), measured with ``make k4-area-report``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - crestone_dpd_k4
+     - crestone_dpd (release 3.0)
+   * - Standard cells of the scan netlist
+     - 9,314.1 um2 (55,931 cells, 11,460 scan flops)
+     - 13,463 um2
+   * - Macros
+     - 4 x 280.9 + 4 x 234.1 = 2,060.0 um2
+     - 3,558 um2
+   * - Core needed at 66%
+     - (9,314.1 + 2,060.0) / 0.66 = 17,233 um2
+     - 25,790 um2
+   * - Core on the site and row grid
+     - 2,978 sites by 397 rows, 160.812 by 107.190 um (17,237 um2)
+     - 3,645 sites by 486 rows, 196.83 by 131.22 um
+   * - Die, with margins of 3.24 and 2.16 um
+     - 167.292 by 111.510 um (18,655 um2)
+     - 203.31 by 135.54 um (27,557 um2)
+   * - Starting utilization
+     - 65.98%
+     - 65.90%
+   * - Outline ratio (core)
+     - 1.5003
+     - 1.5000
+
+A 3:2 core of 17,233 um2 is 160.78 by 107.19 um. The row height of
+0.270 um gives 397 rows, and the site width of 0.054 um 2,978 sites. The
+two even row counts on either side give 66.33% (396 rows) and 65.66%
+(398 rows), both further from the target. The die is 32% smaller than
+that of crestone_dpd. The floorplan check holds it to 18,700 um2.
+
+The outline is provisional until the K = 4 RTL freeze, when it is
+derived again from the frozen scan netlist in the same way and then kept
+whatever later netlists measure.
+
+Pins
+----
+
+Every pin keeps its edge, layer and order of release 3.0. The table
+flow/pins_k4.csv is generated by scripts/pin_table.py from the release 1.x
+table for the K = 4 die, with the north pins held to the ORx stretch that
+the floorplan log reports. Positions are measured from the west end for
+north and south pins and from the south end for west and east pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Position (um)
+   * - West
+     - tx_in_data[31:0], tx_in_valid, tx_in_flag
+     - M4
+     - 29.7 to 40.2
+   * - East
+     - tx_out_data[31:0], tx_out_valid, tx_out_flag
+     - M4
+     - 45.1 to 53.7
+   * - North
+     - orx_data[95:0], orx_valid
+     - M5
+     - 68.7 to 98.5
+   * - South
+     - clk_dsp, clk_orx, scan_clk, rst_dsp_n, rst_orx_n, scan_mode, scan_en
+     - M5
+     - 75.4 to 81.5
+   * - South
+     - scan_out[15:0]
+     - M5
+     - 79.6 to 83.8
+   * - South
+     - scan_in[0], scan_in[10]
+     - M5
+     - 0.6 and 0.8
+   * - South
+     - scan_in[15:11], scan_in[9:1]
+     - M5
+     - 164.4 to 166.9
+
+The 97 ORx pins have 29.9 um of edge against 34.3 um at K = 8, so
+pin_table.py closes their larger gaps in proportion. No two pins are
+closer than the 0.192 um of release 1.x.
+
+Power grid
+----------
+
+The grid is that of crestone_dpd, derived for the K = 4 core: M1 and M2
+rails, M5 straps across the core and over the macros' M4 supply stripes,
+and M6 straps fed from the top-layer pins. Each strap layer takes a whole
+number of pitches near 5.4 um with equal end gaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width and spacing (um)
+     - Pairs
+     - Pitch (um)
+   * - M5
+     - 0.120, 0.072
+     - 31
+     - 5.334
+   * - M6
+     - 0.288, 0.096
+     - 21
+     - 5.289
+
+Every macro has at least one M5 strap of each net over its M4 stripes
+(floorplan check). The static drop must stay within 2% per rail with 4 mW
+per 128x64 RAM and 2.5 mW per 64x64 RAM, 26 mW of macro power in all.
+
+Clock tree and gates
+--------------------
+
+The clock tree step is unchanged. The gates are moved to the middle of
+their registers, macro clock pins are taken off the flop trees and get a
+BUFx12 or their own gate beside the pin edge, clocked about 25 ps ahead of
+their leaf flops, and the trees use BUFx16f roots and BUFx12 and BUFx8 with
+M5 clock wires. The limits are those of crestone_dpd: insertion at most
+380, 450 and 380 ps (SS, TT and FF) and skew at most 60 ps per domain over
+every sink. With about 11,500 sinks against 15,400 and a core 18% narrower,
+we expect the trees to come out a level shallower.
+
+Spare cells
+-----------
+
+The derivative carries the share of crestone_dpd, 1,545 spare cells for
+81,888 synthesized cells (1.89%). For 55,939 cells that is 1,055 cells, and
+whole islands of 15 cells (the set and its tie) give 70 islands of 1,050
+cells (1.88%). The island set and the rules are those of the Crestone-DPD
+specification, section Spare cells. The islands stand on a grid of 10 by 8
+over the core (steps 16.08 by 13.40 um), moved out of the macro halos into
+the channels and along the macro row, with every register within 12 um of
+an island centre.
+
+Scan
+----
+
+All 11,460 functional flops are swapped for scan flops on the floorplan and
+stitched by location after global placement into 16 chains, as in
+crestone_dpd. The clk_orx flops keep a chain of their own (885 flops), and
+the other 15 chains have 705 flops each, with one lockup latch where a
+chain passes from one clock tree to another. No chain ends on a
+synchronizer's first stage.
+
+Run time
+--------
+
+On 8 threads, synthesis takes about 1 minute (2 minutes of CPU), the
+floorplan a second and placement 12 s. The K = 8 flow takes about
+4 minutes from synthesis to GDS, and we expect the K = 4 flow to take less.
