@@ -8,6 +8,9 @@ import pa_model
 
 ROWS = 128
 
+# Clock cycles after the history reads in which GRAM_BUSY stays high: hand-over, drain and bank write
+GRAM_TAIL_CYCLES = 18
+
 # VERDICTS
 ACCEPTED = 0
 ABORTED = 1
@@ -180,6 +183,25 @@ def energies(rows):
 
 
 # GRAM
+def entry_count(k):
+    return dm.check_k(k) * (k + 3) // 2
+
+
+def passes(k):
+    """Passes of the engine over the history, K/2 entries each."""
+    return dm.check_k(k) + 3
+
+
+def gram_cycles(k):
+    """clk_slv cycles of history reads for one capture (GRAM_CYCLES)."""
+    return ROWS * passes(k)
+
+
+def gram_busy_cycles(k):
+    """clk_dsp cycles in which GRAM_BUSY reads 1 for a capture that finds a free bank."""
+    return 2 * gram_cycles(k) + GRAM_TAIL_CYCLES
+
+
 def conj_product(x, y):
     a, b = x
     c, e = y
@@ -188,6 +210,8 @@ def conj_product(x, y):
 
 def gram_entries(rows, k):
     """Entries in the specified order: the upper triangle of G row by row, then B."""
+    dm.check_k(k)
+    assert all(len(kern) == k for kern, _, _ in rows)
     entries = []
     for i in range(k):
         for j in range(i, k):
@@ -208,6 +232,7 @@ def gram_entries(rows, k):
         entries.append((real, imag))
     for real, imag in entries:
         assert -(1 << 63) <= real < 1 << 63 and -(1 << 63) <= imag < 1 << 63
+    assert len(entries) == entry_count(k)
     return entries
 
 
@@ -314,6 +339,7 @@ class Settings:
 def solve(entries, sel, settings):
     """Verdict and coefficients (zero for an abort) from the Gram entries."""
     k = len(sel)
+    assert len(entries) == entry_count(k)
     gram, cross = split_entries(entries, k)
     try:
         upper, recip = factor(gram, k, settings.diag_load)
@@ -335,7 +361,9 @@ def dac_period(tx_period, sel, coef):
 
 
 def learn_table(tx_period, active_sel, active_coef, settings, pa=pa_model.pa_sample):
-    """Verdict and coefficients for every delta of a periodic TX stream."""
+    """Verdict and coefficients for every delta of a periodic TX stream, at K = len(active_sel)."""
+    dm.check_k(len(active_sel))
+    assert len(active_coef) == len(active_sel)
     dac = dac_period(tx_period, active_sel, active_coef)
     orx = [pa(sample) for sample in dac]
     table = []
@@ -453,6 +481,10 @@ def _self_test(count=20000, seed=7):
     assert from_bits(0x00400000) == ZERO and from_bits(0x80000001) == ZERO
     assert to_bits(fma(ONE, ONE, ONE)) == 0x40000000
     assert to_bits(from_bits(0x3A800000)) == 0x3A800000
+
+    # cycle counts of both parts
+    assert (gram_cycles(8), gram_busy_cycles(8), entry_count(8)) == (1408, 2834, 44)
+    assert (gram_cycles(4), gram_busy_cycles(4), entry_count(4)) == (896, 1810, 14)
 
     # conv and quantize
     for _ in range(count // 4):

@@ -1,4 +1,8 @@
-K = 8
+# SIZE
+# K is even, from 4 to 10. Each part fixes it at elaboration.
+PART_K = {"crestone_dpd": 8, "crestone_dpd_k4": 4}
+K = PART_K["crestone_dpd"]
+
 LATENCY = 16
 GUARD_SLOTS = 12
 
@@ -24,6 +28,16 @@ CMD_CLEAR = 0x4
 # OPERATIONS
 OP_WRITE = 0b01
 OP_READ = 0b10
+
+
+def check_k(k):
+    if k % 2 or not 4 <= k <= 10:
+        raise ValueError("K must be even and from 4 to 10, not %r" % (k,))
+    return k
+
+
+def param_value(k):
+    return VERSION << 8 | check_k(k)
 
 
 # NUMBER HELPERS
@@ -118,6 +132,7 @@ def apply_periodic(period, sel, coef):
 
 # SETS
 def identity_set(k=K):
+    check_k(k)
     sel = [0] + [24] * (k - 1)
     coef = [(4096, 0)] + [(0, 0)] * (k - 1)
     return (sel, coef)
@@ -136,7 +151,7 @@ class Set:
 
 class TxModel:
     def __init__(self, k=K):
-        self.k = k
+        self.k = check_k(k)
         self.reset()
 
     def reset(self):
@@ -266,7 +281,7 @@ class TxModel:
         if address == 0x0000:
             return ID_VALUE
         if address == 0x0001:
-            return (VERSION << 8) | k
+            return param_value(k)
         if address == 0x0002:
             return self.learn_en
         if address == 0x0003:
