@@ -53,8 +53,8 @@ SYNTH_DEPS ?= $(wildcard tools/synth.tcl) $(TOOLS_MK)
 # that exist only once the prerequisites are made go in the second argument.
 define input_hash
 @mkdir -p $(@D)
-@{ sha256sum $(strip $(filter-out FORCE,$^) $(2)); echo '$(1)'; } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+@{ sha256sum $(strip $(filter-out FORCE,$^) $(2)); echo '$(1)'; } | sha256sum > $@.new.$$$$
+@if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 all: place
@@ -489,33 +489,19 @@ compare-masks-bad:
 include tools/equiv.mk
 
 # CI
-# Every step is timed. A failed step does not stop the later ones, except the
-# flow itself, on which all later steps depend. The gating check reads the
-# synthesized netlist, so it comes after the flow.
-CI_STEPS ?= ci-function final check-gating check-gating-bad ci-early check-floorplan check-floorplan-bad ci-layout equiv
-
+# scripts/ci.sh runs the steps of both parts side by side, each timed and
+# logged in build/ci. A failed step does not stop the others, except the
+# flow, on which the layout steps of its part depend.
 .PHONY: ci ci-function ci-early ci-layout
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$(( passed + 1 )); result=passed; \
-	  else \
-	    failed=$$(( failed + 1 )); result=FAILED; \
-	  fi; \
-	  echo "ci: step $$step $$result in $$(( $$(date +%s) - start )) s"; \
-	  if [ $$result = FAILED ] && [ $$step = final ]; then break; fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	bash scripts/ci.sh
 
 # A sign-off run counts only with exit 0 and a PASS or PARTIAL verdict that
 # names no failed check. Items are excused only by rows in signoff/pending.
 define signoff_step
 @mkdir -p $(B)/signoff
-$(SIGNOFF) run $(SIGNOFF_CONFIG) $(1) --out $(B)/signoff/$(2) 2>&1 | tee $(B)/signoff/$(2).log
+$(SIGNOFF) run $(SIGNOFF_CONFIG) $(1) -j $(SIGNOFF_JOBS) --out $(B)/signoff/$(2) 2>&1 | tee $(B)/signoff/$(2).log
 @tail -n 1 $(B)/signoff/$(2).log | grep -E '^SIGNOFF (PASS|PARTIAL) ' | grep -qv 'failed:' || { echo "$(2): the verdict is not PASS or PARTIAL with nothing failed"; exit 1; }
 endef
 

@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+
+# SETTINGS
+# Both parts run side by side. The thread counts are pinned so that the
+# two pipelines together keep to the machine's 15 cores.
+log_dir=${CI_LOG_DIR:-build/ci}
+k8_options=(THREADS=6 SIGNOFF_JOBS=2 EQUIV_THREADS=3 GATING_JOBS=2 CHECK_THREADS=2 SYNTH_THREADS=4)
+k4_options=(THREADS=4 SIGNOFF_JOBS=2 EQUIV_THREADS=2 GATING_JOBS=2 CHECK_THREADS=2 SYNTH_THREADS=4)
+layout_steps=(ci-layout ci-early check-floorplan check-floorplan-bad)
+logic_steps=(equiv check-gating check-gating-bad)
+
+rm -rf "$log_dir"
+mkdir -p "$log_dir"
+summary=$log_dir/summary.txt
+: > "$summary"
+
+# STEP
+# A step is one make target of a part, timed, with its output in a log of
+# its own. Its result line goes to the summary.
+step() {
+  local part=$1 name=$2 target=$2 start result
+  local -n options=${part}_options
+  if [ "$part" = k4 ]; then
+    target=k4-$name
+  fi
+  start=$(date +%s)
+  if make --no-print-directory "$target" "${options[@]}" > "$log_dir/${part}_$name.log" 2>&1; then
+    result=passed
+  else
+    result=FAILED
+    tail -n 20 "$log_dir/${part}_$name.log" | sed "s/^/$part $name: /"
+  fi
+  echo "ci: $part $name $result in $(( $(date +%s) - start )) s" | tee -a "$summary"
+  [ "$result" = passed ]
+}
+
+lane() {
+  local part=$1 name
+  shift
+  for name in "$@"; do
+    step "$part" "$name"
+  done
+}
+
+# PIPELINE
+# The function checks read only the sources and run beside the flow. The
+# layout and logic steps read the finished layout, so they wait for it, and
+# a failed flow leaves them out (counted as failed).
+pipeline() {
+  local part=$1 name
+  step "$part" ci-function &
+  if step "$part" final; then
+    lane "$part" "${layout_steps[@]}" &
+    lane "$part" "${logic_steps[@]}" &
+  else
+    for name in "${layout_steps[@]}" "${logic_steps[@]}"; do
+      echo "ci: $part $name FAILED, not run without a layout" | tee -a "$summary"
+    done
+  fi
+  wait
+}
+
+start=$(date +%s)
+pipeline k8 &
+pipeline k4 &
+wait
+
+passed=$(grep -c " passed in " "$summary")
+failed=$(grep -c " FAILED" "$summary")
+echo "ci: $passed passed, $failed failed in $(( $(date +%s) - start )) s"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
