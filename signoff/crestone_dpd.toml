@@ -111,13 +111,18 @@ names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from one clock tree to another"
 
 # EXTRA BENCH
-# Reset values, an ORx gap inside the rows of a capture, staged and
-# rejected solver results and a clean STATUS after a reset, through the
-# ports, for the registers and enables behind the clock gates
+# Through the ports: reset values, an ORx gap inside the rows of a capture,
+# staged and rejected solver results and a clean STATUS after a reset, for
+# the registers and enables behind the clock gates (gated_state). In scan
+# mode, ORx words held only around the rising scan_clk edge (scan_orx), and a
+# Gram engine that a reset stopped in its first pass, which must keep its
+# selection while the capture hands over the next one (scan_takeover).
+# LIN_MIN written in every slot of a learning run, open only in the slots
+# whose value the clk_slv hold registers load (hold_phase).
 [[extra_bench]]
 top = "crestone_dpd_gate_tb"
 files = ["tb/dpd_tb_pkg.sv", "tests/gating/crestone_dpd_gate_tb.sv"]
-plusargs = ["+test=gated_state"]
+plusargs = ["+test=gated_state", "+test=scan_orx", "+test=hold_phase", "+test=scan_takeover"]
 
 # MUTANTS
 # Survivors in the clock gating change only when clocks tick. A test enable

@@ -1,10 +1,16 @@
-// Port-level checks of the clock-gated registers across resets and an aborted capture.
+// Port-level checks of the clock-gated registers, the clk_slv hold phase and the scan clock leg.
 module crestone_dpd_gate_tb;
 
   timeunit 1ns;
   timeprecision 1ps;
 
   import dpd_tb_pkg::*;
+
+`ifdef CRESTONE_DPD_K4
+  localparam int K = 4;
+`else
+  localparam int K = 8;
+`endif
 
   localparam int RESET_CYCLES = 24;
   localparam int ANSWER_LIMIT = 64;
@@ -20,14 +26,45 @@ module crestone_dpd_gate_tb;
   localparam int DECISION_LIMIT = 40000;
   localparam int WATCHDOG_CYCLES = 100000;
 
+  // LIN_MIN in the hold phase test. Shut rejects every linear coefficient
+  // below 8191. That run carries a command in every slot, so its target and
+  // its coefficients are zero.
+  localparam logic [15:0] LIN_OPEN = 16'h2000;
+  localparam logic [15:0] LIN_SHUT = 16'h1FFF;
+
+  // Slots count from the first after the last reset, and the clk_slv divider
+  // restarts in the same phase after every reset. A write in an odd slot
+  // takes effect at a rising clk_slv edge, so the hold registers load it in
+  // the next cycle. One in an even slot takes effect at the load itself and
+  // is overwritten before the next one.
+  localparam int OPEN_PARITY = 1;
+
   // Cycles from the LEARN_EN write to the end of the ORx stream: the FIFO
   // restarts some 20 cycles later, in the rows of the capture
   localparam int ROWS_GAP = 40;
 
-  // Only linear candidates (taps 0 to 3, plain and conjugate), so that a
-  // capture of uncorrelated streams gives a well-conditioned Gram matrix and
-  // small coefficients
-  localparam logic [LANES-1:0][4:0] LINEAR_SEL = {5'd19, 5'd13, 5'd7, 5'd1, 5'd18, 5'd12, 5'd6, 5'd0};
+  // Only linear candidates (taps 0 to K/2 - 1, plain and conjugate), so that
+  // a capture of uncorrelated streams gives a well-conditioned Gram matrix
+  // and small coefficients. Lanes from K on are unused and read 0.
+  function automatic logic [LANES-1:0][4:0] linear_sel();
+    logic [LANES-1:0][4:0] sel = '0;
+    for (int k = 0; k < K && k < LANES; k++) begin
+      sel[k] = 5'(6 * (k % (K / 2)) + k / (K / 2));
+    end
+    return sel;
+  endfunction
+
+  localparam logic [LANES-1:0][4:0] LINEAR_SEL = linear_sel();
+
+  function automatic coef_set_t reset_set();
+    coef_set_t set = identity_set();
+    for (int k = K; k < LANES; k++) begin
+      set.sel[k] = '0;
+      set.coef_i[k] = '0;
+      set.coef_q[k] = '0;
+    end
+    return set;
+  endfunction
 
   // PLUSARGS AND CLOCKS
   real period_ns = 0.678168;
@@ -35,6 +72,10 @@ module crestone_dpd_gate_tb;
 
   logic clk_dsp = 1'b0;
   logic clk_orx = 1'b0;
+  bit   dsp_clock_on = 1'b1;  // low stops clk_dsp at its next low phase
+  bit   orx_clock_on = 1'b1;
+  bit   scan_follow = 1'b0;  // scan_clk on the clk_dsp waveform
+  wire  scan_clk = scan_follow & clk_dsp;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -42,13 +83,17 @@ module crestone_dpd_gate_tb;
     fork
       forever begin
         #(half_dsp_ns);
-        clk_dsp = ~clk_dsp;
+        if (dsp_clock_on || clk_dsp) begin
+          clk_dsp = ~clk_dsp;
+        end
       end
       begin
         #0.25;
         forever begin
           #(3.0 * half_dsp_ns);
-          clk_orx = ~clk_orx;
+          if (orx_clock_on || clk_orx) begin
+            clk_orx = ~clk_orx;
+          end
         end
       end
     join_none
@@ -65,9 +110,14 @@ module crestone_dpd_gate_tb;
   logic        orx_valid = 1'b0;
   logic        rst_dsp_n = 1'b0;
   logic        rst_orx_n = 1'b0;
+  logic        scan_mode = 1'b0;
   wire  [15:0] scan_out;
 
+`ifdef CRESTONE_DPD_K4
+  crestone_dpd_k4 dut (
+`else
   crestone_dpd dut (
+`endif
     .tx_in_data   (tx_in_data),
     .tx_in_valid  (tx_in_valid),
     .tx_in_flag   (tx_in_flag),
@@ -78,10 +128,10 @@ module crestone_dpd_gate_tb;
     .orx_valid    (orx_valid),
     .clk_dsp      (clk_dsp),
     .clk_orx      (clk_orx),
-    .scan_clk     (1'b0),
+    .scan_clk     (scan_clk),
     .rst_dsp_n    (rst_dsp_n),
     .rst_orx_n    (rst_orx_n),
-    .scan_mode    (1'b0),
+    .scan_mode    (scan_mode),
     .scan_en      (1'b0),
     .scan_in      (16'h0),
     .scan_out     (scan_out)
@@ -133,6 +183,8 @@ module crestone_dpd_gate_tb;
   int next_id = 1;
   bit driving = 1'b0;
   bit samples_on = 1'b0;
+  int slot = 0;              // slots driven since the last reset
+  bit lin_toggle = 1'b0;
 
   always @(negedge clk_dsp) begin
     if (tx_out_valid === 1'b1) begin
@@ -154,8 +206,12 @@ module crestone_dpd_gate_tb;
     tx_in_data = $urandom;
     if (driving) begin
       slot_t s;
-      if (slot_q.size() != 0) begin
+      if (lin_toggle && slot % 2 == OPEN_PARITY) begin
+        s = write_slot(REG_LIN_MIN, LIN_OPEN);
+      end else if (slot_q.size() != 0) begin
         s = slot_q.pop_front();
+      end else if (lin_toggle) begin
+        s = write_slot(REG_LIN_MIN, LIN_SHUT);
       end else if (samples_on) begin
         s.flag = 1'b0;
         s.data = random_sample();
@@ -170,6 +226,7 @@ module crestone_dpd_gate_tb;
         tx_in_data = s.data;
         flight_q.push_back(s);
       end
+      slot++;
     end
   end
 
@@ -177,12 +234,16 @@ module crestone_dpd_gate_tb;
     return sample_word(longint'($urandom_range(4000)) - 2000, longint'($urandom_range(4000)) - 2000);
   endfunction
 
-  function automatic void push_write(logic [13:0] address, logic [15:0] data);
+  function automatic slot_t write_slot(logic [13:0] address, logic [15:0] data);
     slot_t s;
     s.flag = 1'b1;
     s.data = cmd_write(address, data);
     s.id = 0;
-    slot_q.push_back(s);
+    return s;
+  endfunction
+
+  function automatic void push_write(logic [13:0] address, logic [15:0] data);
+    slot_q.push_back(write_slot(address, data));
   endfunction
 
   function automatic int push_read(logic [13:0] address);
@@ -253,10 +314,34 @@ module crestone_dpd_gate_tb;
 
   // ORX STREAM
   bit orx_on = 1'b0;
+  bit scan_orx = 1'b0;
+  int scan_orx_phase = 0;
 
   always @(negedge clk_orx) begin
     orx_valid = orx_on;
     orx_data = {random_sample(), random_sample(), random_sample()};
+  end
+
+  // In scan mode every root runs on scan_clk, so a word goes in one cycle of
+  // three. It is held only from a quarter period before the rising scan_clk
+  // edge to a quarter period after it, so a root that took the falling edge
+  // would see no word at all.
+  initial begin
+    forever begin
+      @(negedge clk_dsp);
+      if (scan_orx) begin
+        #(half_dsp_ns / 2.0);
+        if (orx_on && scan_orx_phase == 0) begin
+          orx_valid = 1'b1;
+          orx_data = {random_sample(), random_sample(), random_sample()};
+        end
+        @(posedge clk_dsp);
+        #(half_dsp_ns / 2.0);
+        orx_valid = 1'b0;
+        orx_data = {$urandom, $urandom, $urandom};
+        scan_orx_phase = (scan_orx_phase + 1) % 3;
+      end
+    end
   end
 
   // RESETS
@@ -274,7 +359,27 @@ module crestone_dpd_gate_tb;
     #0.1;
     rst_dsp_n = 1'b1;
     wait_cycles(2);
+    slot = 0;
     driving = 1'b1;
+  endtask
+
+  // SCAN MODE
+  // Both clocks stop low before scan_mode rises, since the root muxes may
+  // pass a short pulse while they switch, and the resets are released while
+  // they are stopped. clk_orx stays stopped, and scan_clk then follows
+  // clk_dsp with the functional logic clocked through the scan leg of every
+  // root (scan_en low).
+  task automatic enter_scan_mode();
+    dsp_clock_on = 1'b0;
+    orx_clock_on = 1'b0;
+    #(8.0 * half_dsp_ns);
+    scan_mode = 1'b1;
+    scan_follow = 1'b1;
+    rst_dsp_n = 1'b1;
+    rst_orx_n = 1'b1;
+    #(4.0 * half_dsp_ns);
+    dsp_clock_on = 1'b1;
+    wait_cycles(2);
   endtask
 
   // RESET VALUES
@@ -285,7 +390,7 @@ module crestone_dpd_gate_tb;
 
     for (int i = 0; i < 3; i++) begin
       read_set(bases[i], set);
-      if (set !== identity_set()) begin
+      if (set !== reset_set()) begin
         fail({names[i], " set ", when}, $sformatf("reads%s, expected the identity set", set_text(set)));
       end
     end
@@ -419,6 +524,146 @@ module crestone_dpd_gate_tb;
     expect_reg("GRAM_CYCLES after a reset", REG_GRAM_CYCLES, 16'h0000);
   endtask
 
+  // LEARNING RUNS
+  task automatic wait_state(string name, logic [15:0] mask, logic [15:0] expected, int step, int limit,
+                            output logic [15:0] value);
+    int start = cycle;
+    do begin
+      wait_cycles(step);
+      read_reg(REG_STATE, value);
+    end while ((value & mask) != expected && cycle - start < limit);
+    if ((value & mask) != expected) begin
+      fail(name, $sformatf("STATE %04h, expected %04h under mask %04h within %0d cycles", value, expected, mask, limit));
+    end
+  endtask
+
+  task automatic learn_settings(logic [LANES-1:0][4:0] sel);
+    for (int k = 0; k < LANES; k++) begin
+      push_write(REG_HOST_SEL + 14'(k), {11'h0, sel[k]});
+    end
+    push_write(REG_COMMAND, CMD_COMMIT | CMD_SYNC);
+    push_write(REG_FLOOR_TARGET, 16'h0000);
+    push_write(REG_FLOOR_ORX, 16'h0000);
+    push_write(REG_LIN_MIN, LIN_OPEN);
+    push_write(REG_LIN_MAX, 16'h1FFF);
+    push_write(REG_TARGET_DELAY, 16'd2);
+  endtask
+
+  task automatic expect_staged(string name, logic [LANES-1:0][4:0] sel);
+    logic [15:0] status;
+    coef_set_t staged;
+
+    read_reg(REG_STATUS, status);
+    $display("%s: STATUS %04h", name, status);
+    if (status[SOLVE_ABORTED] || status[RESULT_REJECTED]) begin
+      fail(name, $sformatf("STATUS %04h: the result was aborted or rejected", status));
+    end else if (!status[RESULT_DROPPED] && !status[RESULT_COMMITTED]) begin
+      fail(name, $sformatf("STATUS %04h: no result was staged", status));
+    end
+    read_set(REG_SOLVER_SEL, staged);
+    if (staged.sel != sel) begin
+      fail(name, $sformatf("staging set%s does not carry the selection of the solved capture", set_text(staged)));
+    end
+  endtask
+
+  // SCAN LEG OF THE ORX ROOT
+  // With scan_mode high the FIFO writer runs on the rising scan_clk edge. It
+  // must take words that are held only around that edge, fill and run
+  // without a restart.
+  task automatic scan_orx_words();
+    logic [15:0] value;
+
+    enter_scan_mode();
+    scan_orx = 1'b1;
+    orx_on = 1'b1;
+    wait_state("FIFO_RUN in scan mode", 16'h0004, 16'h0004, 8, 600, value);
+    push_write(REG_COMMAND, CMD_CLEAR);
+    wait_cycles(300);
+    expect_reg("STATUS after scan mode words", REG_STATUS, 16'h0000, 16'h0020);
+    expect_reg("FIFO_RESTARTS after scan mode words", REG_FIFO_RESTARTS, 16'h0000);
+    expect_reg("STATE after scan mode words", REG_STATE, 16'h0004, 16'h0004);
+  endtask
+
+  // CLK_SLV HOLD PHASE
+  // The solver takes LIN_MIN through a hold register that loads only at a
+  // falling clk_slv edge. For a whole learning run LIN_MIN is written in
+  // every slot, open in odd slots and shut in even ones, and the reads go in
+  // even slots. The solver must see only the open value and accept the
+  // result. A hold register that loaded at every clk_dsp edge would pass the
+  // shut value on at the next rising clk_slv edge.
+  task automatic hold_phase();
+    logic [15:0] value;
+
+    learn_settings(LINEAR_SEL);
+    push_write(REG_COMMAND, CMD_CLEAR);
+    orx_on = 1'b1;
+    wait_cycles(400);
+
+    lin_toggle = 1'b1;
+    push_write(REG_CTRL, 16'h0001);
+    wait_state("capture start", 16'h0008, 16'h0008, 8, 2000, value);
+    push_write(REG_CTRL, 16'h0000);
+    wait_state("hold phase learning", BUSY_MASK, 16'h0000, 200, DECISION_LIMIT, value);
+    lin_toggle = 1'b0;
+    expect_staged("hold phase", LINEAR_SEL);
+  endtask
+
+  // ENGINE ACROSS A SCAN ENTRY
+  // rst_dsp_n falls while the Gram engine is in the first pass of capture A.
+  // clk_slv is stopped in reset and scan mode then holds every reset
+  // inactive, so the engine goes on from where it stopped, while the
+  // capture, which was reset, fills the history again with capture B and
+  // hands it over before the engine has finished. The engine must stage its
+  // result with the selection it took with A. A and B differ only in the last
+  // lane, whose codes 24 and 25 both select zero, so the rows of both
+  // captures are alike and the solve still passes.
+  task automatic scan_takeover();
+    logic [LANES-1:0][4:0] sel_a = LINEAR_SEL;
+    logic [LANES-1:0][4:0] sel_b;
+    logic [15:0] value;
+
+    sel_a[K-1] = 5'd24;
+    sel_b = sel_a;
+    sel_b[K-1] = 5'd25;
+
+    learn_settings(sel_a);
+    samples_on = 1'b1;
+    orx_on = 1'b1;
+    wait_cycles(400);
+    push_write(REG_COMMAND, CMD_CLEAR);
+    push_write(REG_CTRL, 16'h0001);
+    wait_state("engine start", 16'h0010, 16'h0010, 4, 3000, value);
+    samples_on = 1'b0;
+    while (flight_q.size() != 0) begin
+      @(posedge clk_dsp);
+    end
+
+    @(posedge clk_dsp);
+    #0.1;
+    rst_dsp_n = 1'b0;
+    driving = 1'b0;
+    slot_q.delete();
+    flight_q.delete();
+    wait_cycles(RESET_CYCLES);
+    enter_scan_mode();
+    slot = 0;
+    driving = 1'b1;
+    scan_orx = 1'b1;
+
+    learn_settings(sel_b);
+    samples_on = 1'b1;
+    wait_state("FIFO_RUN in scan mode", 16'h0004, 16'h0004, 8, 600, value);
+    push_write(REG_CTRL, 16'h0001);
+    wait_state("capture start in scan mode", 16'h0008, 16'h0008, 4, 1000, value);
+    push_write(REG_CTRL, 16'h0000);
+    wait_state("hand-over in scan mode", 16'h0008, 16'h0000, 4, 1000, value);
+    if (!value[GRAM_BUSY]) begin
+      fail("scan takeover", $sformatf("STATE %04h: capture B was handed over after the engine had finished", value));
+    end
+    wait_state("scan mode learning", BUSY_MASK, 16'h0000, 100, DECISION_LIMIT, value);
+    expect_staged("scan takeover", sel_a);
+  endtask
+
   // TEST
   initial begin
     string test_name;
@@ -426,7 +671,8 @@ module crestone_dpd_gate_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "gated_state";
     end
-    if (test_name != "gated_state") begin
+    if (test_name != "gated_state" && test_name != "scan_orx" && test_name != "hold_phase"
+        && test_name != "scan_takeover") begin
       fail("plusargs", {"unknown test ", test_name});
       finish_bench();
     end
@@ -436,13 +682,30 @@ module crestone_dpd_gate_tb;
     #0.1;
     rst_dsp_n = 1'b1;
     wait_cycles(2);
+    slot = 0;
     driving = 1'b1;
-    check_reset_values("after power-up");
 
-    learn_sequence();
-    dsp_reset(RESET_CYCLES);
-    check_reset_values("after a reset");
-    check_quiet_status();
+    case (test_name)
+      "scan_orx": begin
+        scan_orx_words();
+      end
+
+      "hold_phase": begin
+        hold_phase();
+      end
+
+      "scan_takeover": begin
+        scan_takeover();
+      end
+
+      default: begin
+        check_reset_values("after power-up");
+        learn_sequence();
+        dsp_reset(RESET_CYCLES);
+        check_reset_values("after a reset");
+        check_quiet_status();
+      end
+    endcase
     finish_bench();
   end
 
