@@ -53,8 +53,8 @@ SYNTH_DEPS ?= $(wildcard tools/synth.tcl) $(TOOLS_MK)
 # that exist only once the prerequisites are made go in the second argument.
 define input_hash
 @mkdir -p $(@D)
-@{ sha256sum $(strip $(filter-out FORCE,$^) $(2)); echo '$(1)'; } | sha256sum > $@.new.$$$$
-@if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
+@{ sha256sum $(strip $(filter-out FORCE,$^) $(2)); echo '$(1)'; } | sha256sum > $@.new.$$$$; \
+  if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 all: place
