@@ -158,21 +158,21 @@ check-floorplan: $(B)/final/$(DESIGN).odb
 	CHECK_STAGE=final $(PNR) scripts/check_floorplan.tcl
 
 check-floorplan-bad: $(B)/place/$(DESIGN).odb
-	@mkdir -p $(B)/reports
-	@if CHECK_PERTURB=tests/cases/floorplan_bad.tcl $(PNR) scripts/check_floorplan.tcl > $(B)/reports/floorplan_bad.log 2>&1; then \
+	@mkdir -p $(REPORT_DIR)
+	@if CHECK_PERTURB=tests/cases/floorplan_bad.tcl $(PNR) scripts/check_floorplan.tcl > $(REPORT_DIR)/floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a perturbed floorplan"; exit 1; \
 	fi
-	@grep "^MISS" $(B)/reports/floorplan_bad.log
+	@grep "^MISS" $(REPORT_DIR)/floorplan_bad.log
 	@moved=$$(awk -F, '$$1 == "clk_dsp" {printf "%s %.3f", $$2, $$3 + 0.048}' $(PIN_TABLE)); \
-	  test -n "$$moved" && grep -q "MISS port clk_dsp at $$moved " $(B)/reports/floorplan_bad.log \
+	  test -n "$$moved" && grep -q "MISS port clk_dsp at $$moved " $(REPORT_DIR)/floorplan_bad.log \
 	  || { echo "check_floorplan missed the moved clk_dsp pin"; exit 1; }
 	@echo "check_floorplan failed on the perturbed floorplan and the moved pin, as it must"
-	@mkdir -p $(B)/reports
-	@if CHECK_PERTURB=tests/cases/spare_bad.tcl $(PNR) scripts/check_floorplan.tcl > $(B)/reports/spare_bad.log 2>&1; then \
+	@mkdir -p $(REPORT_DIR)
+	@if CHECK_PERTURB=tests/cases/spare_bad.tcl $(PNR) scripts/check_floorplan.tcl > $(REPORT_DIR)/spare_bad.log 2>&1; then \
 	  echo "check_floorplan passed a floorplan with a missing island and a connected spare"; exit 1; \
 	fi
-	@grep "^MISS" $(B)/reports/spare_bad.log
-	@grep -q "MISS no island at the site" $(B)/reports/spare_bad.log && grep -q "MISS spare output spare_10_bufx2_0/Y drives" $(B)/reports/spare_bad.log
+	@grep "^MISS" $(REPORT_DIR)/spare_bad.log
+	@grep -q "MISS no island at the site" $(REPORT_DIR)/spare_bad.log && grep -q "MISS spare output spare_10_bufx2_0/Y drives" $(REPORT_DIR)/spare_bad.log
 	@echo "check_floorplan failed on the missing island and the connected spare, as it must"
 
 early: $(B)/place/$(DESIGN).odb
@@ -343,28 +343,28 @@ check-clocks-bad:
 	@echo "clock_report failed on the late spare flop and the clk_dsp skew over all sinks, as it must"
 
 check-hold-bad:
-	@mkdir -p $(B)/reports/bad
-	@if $(MAKE) --no-print-directory check-hold REPORT_DIR=$(B)/reports/bad \
-	    CHECK_PERTURB=tests/cases/hold_bad.tcl > $(B)/reports/hold_bad.log 2>&1; then \
+	@mkdir -p $(REPORT_DIR)/bad
+	@if $(MAKE) --no-print-directory check-hold REPORT_DIR=$(REPORT_DIR)/bad \
+	    CHECK_PERTURB=tests/cases/hold_bad.tcl > $(REPORT_DIR)/hold_bad.log 2>&1; then \
 	  echo "hold_report passed a layout with 20,000 extra hold buffers"; exit 1; \
 	fi
-	@grep "MISS hold buffer share" $(B)/reports/hold_bad.log || { tail -20 $(B)/reports/hold_bad.log; exit 1; }
+	@grep "MISS hold buffer share" $(REPORT_DIR)/hold_bad.log || { tail -20 $(REPORT_DIR)/hold_bad.log; exit 1; }
 	@echo "hold_report failed on the extra hold buffers, as it must"
-	@if $(MAKE) --no-print-directory check-hold REPORT_DIR=$(B)/reports/bad \
-	    CHECK_PERTURB=tests/cases/domain_bad.tcl > $(B)/reports/hold_domain_bad.log 2>&1; then \
+	@if $(MAKE) --no-print-directory check-hold REPORT_DIR=$(REPORT_DIR)/bad \
+	    CHECK_PERTURB=tests/cases/domain_bad.tcl > $(REPORT_DIR)/hold_domain_bad.log 2>&1; then \
 	  echo "hold_report passed a layout with a flop clocked past the root muxes"; exit 1; \
 	fi
-	@grep "MISS shift .* from clk_orx to unknown have no former domain" $(B)/reports/hold_domain_bad.log \
-	  || { tail -20 $(B)/reports/hold_domain_bad.log; exit 1; }
+	@grep "MISS shift .* from clk_orx to unknown have no former domain" $(REPORT_DIR)/hold_domain_bad.log \
+	  || { tail -20 $(REPORT_DIR)/hold_domain_bad.log; exit 1; }
 	@echo "hold_report failed on the flop of no former domain, as it must"
 
 check-crossings-bad:
-	@mkdir -p $(B)/reports/bad
-	@if $(MAKE) --no-print-directory check-crossings REPORT_DIR=$(B)/reports/bad \
-	    CHECK_PERTURB=tests/cases/crossing_bad.tcl > $(B)/reports/crossings_bad.log 2>&1; then \
+	@mkdir -p $(REPORT_DIR)/bad
+	@if $(MAKE) --no-print-directory check-crossings REPORT_DIR=$(REPORT_DIR)/bad \
+	    CHECK_PERTURB=tests/cases/crossing_bad.tcl > $(REPORT_DIR)/crossings_bad.log 2>&1; then \
 	  echo "crossing_sources passed a Gram flop fed from a configuration register"; exit 1; \
 	fi
-	@grep "MISS clk_dsp register u_config/lin_min" $(B)/reports/crossings_bad.log || { tail -20 $(B)/reports/crossings_bad.log; exit 1; }
+	@grep "MISS clk_dsp register u_config/lin_min" $(REPORT_DIR)/crossings_bad.log || { tail -20 $(REPORT_DIR)/crossings_bad.log; exit 1; }
 	@echo "crossing_sources failed on the configuration register, as it must"
 
 # HOLD REPORT
