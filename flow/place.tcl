@@ -19,13 +19,21 @@ source $flow_dir/scan_stitch.tcl
 # Every switching input meets a buffer first, which also keeps the port
 # wires off the input registers. Clock and constant inputs are left out.
 buffer_ports -inputs
+set block [ord::get_db_block]
+set buffered_inputs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [llength [$net getITerms]] == 1 &&
+      [regexp {^BUF} [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+    lappend buffered_inputs $bterm
+  }
+}
 
 # scan_clk is a clock in shift mode only, so it got a plain input buffer. It
 # takes the clock root cell instead and is kept from repairs with the net it
 # drives, since a weak buffer there adds to every tree's insertion delay in
 # shift mode (a setup repair put one on that net ahead of the clk_dsp root
 # mux in R22).
-set block [ord::get_db_block]
 foreach iterm [[[$block findBTerm $scan_clock_port] getNet] getITerms] {
   set inst [$iterm getInst]
   if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
@@ -46,6 +54,23 @@ global_placement -timing_driven -routability_driven -density $place_density
 # REPAIR
 estimate_parasitics -placement
 repair_design
+
+# The timing-driven placement can rebuild a port's net around its input
+# buffer and leave the port driving logic (tx_in_data[8] and [10] of
+# crestone_dpd_k4), so such an input gets a buffer again. An inverter that
+# the repair left in the buffer's place serves as well.
+set restored 0
+foreach bterm $buffered_inputs {
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength [lsearch -all -not -regexp $loads {^(BUF|INV|HB)}]] > 0} {
+    set name [regsub -all {\W} [$bterm getName] _]
+    insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] -buffer_cell $port_buffer \
+      -buffer_name ${name}_buffer -net_name ${name}_buffered
+    incr restored
+  }
+}
+puts "input buffers restored: $restored"
 
 # SPARES AND SCAN ENABLE
 source $flow_dir/spares.tcl

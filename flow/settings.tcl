@@ -56,6 +56,7 @@ set scan_enable_port scan_en
 set scan_clock_port scan_clk
 set reset_ports {rst_dsp_n rst_orx_n}
 set reset_port_buffer BUFx2_ASAP7_75t_R
+set port_buffer BUFx2_ASAP7_75t_R
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
 
