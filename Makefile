@@ -152,12 +152,16 @@ doc/layout.png: $(B)/$(PICTURE_STAGE)/$(DESIGN).odb flow/picture.tcl flow/pictur
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is 300 kB or more"; exit 1; }
 
 # CHECKS
-check-floorplan: $(B)/final/$(DESIGN).odb
+# Like the other own checks, these read the layout as it stands, so a
+# missing stage fails them instead of starting the flow in the build folder
+check-floorplan:
+	@for stage in floorplan place final; do test -s $(B)/$$stage/$(DESIGN).odb || { echo "missing $(B)/$$stage/$(DESIGN).odb"; exit 1; }; done
 	CHECK_STAGE=floorplan $(PNR) scripts/check_floorplan.tcl
 	CHECK_STAGE=place $(PNR) scripts/check_floorplan.tcl
 	CHECK_STAGE=final $(PNR) scripts/check_floorplan.tcl
 
-check-floorplan-bad: $(B)/place/$(DESIGN).odb
+check-floorplan-bad:
+	@test -s $(B)/place/$(DESIGN).odb || { echo "missing $(B)/place/$(DESIGN).odb"; exit 1; }
 	@mkdir -p $(REPORT_DIR)
 	@if CHECK_PERTURB=tests/cases/floorplan_bad.tcl $(PNR) scripts/check_floorplan.tcl > $(REPORT_DIR)/floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a perturbed floorplan"; exit 1; \
