@@ -31,6 +31,14 @@ set skew_limit 60.0
 set insertion_limits {clk_dsp 380.0 clk_slv 450.0 clk_orx 380.0}
 set tree_pattern {u_(dsp|slv|orx)_mux(?:\\?[./]|_)u_cell$}
 
+# Register files of each part, two clock pins each
+switch $design {
+  crestone_dpd {set register_files 14}
+  crestone_dpd_k4 {set register_files 8}
+  default {error "no register file count for the part $design"}
+}
+set macro_pin_count [expr {2 * $register_files}]
+
 # One session measures one mode at one corner, and a last session without
 # CHECK_MODE judges all of them
 if {[info exists ::env(CHECK_MODE)]} {
@@ -191,8 +199,8 @@ if {[info exists ::env(CHECK_MODE)]} {
       }
     }
   }
-  if {$macro_pins != 28} {
-    error "found $macro_pins macro clock pins, not the 28 of the 14 register files"
+  if {$macro_pins != $macro_pin_count} {
+    error "found $macro_pins macro clock pins, not the $macro_pin_count of the $register_files register files"
   }
 
   # LATENCY
@@ -575,8 +583,8 @@ foreach mode $modes {
         }
       }
     }
-    if {$chains != 28} {
-      puts "MISS $mode $corner: $chains macro clock pins traced, not 28"
+    if {$chains != $macro_pin_count} {
+      puts "MISS $mode $corner: $chains macro clock pins traced, not $macro_pin_count"
       incr misses
     }
   }

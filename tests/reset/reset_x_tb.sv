@@ -23,7 +23,11 @@ module reset_x_tb;
   wire tx_out_flag;
   wire [15:0] scan_out;
 
+`ifdef CRESTONE_DPD_K4
+  crestone_dpd_k4 dut (
+`else
   crestone_dpd dut (
+`endif
     .tx_in_data(tx_in_data),
     .tx_in_valid(tx_in_valid),
     .tx_in_flag(tx_in_flag),

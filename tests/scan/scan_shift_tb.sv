@@ -14,7 +14,11 @@ module scan_shift_tb;
   wire tx_out_valid;
   wire tx_out_flag;
 
+`ifdef CRESTONE_DPD_K4
+  crestone_dpd_k4 dut (
+`else
   crestone_dpd dut (
+`endif
     .clk_dsp(1'b0),
     .clk_orx(1'b0),
     .scan_clk(scan_clk),
