@@ -2,9 +2,14 @@
 # Included by the root Makefile, after tools.mk. Both runs use poppy in
 # four states and end with a PASS or FAIL line that is checked as well as
 # the exit code, so a run that stops early never passes.
-CHECK_DIR = $(BUILD_DIR)/checks
+CHECK_DIR = $(REPORT_DIR)/checks
 SIM_TIMEOUT ?= 1800
-SIM_CHECK_FLAGS = --timescale 1ns/1ps
+
+# The part's defines from its design file, for the RTL and the benches alike
+DESIGN_JSON ?= design.json
+design_defines = $(shell python3 -c "import json; design = json.load(open('$(DESIGN_JSON)')); \
+  print(' '.join(sorted(set(design.get('defines', []) + design['bench'].get('defines', [])))))")
+SIM_CHECK_FLAGS = --timescale 1ns/1ps $(addprefix +define+,$(design_defines))
 
 # The kit has cell models for RVT only. The LVT and SLVT cells have the same
 # function, so their models are the RVT ones renamed, kept outside the tree.
@@ -54,7 +59,6 @@ check-scan-bad: $(CELL_MODELS)
 RESET_DIR = $(CHECK_DIR)/reset
 RESET_FLAGS ?=
 RESET_BENCH ?= tests/reset/reset_x_tb.sv
-DESIGN_JSON ?= design.json
 DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 check-reset:
