@@ -11,9 +11,21 @@ module crestone_dpd_tb;
   localparam int PERIOD = 128;
   localparam int ERROR_LIMIT = 40;
 
-  // GRAM_BUSY time of a capture that finds a free bank: the 1,408 clk_slv cycles of history reads, and
-  // 18 clk_dsp cycles of hand-over, drain and bank write in the present design
-  localparam int GRAM_BUSY_CYCLES = 2834;
+  // PART
+`ifdef CRESTONE_DPD_K4
+  localparam string CASE_DIR = "tests/cases/k4/";
+`else
+  localparam string CASE_DIR = "tests/cases/";
+`endif
+  localparam logic [15:0] PARAM_VALUE = 16'h0200 | 16'(LANES);
+  localparam int TABLE_BITS = 16 + 28 * LANES;        // verdict and K coefficients of a learning table line
+
+  // History reads of a capture, 128(K+3) clk_slv cycles: 1,408 at K = 8, 896 at K = 4
+  localparam int GRAM_CYCLES = 128 * (LANES + 3);
+
+  // GRAM_BUSY time of a capture that finds a free bank: the history reads, and 18 clk_dsp cycles of
+  // hand-over, drain and bank write in the present design (2,834 at K = 8, 1,810 at K = 4)
+  localparam int GRAM_BUSY_CYCLES = 2 * GRAM_CYCLES + 18;
 
   // Slots from a capture hand-over to the first STATE read with GRAM_BUSY, by the parity of the hand-over slot
   // counted from the first slot after reset
@@ -93,7 +105,11 @@ module crestone_dpd_tb;
   logic [15:0] scan_in = '0;
   wire  [15:0] scan_out;
 
+`ifdef CRESTONE_DPD_K4
+  crestone_dpd_k4 dut (
+`else
   crestone_dpd dut (
+`endif
     .tx_in_data   (tx_in_data),
     .tx_in_valid  (tx_in_valid),
     .tx_in_flag   (tx_in_flag),
@@ -178,7 +194,7 @@ module crestone_dpd_tb;
 
   // Case data
   logic [71:0]  tx_case [CASE_WORDS];
-  logic [239:0] learn_table [PERIOD];
+  logic [TABLE_BITS-1:0] learn_table [PERIOD];
   logic [31:0]  learn_tx [PERIOD];
   logic [31:0]  learn_regs [REG_LINES];
   int           learn_reg_count = 0;
@@ -914,7 +930,7 @@ module crestone_dpd_tb;
     for (int i = 0; i < CASE_WORDS; i++) begin
       tx_case[i] = {4'hF, 68'h0};
     end
-    $readmemh({"tests/cases/tx_", name, ".hex"}, tx_case);
+    $readmemh({CASE_DIR, "tx_", name, ".hex"}, tx_case);
     count = 0;
     while (count < CASE_WORDS && tx_case[count][71:68] != 4'hF) begin
       count++;
@@ -929,17 +945,17 @@ module crestone_dpd_tb;
       learn_regs[i] = 32'hFFFFFFFF;
     end
     for (int i = 0; i < PERIOD; i++) begin
-      learn_table[i] = {240{1'b1}};
+      learn_table[i] = {TABLE_BITS{1'b1}};
       learn_tx[i] = 32'h0;
     end
-    $readmemh({"tests/cases/learn_", name, ".hex"}, learn_table);
-    $readmemh({"tests/cases/learn_", name, "_tx.hex"}, learn_tx);
-    $readmemh({"tests/cases/learn_", name, "_regs.hex"}, learn_regs);
+    $readmemh({CASE_DIR, "learn_", name, ".hex"}, learn_table);
+    $readmemh({CASE_DIR, "learn_", name, "_tx.hex"}, learn_tx);
+    $readmemh({CASE_DIR, "learn_", name, "_regs.hex"}, learn_regs);
     learn_reg_count = 0;
     while (learn_reg_count < REG_LINES && learn_regs[learn_reg_count] != 32'hFFFFFFFF) begin
       learn_reg_count++;
     end
-    if (learn_reg_count == 0 || learn_table[PERIOD - 1][239:224] > 16'd4) begin
+    if (learn_reg_count == 0 || learn_table[PERIOD - 1][TABLE_BITS-1 -: 16] > 16'd4) begin
       fail("case file", $sformatf("learn_%s files incomplete", name));
     end
   endtask
@@ -956,14 +972,14 @@ module crestone_dpd_tb;
   endfunction
 
   function automatic int table_verdict(int delta);
-    return int'(learn_table[delta][239:224]);
+    return int'(learn_table[delta][TABLE_BITS-1 -: 16]);
   endfunction
 
   function automatic coef_set_t table_set(int delta, coef_set_t selection);
     coef_set_t result = selection;
     for (int k = 0; k < LANES; k++) begin
-      result.coef_i[k] = learn_table[delta][223 - 28 * k -: 14];
-      result.coef_q[k] = learn_table[delta][209 - 28 * k -: 14];
+      result.coef_i[k] = learn_table[delta][TABLE_BITS - 17 - 28 * k -: 14];
+      result.coef_q[k] = learn_table[delta][TABLE_BITS - 31 - 28 * k -: 14];
     end
     return result;
   endfunction
@@ -1139,7 +1155,7 @@ module crestone_dpd_tb;
     assert_dsp_reset();
     expect_reg("first access after reset", REG_TARGET_DELAY, 16'h0000);
     expect_reg("ID after reset", REG_ID, 16'hD7C1);
-    expect_reg("PARAM after reset", REG_PARAM, 16'h0208);
+    expect_reg("PARAM after reset", REG_PARAM, PARAM_VALUE);
     expect_reg("CTRL after reset", REG_CTRL, 16'h0000);
     expect_reg("HOST_SEL[0] after reset", REG_HOST_SEL, 16'h0000);
     expect_reg("SYM_LEN after reset", REG_SYM_LEN_LO, 16'(52608));
@@ -1184,6 +1200,9 @@ module crestone_dpd_tb;
     rst_orx_n = 1'b1;
     wait_cycles(8);
     scan_capture();
+    // Leave scan mode 100 ps after the clk_dsp edge. At the edge itself the RTL assertion on the clk_slv load
+    // phase can see the new scan_mode with the scan clock still on the clk_slv root, and fails by that race.
+    #(0.1);
     scan_mode = 1'b0;
     wait_cycles(8);
     scan_follow = 1'b0;
@@ -1218,7 +1237,7 @@ module crestone_dpd_tb;
     end
     read_reg(REG_STATUS, status);
     expect_reg("scan mode CAPTURES", REG_CAPTURES, 16'd1);
-    expect_reg("scan mode GRAM_CYCLES", REG_GRAM_CYCLES, 16'd1408);
+    expect_reg("scan mode GRAM_CYCLES", REG_GRAM_CYCLES, 16'(GRAM_CYCLES));
     if ((status & 16'h001E) == 16'h0 || status[FIFO_RESTART]) begin
       fail("scan mode capture", $sformatf("STATUS %04h shows no decision or a restart", status));
     end
@@ -1318,7 +1337,7 @@ module crestone_dpd_tb;
       fail("learn_basic STATUS", $sformatf("expected RESULT_DROPPED alone (learning off at the decision), seen %04h", status));
     end
     expect_reg("learn_basic CAPTURES", REG_CAPTURES, 16'd1);
-    expect_reg("learn_basic GRAM_CYCLES", REG_GRAM_CYCLES, 16'd1408);
+    expect_reg("learn_basic GRAM_CYCLES", REG_GRAM_CYCLES, 16'(GRAM_CYCLES));
     expect_reg("learn_basic COMMITS", REG_COMMITS, 16'd0);
     settle();
 
@@ -1381,7 +1400,7 @@ module crestone_dpd_tb;
     expect_reg("PENDING after swap", REG_STATE, 16'h0000, 16'h0001);
     // third swap since reset: saturate host set, basic host set, first result
     expect_reg("ACTIVE_BANK after three swaps", REG_STATE, 16'h0002, 16'h0002);
-    expect_reg("GRAM_CYCLES", REG_GRAM_CYCLES, 16'd1408);
+    expect_reg("GRAM_CYCLES", REG_GRAM_CYCLES, 16'(GRAM_CYCLES));
     settle();
 
     gain_settle(offset);
@@ -1527,9 +1546,9 @@ module crestone_dpd_tb;
     orx_gap_restart("learn_host");
     host = regs_host_set();
     staged = host;
-    staged.sel[7] = 5'd27;
-    staged.coef_i[7] = 14'd1234;
-    staged.coef_q[6] = staged.coef_q[6] - 14'd150;
+    staged.sel[LANES - 1] = 5'd27;
+    staged.coef_i[LANES - 1] = 14'd1234;
+    staged.coef_q[LANES - 2] = staged.coef_q[LANES - 2] - 14'd150;
 
     // host first: its commit is pending, so the solver decision in the same symbol is dropped
     background = BG_EMPTY;
@@ -1701,8 +1720,9 @@ module crestone_dpd_tb;
     end
 
     // The host set is committed with SYNC in slot b-1, so that it swaps in slot b, about five slots before
-    // the decision would fall without the window. Then one read in every slot up to b+15.
-    first = rise + solve_slots - 33;
+    // the decision would fall without the window. Then one read in every slot up to b+15. The 3K writes of
+    // the host set and the CTRL write come first, so the sequence starts 3K + 9 slots before the decision.
+    first = rise + solve_slots - (3 * LANES + 9);
     while (cycle < first) begin
       @(posedge clk_dsp);
     end
@@ -1994,7 +2014,7 @@ module crestone_dpd_tb;
     poll_state(16'h0038, 16'h0000, 60000, 100, taken, value);
     read_reg(REG_STATUS, status);
     expect_reg("capture after rst_orx_n", REG_CAPTURES, 16'd1);
-    expect_reg("GRAM_CYCLES after rst_orx_n", REG_GRAM_CYCLES, 16'd1408);
+    expect_reg("GRAM_CYCLES after rst_orx_n", REG_GRAM_CYCLES, 16'(GRAM_CYCLES));
     if ((status & 16'h001E) == 16'h0) begin
       fail("result after rst_orx_n", $sformatf("STATUS %04h shows no decision", status));
     end
@@ -2071,7 +2091,7 @@ module crestone_dpd_tb;
     push_write(REG_CTRL, 16'h0000);
     poll_state(16'h0038, 16'h0000, 60000, 100, taken, value);
     expect_reg("capture after rst_dsp_n", REG_CAPTURES, 16'd1);
-    expect_reg("GRAM_CYCLES after rst_dsp_n", REG_GRAM_CYCLES, 16'd1408);
+    expect_reg("GRAM_CYCLES after rst_dsp_n", REG_GRAM_CYCLES, 16'(GRAM_CYCLES));
     settle();
 
     stale_result();
@@ -2340,7 +2360,7 @@ module crestone_dpd_tb;
       end
       read_reg(REG_STATUS, status);
       expect_reg({pass_name, " CAPTURES"}, REG_CAPTURES, 16'd1);
-      expect_reg({pass_name, " GRAM_CYCLES"}, REG_GRAM_CYCLES, 16'd1408);
+      expect_reg({pass_name, " GRAM_CYCLES"}, REG_GRAM_CYCLES, 16'(GRAM_CYCLES));
       if ((status & 16'h001E) == 16'h0) begin
         fail(pass_name, $sformatf("STATUS %04h shows no decision", status));
       end
@@ -2652,7 +2672,7 @@ module crestone_dpd_tb;
   task automatic test_clip();
     watchdog_cycles = 20000;
     start_block();
-    expect_reg("PARAM version 2", REG_PARAM, 16'h0208);
+    expect_reg("PARAM version 2", REG_PARAM, PARAM_VALUE);
     expect_reg("STATUS after reset", REG_STATUS, 16'h0000);
 
     commit_set(trim_set());

@@ -3,7 +3,12 @@ package dpd_tb_pkg;
   timeunit 1ns;
   timeprecision 1ps;
 
+  // K of the part under test
+`ifdef CRESTONE_DPD_K4
+  localparam int LANES = 4;
+`else
   localparam int LANES = 8;
+`endif
 
   // REGISTER MAP
   localparam logic [13:0] REG_ID            = 14'h0000;
