@@ -4,7 +4,11 @@ module gating_monitor;
   timeunit 1ns;
   timeprecision 1ps;
 
+`ifdef CRESTONE_DPD_K4
+  localparam int K = 4;
+`else
   localparam int K = 8;
+`endif
 
   // ORx pipeline edges before a row is taken: align 3, basis 6 and its three
   // older taps, crossbar 2

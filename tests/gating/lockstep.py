@@ -157,7 +157,7 @@ def classify_netlist(gates, classes, patterns, problems):
 # REFERENCE RTL
 # The reference comes from git at every check, so that a tree without the
 # release commit fails here instead of comparing the RTL with itself.
-def take_reference(commit, folder, problems):
+def take_reference(commit, folder, top, parameters, problems):
     if shutil.which("git") is None:
         problems.append(f"git is not installed, so the reference RTL of {commit} cannot be taken")
         return None
@@ -180,9 +180,42 @@ def take_reference(commit, folder, problems):
     if missing:
         problems.append(f"the reference RTL of {commit} lacks {', '.join(missing)}")
         return None
+    if top:
+        design = json.loads((source / "design.json").read_text())
+        wrapper = write_wrapper(folder / "wrapper.sv", top, parameters, design["top"], source, design["files"], problems)
+        if wrapper is None:
+            return None
+        files.append(wrapper)
     (folder / "rtl.f").write_text("".join(f"{path.resolve()}\n" for path in files))
     print(f"gating: reference RTL {commit} ({check.stdout.strip()}) in {source}")
     return check.stdout.strip()
+
+
+# REFERENCE TOP OF A PART
+# A part that the reference predates runs the reference's own top with the
+# part's parameters, under the part's top name and with the same ports.
+def write_wrapper(path, top, parameters, reference_top, source, files, problems):
+    header = None
+    for name in files:
+        text = re.sub(r"/\*.*?\*/", "", (source / name).read_text(), flags=re.S)
+        text = re.sub(r"//[^\n]*", "", text)
+        match = re.search(rf"\bmodule\s+{reference_top}\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?\((.*?)\);", text, re.S)
+        if match:
+            header = match[1]
+            break
+    if header is None:
+        problems.append(f"no module {reference_top} in the reference RTL, so it cannot stand in for {top}")
+        return None
+    ports = [re.findall(r"\w+", declaration)[-1] for declaration in header.split(",") if declaration.strip()]
+    overrides = ", ".join(f".{name}({value})" for name, value in (entry.split("=", 1) for entry in parameters))
+    connections = ",\n".join(f"    .{port}({port})" for port in ports)
+    declarations = "\n".join(f"  {line.strip()}" for line in header.splitlines() if line.strip())
+    path.write_text(f"// {top} of the reference RTL, written by the gating check.\n"
+                    f"module {top} (\n{declarations}\n);\n\n"
+                    f"  {reference_top} #({overrides}) u_reference (\n{connections}\n  );\n\n"
+                    f"endmodule\n")
+    print(f"gating: reference top {top} is {reference_top} #({overrides}), {len(ports)} ports, in {path}")
+    return path
 
 
 def write_binds(path, cells):
@@ -397,6 +430,8 @@ def main():
     parser.add_argument("--open", action="store_true", help="also run with the open class forced open")
     parser.add_argument("--reference", help="commit of the reference RTL")
     parser.add_argument("--reference-simulate", help="run of the reference RTL, which reads OUT/reference/rtl.f")
+    parser.add_argument("--reference-top", help="top of the part, when the reference RTL has no top of that name")
+    parser.add_argument("--reference-parameter", action="append", default=[], help="NAME=VALUE of the part, given to the reference top")
     parser.add_argument("--netlist", help="synthesized netlist")
     parser.add_argument("--netlist-simulate", help="run of the netlist")
     parser.add_argument("--netlist-tests", nargs="*", default=[])
@@ -428,7 +463,7 @@ def main():
     reference = None
     if args.reference_simulate:
         (out / "reference").mkdir(exist_ok=True)
-        reference = take_reference(args.reference, out / "reference", problems)
+        reference = take_reference(args.reference, out / "reference", args.reference_top, args.reference_parameter, problems)
 
     # SIMULATIONS
     tests = bench_runs(args.design, args.tests)
