@@ -14,6 +14,17 @@ GATING_MACROS = $(sort $(wildcard rtl/macros/*.v))
 # Release 2.0
 GATING_REFERENCE ?= 5fb366b
 
+# PARTS
+# Release 2.0 has no top of the derivative's name, so its check runs the
+# reference top at K = 4 under that name. Each part lists its own gates.
+ifeq ($(DESIGN),crestone_dpd_k4)
+GATING_GATES ?= tests/gating/gates_k4.txt
+GATING_REFERENCE_PART = --reference-top crestone_dpd_k4 --reference-parameter K=4
+else
+GATING_GATES ?= tests/gating/gates.txt
+GATING_REFERENCE_PART =
+endif
+
 # The netlist runs take minutes where the RTL runs take seconds (learn_sweep
 # about 15 minutes), so they keep to three tests. Every gate of the
 # synthesis opens and closes in config alone, and reset_solve adds a whole
@@ -38,10 +49,10 @@ GATING_NETLIST_SIM = $(SIM) $(SIM_CHECK_FLAGS) -nospecify --seed $(GATING_SEED) 
 
 # $(1) folder, $(2) tests, $(3) more options of the runner
 gating_lockstep = timeout $(GATING_TIMEOUT) python3 tests/gating/lockstep.py --simulate "$(GATING_SIM)" \
-  --design $(DESIGN_JSON) --tests $(2) --out $(1) --jobs $(GATING_JOBS) --timeout $(GATING_RUN_TIMEOUT) $(3)
+  --design $(DESIGN_JSON) --gates $(GATING_GATES) --tests $(2) --out $(1) --jobs $(GATING_JOBS) --timeout $(GATING_RUN_TIMEOUT) $(3)
 
 gating_open = --open
-gating_reference = --reference $(GATING_REFERENCE) --reference-simulate "$(call gating_reference_sim,$(1))"
+gating_reference = --reference $(GATING_REFERENCE) $(GATING_REFERENCE_PART) --reference-simulate "$(call gating_reference_sim,$(1))"
 gating_netlist = --netlist $(GATING_NETLIST) --netlist-simulate "$(GATING_NETLIST_SIM)" --netlist-tests $(1)
 
 GATING_CHECKS = $(gating_open) $(call gating_reference,$(GATING_DIR)) $(call gating_netlist,$(GATING_NETLIST_TESTS))
