@@ -50,6 +50,41 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $build_dir/route/drc.rpt -verbose 1
 
+# The router can stop with a few faults where the vias of neighbouring pins
+# meet at the pin face of a mirrored register file (19 at the 128x64 RAMs of
+# crestone_dpd_k4). The nets at fault lose their wires and are routed again
+# on their own, and the stage stops if any fault is still left.
+set stream [open $build_dir/route/drc.rpt]
+set fault_nets {}
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        lappend fault_nets $name
+      }
+    }
+  }
+}
+close $stream
+set fault_nets [lsort -unique $fault_nets]
+if {[llength $fault_nets] > 0} {
+  puts "route: [llength $fault_nets] nets at fault routed again"
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach name $fault_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $build_dir/route/drc.rpt -verbose 1
+  if {[file size $build_dir/route/drc.rpt] > 0} {
+    error "detailed routing left faults after a second pass, see $build_dir/route/drc.rpt"
+  }
+}
+
 # SAVE
 write_db $build_dir/route/$design.odb
 write_def $build_dir/route/$design.def
