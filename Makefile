@@ -170,7 +170,10 @@ check-floorplan-bad:
 	@moved=$$(awk -F, '$$1 == "clk_dsp" {printf "%s %.3f", $$2, $$3 + 0.048}' $(PIN_TABLE)); \
 	  test -n "$$moved" && grep -q "MISS port clk_dsp at $$moved " $(REPORT_DIR)/floorplan_bad.log \
 	  || { echo "check_floorplan missed the moved clk_dsp pin"; exit 1; }
-	@echo "check_floorplan failed on the perturbed floorplan and the moved pin, as it must"
+	@grep -q "MISS .*gram_ram.* is not flush with the east core edge" $(REPORT_DIR)/floorplan_bad.log \
+	  && grep -q "MISS .* soft blockages, expected one for each" $(REPORT_DIR)/floorplan_bad.log \
+	  || { echo "check_floorplan missed the moved Gram RAM or the missing channel blockage"; exit 1; }
+	@echo "check_floorplan failed on the perturbed floorplan, the moved pin, the moved Gram RAM and the missing blockage, as it must"
 	@mkdir -p $(REPORT_DIR)
 	@if CHECK_PERTURB=tests/cases/spare_bad.tcl $(PNR) scripts/check_floorplan.tcl > $(REPORT_DIR)/spare_bad.log 2>&1; then \
 	  echo "check_floorplan passed a floorplan with a missing island and a connected spare"; exit 1; \

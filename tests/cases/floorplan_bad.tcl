@@ -24,3 +24,18 @@ odb::dbBPin_destroy $bpin
 set bpin [odb::dbBPin_create $bterm]
 odb::dbBox_create $bpin $layer {*}$edges
 $bpin setPlacementStatus PLACED
+
+# Last Gram RAM one micron off the east edge, and one channel without its
+# blockage
+set last ""
+set last_index -1
+foreach inst [$block getInsts] {
+  if {[regexp {gram_ram\\?\[(\d+)\\?\]} [$inst getName] -> index] && $index > $last_index} {
+    set last $inst
+    set last_index $index
+  }
+}
+$last setPlacementStatus PLACED
+lassign [$last getLocation] x y
+$last setLocation [expr {$x - [$block getDbUnitsPerMicron]}] $y
+odb::dbBlockage_destroy [lindex [$block getBlockages] 0]
