@@ -245,7 +245,7 @@ cells (1.88%). The island set and the rules are those of the Crestone-DPD
 specification, section Spare cells. The islands stand on a grid of 10 by 8
 over the core (steps 16.08 by 13.40 um), moved out of the macro halos into
 the channels and along the macro row, with every register within 12 um of
-an island centre.
+an island centre (11.7 um at the farthest).
 
 Scan
 ----
@@ -257,9 +257,86 @@ the other 15 chains have 705 flops each, with one lockup latch where a
 chain passes from one clock tree to another. No chain ends on a
 synchronizer's first stage.
 
+First layout
+------------
+
+The first layout was built from the synthesized netlist of the current RTL
+(``make k4-final``) in a build folder of its own. Slack is the flow's own
+at SS in the func mode, worst per clock, and the hold buffer count takes
+every instance that a repair named hold or of a hold buffer cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - clk_dsp (ps)
+     - clk_slv (ps)
+     - clk_orx (ps)
+     - Cells
+     - Hold buffers
+     - Utilization
+   * - Placement
+     - -11.4 (TNS -72.7)
+     - 67.7
+     - 830.3
+     - 60,203
+     - 0
+     - 68.7%
+   * - Clock tree
+     - 11.3
+     - 15.3
+     - 731.4
+     - 63,030
+     - 2,041
+     - 70.1%
+   * - Global route, repaired
+     - 12.8
+     - 49.2
+     - 724.2
+     - 65,024
+     - 3,648
+     - 71.0%
+   * - Extracted, after the ECO
+     - 20.6
+     - 40.0
+     - 718.1
+     - 65,396
+     - 4,024
+     - 71.1%
+
+- At placement the worst path is the apply array's sum of the si lanes
+  (u_apply/si_lane_q to u_apply/si_group_q, 13 cells of which 5 are
+  majority and full adders), 11.4 ps short at SS with scan flops, clock
+  gates, derates and uncertainty in. That is inside the 34 ps (5% of the
+  clk_dsp period) that placement may miss by, so no path needed a fix and
+  no RTL change is proposed.
+- The global route of the placement measure and of the routing stage
+  leave 1 and 12 tracks of overflow on as many edges after the congestion
+  iterations, against 6 at K = 8. The tightest spot lies over Gram RAM 2
+  (120% of what detailed routing can fill), as it lies over a Gram RAM at
+  K = 8.
+- Shift mode has at least 2.2 ns of setup slack and 23.2 ps of hold slack
+  at SS. The SLVT share is 15.2% of the final cells.
+
+Two faults of the flow were found and fixed on the way:
+
+- The timing-driven placement rebuilt the nets of tx_in_data[8] and [10]
+  around their input buffers, so both ports drove an AND2 directly, which
+  sign-off fails. The placement stage now gives such a port its buffer
+  back (two at K = 4, none at K = 8).
+- After one of the runs the router stopped with 19 faults at the pin faces
+  of the two mirrored 128x64 RAMs, where neighbouring pins take their vias
+  on one M5 track. The routing stage now routes the nets named in the
+  fault report again, which cleared them, and stops if any fault is left.
+
+Neither step runs on crestone_dpd, whose DEFs of every stage are identical
+to those of release 3.0.
+
 Run time
 --------
 
-On 8 threads, synthesis takes about 1 minute (2 minutes of CPU), the
-floorplan a second and placement 12 s. The K = 8 flow takes about
-4 minutes from synthesis to GDS, and we expect the K = 4 flow to take less.
+On 8 threads, synthesis takes 51 s (2 minutes of CPU), the floorplan a
+second, placement 12 s and the stages from the clock tree to the GDS about
+3 minutes, so the flow takes about 4.5 minutes against about 4 minutes for
+crestone_dpd. The sign-off checks slack, electrical, clocks and routing take
+about 14 minutes on 4 jobs, most of it in the clock check.
