@@ -118,12 +118,15 @@ reason = "lockup latch where a scan chain passes from one clock tree to another"
 # Gram engine that a reset stopped in its first pass, which must keep its
 # selection while the capture hands over the next one (scan_takeover).
 # LIN_MIN written in every slot of a learning run, open only in the slots
-# whose value the clk_slv hold registers load (hold_phase).
+# whose value the clk_slv hold registers load (hold_phase). A solve with the
+# Gram pass of the next capture beside it, which may take longer than one
+# alone only by the solver writes that the arbiter holds (solve_overlap).
 [[extra_bench]]
 top = "crestone_dpd_gate_tb"
 files = ["tb/dpd_tb_pkg.sv", "tests/gating/crestone_dpd_gate_tb.sv"]
 defines = ["CRESTONE_DPD_K4"]
-plusargs = ["+test=gated_state", "+test=scan_orx", "+test=hold_phase", "+test=scan_takeover"]
+plusargs = ["+test=gated_state", "+test=scan_orx", "+test=hold_phase", "+test=scan_takeover",
+            "+test=solve_overlap"]
 
 # MUTANTS
 # Survivors in the clock gating change only when clocks tick. A test enable

@@ -1,4 +1,4 @@
-// Port-level checks of the clock-gated registers, the clk_slv hold phase and the scan clock leg.
+// Port-level checks of the clock-gated registers, the clk_slv hold phase, the scan clock leg and the Gram write arbiter.
 module crestone_dpd_gate_tb;
 
   timeunit 1ns;
@@ -180,6 +180,7 @@ module crestone_dpd_gate_tb;
   slot_t slot_q [$];
   slot_t flight_q [$];
   logic [15:0] answer [int];
+  int answer_cycle [int];
   int next_id = 1;
   bit driving = 1'b0;
   bit samples_on = 1'b0;
@@ -197,6 +198,7 @@ module crestone_dpd_gate_tb;
           fail("tx_out flag", $sformatf("input word %08h came out with flag %b", done.data, tx_out_flag));
         end else if (done.id != 0) begin
           answer[done.id] = tx_out_data[15:0];
+          answer_cycle[done.id] = cycle;
         end
       end
     end
@@ -664,6 +666,99 @@ module crestone_dpd_gate_tb;
     expect_staged("scan takeover", sel_a);
   endtask
 
+  // SOLVE NEXT TO THE ENGINE
+  // A solver write that meets an engine write to the same RAM is held for one
+  // clk_slv cycle. A solve writes K(K+3)/2 values, so a Gram pass beside it
+  // may lengthen it by at most that many clk_slv cycles. Two slots each way
+  // cover the clk_slv phase of its start and end, and the missing read of the
+  // LEARN_EN write.
+  localparam int OVERLAP_ALLOWANCE = K * (K + 3) + 4;
+
+  // STATE is read in every slot from the LEARN_EN write on, and LEARN_EN is
+  // cleared as soon as the given capture has started. Without samples in the
+  // stream the result is small, and LIN_MIN at its reset value rejects it, so
+  // no commit handshake adds to the solve.
+  task automatic time_solve(string name, int captures, output int solve_cycles, output int overlap_reads);
+    int ids [$];
+    int started = 0;
+    bit capture_seen = 1'b0;
+    int rise = -1;
+    int fall = -1;
+    int start;
+    logic [15:0] value;
+
+    overlap_reads = 0;
+    push_write(REG_COMMAND, CMD_CLEAR);
+    push_write(REG_CTRL, 16'h0001);
+    start = cycle;
+    while (fall < 0 && cycle - start < DECISION_LIMIT) begin
+      @(posedge clk_dsp);
+      ids.push_back(push_read(REG_STATE));
+      while (ids.size() != 0 && answer.exists(ids[0])) begin
+        int id = ids.pop_front();
+        value = answer[id];
+        reads++;
+        if (value[CAPTURE_BUSY] && !capture_seen) begin
+          started++;
+          if (started == captures) begin
+            push_write(REG_CTRL, 16'h0000);
+          end
+        end
+        capture_seen = value[CAPTURE_BUSY];
+        if (rise < 0) begin
+          if (value[SOLVER_BUSY]) begin
+            rise = answer_cycle[id];
+          end
+        end else if (!value[SOLVER_BUSY]) begin
+          fall = answer_cycle[id];
+        end else if (value[GRAM_BUSY]) begin
+          overlap_reads++;
+        end
+      end
+    end
+
+    solve_cycles = fall - rise;
+    if (fall < 0) begin
+      fail(name, $sformatf("no solve started and ended within %0d cycles (STATE %04h)", DECISION_LIMIT, value));
+    end
+    wait_state({name, " end"}, BUSY_MASK, 16'h0000, 200, DECISION_LIMIT, value);
+    read_reg(REG_STATUS, value);
+    $display("%s: SOLVER_BUSY high for %0d cycles, GRAM_BUSY in %0d of them, STATUS %04h", name, solve_cycles,
+             overlap_reads, value);
+    if (value[SOLVE_ABORTED] || !value[RESULT_REJECTED]) begin
+      fail(name, $sformatf("STATUS %04h, expected RESULT_REJECTED without SOLVE_ABORTED", value));
+    end
+  endtask
+
+  // The second capture of a pair is handed to the engine while the solver
+  // works on the first, so the engine writes its bank in the middle of the
+  // solve. The solve must take no longer than one alone, up to the held
+  // writes.
+  task automatic solve_overlap();
+    int alone_cycles;
+    int beside_cycles;
+    int overlap_reads;
+
+    learn_settings(LINEAR_SEL);
+    push_write(REG_LIN_MIN, 16'd2048);
+    push_write(REG_LIN_MAX, 16'd8191);
+    samples_on = 1'b1;
+    orx_on = 1'b1;
+    wait_cycles(400);
+    samples_on = 1'b0;
+
+    time_solve("solve alone", 1, alone_cycles, overlap_reads);
+
+    time_solve("solve beside the engine", 2, beside_cycles, overlap_reads);
+    if (overlap_reads < 256) begin
+      fail("solve beside the engine", $sformatf("GRAM_BUSY high in only %0d cycles of the solve, less than a pass", overlap_reads));
+    end
+    if (beside_cycles > alone_cycles + OVERLAP_ALLOWANCE) begin
+      fail("solve beside the engine", $sformatf("took %0d cycles against %0d alone, more than %0d longer",
+           beside_cycles, alone_cycles, OVERLAP_ALLOWANCE));
+    end
+  endtask
+
   // TEST
   initial begin
     string test_name;
@@ -672,7 +767,7 @@ module crestone_dpd_gate_tb;
       test_name = "gated_state";
     end
     if (test_name != "gated_state" && test_name != "scan_orx" && test_name != "hold_phase"
-        && test_name != "scan_takeover") begin
+        && test_name != "scan_takeover" && test_name != "solve_overlap") begin
       fail("plusargs", {"unknown test ", test_name});
       finish_bench();
     end
@@ -696,6 +791,10 @@ module crestone_dpd_gate_tb;
 
       "scan_takeover": begin
         scan_takeover();
+      end
+
+      "solve_overlap": begin
+        solve_overlap();
       end
 
       default: begin
