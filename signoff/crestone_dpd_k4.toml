@@ -137,6 +137,7 @@ plusargs = ["+test=gated_state", "+test=scan_orx", "+test=hold_phase", "+test=sc
 # refills them over 14 open edges before its first row.
 #
 # Two survivors of the mutants check change nothing that the ports can see.
+# They are the two of crestone_dpd, and neither argument below depends on K.
 #
 # rtl/crestone_dpd.sv, '~rst_slv_sync_n' stuck at 1 in gram_clk_enable. The
 # Gram engine's gate then stays open outside reset as well. It is open already
