@@ -263,6 +263,79 @@ foreach inst [$block getInsts] {
 }
 puts "leaf clock gates moved up one level: [llength $leaf_gates] $leaf_gates"
 
+# NESTED GATES
+# The builder takes a gate inside another gate's tree for a plain sink, so
+# sibling gates with trees of their own can end up on different levels of
+# the tree around them. The gates of u_solver/u_coef_row[0], [1] and [3] of
+# crestone_dpd_k4 hung one level above their siblings, and their registers
+# landed 70 ps ahead of the clk_slv mean at SS. A gate above the deepest of
+# its siblings moves down onto the nearest buffer of that level.
+proc gate_has_tree {inst} {
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^clkbuf_} [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set lowered {}
+foreach parent [$block getInsts] {
+  if {![regexp {^ICG} [[$parent getMaster] getName]] || [[$parent findITerm GCLK] getNet] eq "NULL"
+      || ![gate_has_tree $parent]} {
+    continue
+  }
+  set buffers {}
+  set gates {}
+  set frontier [list [list [[$parent findITerm GCLK] getNet] 0]]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach entry $frontier {
+      lassign $entry net depth
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^clkbuf_} [$inst getName]] && [regexp {^(BUF|CKBUF)} $master]} {
+          lappend buffers [list $inst [expr {$depth + 1}]]
+          lappend next [list [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+        } elseif {[regexp {^ICG} $master] && [gate_has_tree $inst]} {
+          lappend gates [list $inst $depth]
+        }
+      }
+    }
+    set frontier $next
+  }
+  set gate_depth [tcl::mathfunc::max 0 {*}[lmap entry $gates {lindex $entry 1}]]
+  foreach entry $gates {
+    lassign $entry gate depth
+    if {$depth >= $gate_depth} {
+      continue
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    set nearest ""
+    set best 1e30
+    foreach candidate $buffers {
+      lassign $candidate inst candidate_depth
+      if {$candidate_depth != $gate_depth} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {hypot($x - $gate_x, $y - $gate_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $inst
+      }
+    }
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[$nearest findITerm Y] getNet]
+    lappend lowered [$gate getName]
+  }
+}
+puts "nested clock gates moved down to the level of their siblings: [llength $lowered] $lowered"
+
 # GATE ROOTS
 # The builder starts the tree behind each clock gate with an ordinary tree
 # buffer, which drove nine branches of the Gram tree with 70 ps edges. It
