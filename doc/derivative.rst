@@ -5,9 +5,7 @@ crestone_dpd_k4 is the RTL of release 3.0 elaborated at K = 4 with the
 define CRESTONE_DPD_K4. It keeps every port, pin edge and pin order, clock,
 mode and timing target of crestone_dpd, and is hardened flat by the same
 flow in ASAP7. Synthesis gives 55,939 cells (13.9% SLVT) and eight register
-files, half of the 14 of the K = 8 part. This note gives the floorplan,
-outline, pins, grid, clock tree, spares and scan of the derivative, and the
-figures that the floorplan check holds it to.
+files, half of the 14 of the K = 8 part.
 
 The part is built with ``make k4-TARGET`` (or ``DESIGN=crestone_dpd_k4``),
 which takes the define, the design file design_k4.json, the pin table
@@ -137,9 +135,10 @@ stage (after the flop swap), measured with ``make k4-area-report``.
      - 1.5000
 
 A 3:2 core of 17,233 um2 is 160.78 by 107.19 um. The row height of
-0.270 um gives 397 rows, and the site width of 0.054 um 2,978 sites. The
-two even row counts on either side give 66.33% (396 rows) and 65.66%
-(398 rows), both further from the target. The die is 32% smaller than
+0.270 um gives 397 rows, and the site width of 0.054 um 2,978 sites. An
+even row count would give an exact 3:2 at 7.5 sites a row, but the two
+nearest, 396 and 398 rows, give 66.33% and 65.66%, both further from the
+target than the 1.5003 ratio costs. The die is 32% smaller than
 that of crestone_dpd. The floorplan check holds it to 18,700 um2.
 
 The outline is provisional until the K = 4 RTL freeze, when it is
@@ -226,14 +225,44 @@ per 128x64 RAM and 2.5 mW per 64x64 RAM, 26 mW of macro power in all.
 Clock tree and gates
 --------------------
 
-The clock tree step is unchanged. The gates are moved to the middle of
-their registers, macro clock pins are taken off the flop trees and get a
-BUFx12 or their own gate beside the pin edge, clocked about 25 ps ahead of
-their leaf flops, and the trees use BUFx16f roots and BUFx12 and BUFx8 with
-M5 clock wires. The limits are those of crestone_dpd: insertion at most
-380, 450 and 380 ps (SS, TT and FF) and skew at most 60 ps per domain over
-every sink. With about 11,500 sinks against 15,400 and a core 18% narrower,
-we expect the trees to come out a level shallower.
+The clock tree step is that of crestone_dpd. The gates are moved to the
+middle of their registers, macro clock pins are taken off the flop trees
+and get a BUFx12 or their own gate beside the pin edge, clocked about 25 ps
+ahead of their leaf flops, and the trees use BUFx16f roots and BUFx12 and
+BUFx8 with M5 clock wires. One step was added for the derivative: a clock
+gate with a tree of its own that the builder hung above its sibling gates
+is moved down to their level (section First layout). The limits are those
+of crestone_dpd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Sinks
+     - Insertion SS / TT / FF (ps)
+     - Insertion limit (ps)
+     - Skew at SS (ps)
+   * - clk_dsp
+     - 8,219
+     - 296.3 / 210.2 / 162.0
+     - 380
+     - 53.8
+   * - clk_slv
+     - 2,508
+     - 428.6 / 305.3 / 239.1
+     - 450
+     - 36.5
+   * - clk_orx
+     - 897
+     - 227.7 / 162.2 / 125.8
+     - 380
+     - 7.3
+
+The figures are those of the own clock check on the sign-off extraction,
+with macros and spare flops among the sinks. Each limit holds at every
+corner, and the skew limit is 60 ps in every domain. clk_slv keeps 21 ps
+of its 450 ps at SS, and clk_dsp 6 ps of its 60 ps of skew, so these two
+are the ones to watch at the RTL freeze.
 
 Spare cells
 -----------
@@ -283,25 +312,25 @@ every instance that a repair named hold or of a hold buffer cell.
      - 0
      - 68.7%
    * - Clock tree
-     - 11.3
-     - 15.3
+     - 12.5
+     - 36.2
      - 731.4
-     - 63,030
-     - 2,041
+     - 63,038
+     - 2,024
      - 70.1%
    * - Global route, repaired
-     - 12.8
-     - 49.2
-     - 724.2
-     - 65,024
-     - 3,648
-     - 71.0%
+     - 15.0
+     - 59.1
+     - 723.4
+     - 64,829
+     - 3,516
+     - 70.9%
    * - Extracted, after the ECO
-     - 20.6
-     - 40.0
-     - 718.1
-     - 65,396
-     - 4,024
+     - 21.8
+     - 52.2
+     - 714.2
+     - 65,193
+     - 3,886
      - 71.1%
 
 - At placement the worst path is the apply array's sum of the si lanes
@@ -310,15 +339,37 @@ every instance that a repair named hold or of a hold buffer cell.
   gates, derates and uncertainty in. That is inside the 34 ps (5% of the
   clk_dsp period) that placement may miss by, so no path needed a fix and
   no RTL change is proposed.
-- The global route of the placement measure and of the routing stage
-  leave 1 and 12 tracks of overflow on as many edges after the congestion
-  iterations, against 6 at K = 8. The tightest spot lies over Gram RAM 2
-  (120% of what detailed routing can fill), as it lies over a Gram RAM at
-  K = 8.
-- Shift mode has at least 2.2 ns of setup slack and 23.2 ps of hold slack
-  at SS. The SLVT share is 15.2% of the final cells.
+- The global route of the routing stage leaves 20 tracks of overflow on as
+  many edges after the congestion iterations (6 at K = 8), and 2 after the
+  repairs. The tightest spot lies over Gram RAM 2 (118% of what detailed
+  routing can fill), as it lies over a Gram RAM at K = 8. Detailed routing
+  ends with no fault.
+- The 3,886 hold buffers are 6.0% of the cells and 2.33% of the cell area
+  (232.5 um2), against the 7% limit. Most were added at the clock tree
+  stage (1,762) and on the global routes (1,285).
+- Shift mode has at least 2.2 ns of setup slack and 24.2 ps of hold slack
+  at SS. The SLVT share is 15.8% of the final cells.
 
-Two faults of the flow were found and fixed on the way:
+The sign-off checks slack, electrical, clocks and routing pass on this
+layout (``signoff run signoff/crestone_dpd_k4.toml --only
+slack,electrical,clocks,routing``). The other checks were not run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slack SS / TT / FF (ps)
+     - Hold slack SS / TT / FF (ps)
+   * - func
+     - 27.0 / 60.4 / 67.6
+     - 23.3 / 15.8 / 9.6
+   * - shift
+     - 2,197 / 2,267 / 2,307
+     - 23.3 / 15.8 / 9.6
+
+Signals use 366 mm of wire on M2 to M7 and none above.
+
+Three faults of the flow were found and fixed on the way:
 
 - The timing-driven placement rebuilt the nets of tx_in_data[8] and [10]
   around their input buffers, so both ports drove an AND2 directly, which
@@ -328,9 +379,14 @@ Two faults of the flow were found and fixed on the way:
   of the two mirrored 128x64 RAMs, where neighbouring pins take their vias
   on one M5 track. The routing stage now routes the nets named in the
   fault report again, which cleared them, and stops if any fault is left.
+- The tree builder hung the gates of u_solver/u_coef_row[0], [1], [3] and
+  u_solver/u_result_cg one level above their sibling gates in the solver's
+  tree, so their registers were clocked 70 ps early and clk_slv skew read
+  92.0 ps at SS. The clock tree stage now moves such a gate down to the
+  level of its siblings, and the skew falls to 36.7 ps.
 
-Neither step runs on crestone_dpd, whose DEFs of every stage are identical
-to those of release 3.0.
+None of the three steps acts on crestone_dpd, whose DEFs of every stage
+are identical to those of release 3.0.
 
 Run time
 --------
