@@ -106,6 +106,7 @@ in [tools/README.rst](tools/README.rst), all installed on the build machine.
 | `make signoff` | The layout if needed, the whole sign-off run and the project's own checks |
 | `make checks-bad` | Each own check on its planted bad case, which it must fail |
 | `make ci` | The test command that CI runs |
+| `make k4-TARGET`, such as `make k4-final` | Any target above for the K = 4 derivative crestone_dpd_k4, in build/k4 (K = 4 derivative: physical plan, doc/derivative.rst) |
 
 Each stage reruns only when the content of its inputs changes. CI runs
 `bash .ci/run`, which installs its packages and calls `make ci`.
