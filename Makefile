@@ -10,6 +10,8 @@ DESIGN_DEFINES := CRESTONE_DPD_K4
 DESIGN_JSON := design_k4.json
 PIN_TABLE := flow/pins_k4.csv
 BUILD_DIR ?= build/k4
+# CI and sign-off lay it out at the same thread count
+THREADS ?= 4
 else
 $(error no part is named $(DESIGN))
 endif

@@ -4,11 +4,12 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # SETTINGS
-# Both parts run side by side. The thread counts are pinned so that the
-# two pipelines together keep to the machine's 15 cores.
+# Both parts run side by side. Each lays out at the thread count of its
+# sign-off build (8 and 4), so CI rebuilds the layouts that were signed off,
+# and the other counts keep the two pipelines within the machine's 15 cores.
 log_dir=${CI_LOG_DIR:-build/ci}
-k8_options=(THREADS=6 SIGNOFF_JOBS=2 EQUIV_THREADS=3 GATING_JOBS=2 CHECK_THREADS=2 SYNTH_THREADS=4)
-k4_options=(THREADS=4 SIGNOFF_JOBS=2 EQUIV_THREADS=2 GATING_JOBS=2 CHECK_THREADS=2 SYNTH_THREADS=4)
+k8_options=(THREADS=8 SIGNOFF_JOBS=2 EQUIV_THREADS=3 GATING_JOBS=2 CHECK_THREADS=2 SYNTH_THREADS=4)
+k4_options=(THREADS=4 SIGNOFF_JOBS=1 EQUIV_THREADS=2 GATING_JOBS=1 CHECK_THREADS=2 SYNTH_THREADS=2)
 layout_steps=(ci-layout ci-early check-floorplan check-floorplan-bad)
 logic_steps=(equiv check-gating check-gating-bad)
 
