@@ -141,9 +141,9 @@ nearest, 396 and 398 rows, give 66.33% and 65.66%, both further from the
 target than the 1.5003 ratio costs. The die is 32% smaller than
 that of crestone_dpd. The floorplan check holds it to 18,700 um2.
 
-The outline is provisional until the K = 4 RTL freeze, when it is
-derived again from the frozen scan netlist in the same way and then kept
-whatever later netlists measure.
+The RTL of the derivative is frozen at commit e3572cc, whose scan
+netlist these figures measure, so the outline is fixed and kept whatever
+later netlists measure (Crestone-DPD specification, section RTL freeze).
 
 Pins
 ----

@@ -767,6 +767,33 @@ from the netlist, so later netlists keep the outline. The floorplan check
 compares the die with these figures and reports the start utilization on
 it.
 
+The RTL of the derivative crestone_dpd_k4 is frozen at commit e3572cc,
+which adds only its top name to the RTL of the release 3.0 freeze. Its
+scan netlist holds 9,314.1 um2 of standard cells (``make k4-area-report``
+on the floorplan netlist, 55,931 cells after the flop swap), and its
+eight macros take 4 x 280.9 + 4 x 234.1 = 2,060.0 um2, so the core is
+(9,314.1 + 2,060.0) / 0.66 = 17,233 um2 on a 3:2 outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - crestone_dpd_k4
+   * - Core
+     - 160.812 by 107.190 um (17,237 um2), 2,978 sites by 397 rows
+   * - Die, with margins of 3.24 and 2.16 um
+     - 167.292 by 111.510 um (18,655 um2)
+   * - Starting utilization
+     - 65.98%
+   * - Outline ratio
+     - 1.5003
+
+The die is 32% smaller than that of crestone_dpd. The rows on either side
+(396 and 398) give 66.33% and 65.66%, further from the target. The flow
+takes this core from its settings, and the floorplan check holds the die
+to 18,700 um2 and reports the start utilization on it. The physical plan
+of the derivative is in the note K = 4 derivative: physical plan.
+
 The record of release 1.0 follows. The RTL was frozen at commit 4721d3e.
 Its scan netlist (after the flop
 swap of the floorplan stage) holds 14,120 um2 of standard cells, so the
