@@ -560,3 +560,126 @@ the plan now writes every gate in the RTL.
        table with the 1.x sides and order; the grid is derived again; the
        integration notes state the change.
      - Floorplan check and its bad case; sign-off ir
+
+Release 4.0 review: crestone_dpd_k4
+-----------------------------------
+
+The physical plan of the derivative (K = 4 derivative: physical plan, as
+first written) was reviewed by a reviewer given only the requirements, the
+specification and the plan, before the first full layout. Two findings
+corrected the plan's text (D2, D9); the others are answered by checks and
+by runs R34 and R35. D1 rested on a wrong premise: the channel rows are
+kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - If the 14 um row rule cut the rows of the 15 um channels, 1,519 um2
+       of rows would go, the cells would sit at 72%, and the lane logic and
+       macro clock buffers could not stand beside the pin faces.
+     - high
+     - None needed. The rows are cut only by the 2 um halos; each channel
+       keeps rows of 10.9 to 13.0 um with a tap cell at each end, as in
+       crestone_dpd.
+     - Floorplan DEF of R34 (rows and taps in every channel); sign-off
+       placement check (R35); start utilization 65.98% over the core
+   * - D2
+     - The plan gave the insertion limits as 380, 450 and 380 ps at SS, TT
+       and FF, where they are 380 ps for clk_dsp and clk_orx and 450 ps for
+       clk_slv at every corner.
+     - medium
+     - The plan was corrected. The own clock check already held each
+       domain to its limit at every corner.
+     - Own clock check (R34, R35)
+   * - D3
+     - The south pins interleave scan_out with the clock, reset and scan
+       controls, and two scan inputs sit at the far west corner.
+     - low
+     - None. That is the order of releases 1.x to 3.0, which the
+       derivative keeps pin for pin; the table is generated from the
+       release 1.x table by the same script that reproduces the 3.0 table
+       exactly.
+     - Floorplan check (every pin against the part's table); sign-off
+       routing and drc (R35)
+   * - D4
+     - ORx pins on M5 share the layer of the vertical straps, so a pin may
+       land within spacing of a strap.
+     - medium
+     - As in crestone_dpd, pins are on the M5 tracks and the router reaches
+       them.
+     - Sign-off routing and drc (R35)
+   * - D5
+     - Nothing judges the derivative as a whole, and CI might not fit two
+       parts in 30 minutes.
+     - high
+     - make k4-signoff runs the whole sign-off and the own checks on the
+       derivative; CI runs both parts side by side at pinned threads.
+     - R35; CI run R37 with its step times
+   * - D6
+     - The floorplan script, now written for any macro count, could move
+       the macros of crestone_dpd.
+     - high
+     - Every stage of crestone_dpd was rebuilt on the release 3.0 netlist
+       with the new scripts and compared.
+     - DEFs of floorplan to final and the clock tree database identical
+       to R30 (R34); crestone_dpd in CI, whose layout figures are held to
+       the recorded ones
+   * - D7
+     - Strap pitches that are not whole numbers of tracks block partial
+       tracks and give router faults at strap edges.
+     - low
+     - None. The pitch is derived as for crestone_dpd, a whole number of
+       pitches near 5.4 um with equal end gaps.
+     - Sign-off grid, routing and drc (R35)
+   * - D8
+     - Skew over every sink is not budgeted, and a second gate level in
+       clk_slv could push it over 60 ps.
+     - high
+     - Found in R34: the tree builder hung four solver load gates one level
+       above their siblings, and clk_slv skew read 92.0 ps at SS. The
+       clock tree stage now moves such a gate onto a buffer of its
+       siblings' level (36.5 ps); nothing moves in crestone_dpd.
+     - Own clock check, skew over every sink and the spare flops (R34,
+       R35)
+   * - D9
+     - The data-flow text did not match the macro table (which RAMs face
+       the Gram lanes).
+     - low
+     - The plan was corrected.
+     - None needed
+   * - D10
+     - Islands counted by share on a 10 by 8 grid could leave a register
+       beyond the 12 um reach.
+     - medium
+     - The grid is a deliberate choice for the share of crestone_dpd
+       (70 islands); the floorplan check measures the reach.
+     - Floorplan check: 70 islands, every register within 11.7 um (R34)
+   * - D11
+     - The K = 4 limits hold no scan port budgets and no die size.
+     - medium
+     - The scan port budgets are in the sign-off configuration of the part,
+       as for crestone_dpd; the die joins the locked limits at the freeze,
+       and until then the floorplan check holds it to 18,700 um2. Hold
+       share, SLVT, insertion, skew and utilization are held by the own
+       checks and the synthesis script.
+     - Sign-off slack in shift mode; own checks (R35)
+   * - D12
+     - Hold buffers and SLVT were not projected for K = 4, and the
+       K-independent solver and crossings weigh more in a smaller total.
+     - medium
+     - Measured instead of projected.
+     - Hold buffers 2.33% of cell area, SLVT 15.8% (R34); R35
+   * - D13
+     - The clk_orx chain holds 885 flops against 705, about 23% more shift
+       cycles.
+     - low
+     - None. The clk_orx flops keep a chain of their own, as in
+       crestone_dpd, to avoid a second lockup between asynchronous trees.
+     - Own scan shift check through every chain (R35)
