@@ -30,8 +30,8 @@ scaled down:
   coefficients south to the apply array.
 
 Every macro therefore stands along the north edge, which leaves the south
-two thirds of the core free for the TX path, and the history and target
-RAMs face the Gram lanes across the ORx pins.
+two thirds of the core free for the TX path, and the capture RAMs and
+the Gram lanes stand on either side of the ORx pins.
 
 Macros
 ------
@@ -80,8 +80,8 @@ Macros
   flush with the north core edge. The register file pins are all on one
   face, so the first RAM of a pair stays R0 (pins west) and the second is
   mirrored (pins east), and each pair's west face looks into a 15 um
-  channel of logic. The history and target RAMs are the eastern pair,
-  nearest u_gram.
+  channel of logic. The delay RAM and history RAM 0 are the western
+  pair, history RAM 1 and the target RAM the eastern pair, nearest u_gram.
 - The four 64x64 RAMs stand in one row in the north-east corner, flush with
   the north and east core edges. Lane 1 (RAMs 2 and 3) is at the east edge
   and lane 0 (RAMs 0 and 1) west of it. The two RAMs of a lane face each
