@@ -1235,13 +1235,16 @@ interface specification, separately from the RTL. Every run prints the
 measured TX latency, and the sustained workload prints the throughput over
 a window with tx_in_valid held high.
 
-Every clock gate is in one class of tests/gating/gates.txt, and ``make
+Every clock gate is in one class of the part's gate list
+(tests/gating/gates.txt for crestone_dpd, 114 gates, and
+tests/gating/gates_k4.txt for crestone_dpd_k4, 90 gates), and ``make
 check-gating`` covers each class on the 8 learning runs of the bench:
 
 - open (the gates of release 2.0 whose registers keep their own enables):
   forced open, the port traces must equal those of the run as built;
 - load (the gates of release 3.0): the port traces of today's RTL must
-  equal those of the release 2.0 RTL (commit 5fb366b), cycle by cycle;
+  equal those of the release 2.0 RTL (commit 5fb366b) at the same K, cycle
+  by cycle;
 - inferred (gates that the synthesis would add; none today): the
   synthesized netlist, simulated with the kit's cell models on three runs,
   must give the port traces of the RTL.
