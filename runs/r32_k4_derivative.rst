@@ -95,3 +95,160 @@ On the way the script synthesized K = 8 again with its stages and gave a
 netlist identical to that of R30, which the proof requires. So the
 derivative's top name and the script's new settings leave crestone_dpd
 as released.
+
+R34: first layout of crestone_dpd_k4
+------------------------------------
+
+``make k4-final`` at 8 threads in a build folder of its own, on the RTL of
+e3572cc with the scripts of 26259a0 onwards, then ``signoff run
+signoff/crestone_dpd_k4.toml --only slack,electrical,clocks,routing`` and
+the own checks. Flow slack at SS, func mode, worst per clock, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - clk_dsp
+     - clk_slv
+     - clk_orx
+     - Cells
+     - Hold buffers
+     - Utilization
+   * - Placement
+     - -11.4
+     - 67.7
+     - 830.3
+     - 60,203
+     - 0
+     - 68.7%
+   * - Clock tree
+     - 12.5
+     - 36.2
+     - 731.4
+     - 63,038
+     - 2,024
+     - 70.1%
+   * - Global route, repaired
+     - 15.0
+     - 59.1
+     - 723.4
+     - 64,829
+     - 3,516
+     - 70.9%
+   * - Final
+     - 21.8
+     - 52.2
+     - 714.2
+     - 65,193
+     - 3,886
+     - 71.1%
+
+Placed slack (-11.4 ps, on u_apply/si_lane_q to si_group_q) was inside
+5% of the period, so no long path needed a fix and the RTL stayed as it
+was. The four sign-off checks passed: setup 27.0 / 60.4 / 67.6 ps and hold
+23.3 / 15.8 / 9.6 ps at SS / TT / FF, routing clean on M2 to M7.
+
+The own clock check failed on the first tree: clk_slv skew 92.3 ps at SS
+and 63.7 ps at TT over every sink, and 34 clk_slv spare flops outside
+their window at SS. The tree builder takes a gate inside another gate's
+tree for a plain sink, and it hung the load gates of
+u_solver/u_coef_row[0], [1], [3] and u_solver/u_result_cg one level above
+their sibling gates, so their registers arrived up to 70 ps ahead of the
+clk_slv mean. The clock tree stage now moves such a gate onto the nearest
+buffer of its siblings' level (718afdf). Skew then read 36.5 ps, and
+every spare flop was usable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At SS, own clock check
+     - Before 718afdf
+     - After
+   * - clk_dsp insertion / skew (ps)
+     - 296.3 / 51.8
+     - 296.3 / 53.8
+   * - clk_slv insertion / skew (ps)
+     - 426.6 / 92.3
+     - 428.6 / 36.5
+   * - clk_orx insertion / skew (ps)
+     - 226.1 / 7.7
+     - 227.7 / 7.3
+   * - Spare flops usable
+     - 106 of 140
+     - 140 of 140
+
+The other own checks passed on the first layout: hold buffers 2.38% of
+cell area, SLVT 18.7%, 16 chains shifted (15 of 705 flops and one of
+885), reset, crossings (98 hold registers and a lockup latch feed the 83
+clk_slv endpoints reached from clk_dsp), floorplan (die 18,654.7 um2, 70
+islands, every register within 11.7 um of one) and gating (90 gates: 28
+open, 62 load; 231,891 cycles equal). Two flow fixes came from this run:
+an input port that placement left on logic gets its buffer back
+(0e4f5ad, which failed the electrical check at first), and the router is
+run again on the nets at fault when it leaves faults at the pin faces of
+the mirrored RAMs (4eb106e).
+
+crestone_dpd was rebuilt from floorplan to final with the new scripts on
+the released netlist: every stage's DEF, the final netlist and the clock
+tree database are identical to those of R30, and the GDS differs only in
+its date records.
+
+Not run in R34: IR drop, DRC, LVS, antenna, power and the other sign-off
+checks, and the equivalence proof of the derivative.
+
+R36: function figures of crestone_dpd renewed
+---------------------------------------------
+
+Five mutants survived in R30. Each got a test in the gate bench
+(tests/gating/crestone_dpd_gate_tb.sv), which both parts run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - R30
+     - Test that catches it
+   * - Clock mux input on the scan leg of u_orx_mux
+     - survived
+     - scan_orx: in scan mode, ORx words held only around the scan_clk edge
+       must fill the FIFO with no restart
+   * - Hold bank gate's reset term stuck at 1 (u_hold_config)
+     - survived
+     - hold_phase: LIN_MIN written in every slot, open in odd slots and
+       shut in even ones; the result must be accepted
+   * - Gram selection gate's idle term inverted (u_gram.u_sel_cg)
+     - survived
+     - scan_takeover: a capture handed over while the engine still works
+       on the previous one (entered through scan mode with the clocks
+       stopped); the staged result must carry the engine's selection
+   * - '~rst_slv_sync_n' stuck at 1 in gram_clk_enable
+     - survived
+     - None: changes no output (argument in the sign-off configuration)
+   * - 'exp_a == 8'hFF' stuck at 0 in the FMA
+     - survived
+     - None: changes no output (argument in the sign-off configuration)
+
+At K = 4 one more mutant survived (rtl/dpd_gram.sv, 'row == 7'd127'
+stuck at 1: the engine writes its bank on every row and holds the
+solver's writes for a whole pass). learn_basic catches it at K = 8, where
+solves are long. The gate bench's solve_overlap times a solve alone and
+one beside the next capture's Gram pass; they may differ only by the
+arbiter's one-cycle holds. Without the mutant both solves take 1,882
+cycles at K = 4 and 7,854 at K = 8; with it 3,656 and 10,652.
+
+``signoff run signoff/crestone_dpd.toml --only
+lock,design,bench,mutants,coverage,gatesim --record`` at cfb744c
+(14 min 11 s at 4 jobs): all six passed. Mutants 29 of 30 and 19 of 20
+(R30: 27 of 30 and 18 of 20); by the design's own bench alone, which is
+what binds at a release, 27 of 30 and 18 of 20 as before. Coverage 99.5%
+of lines and 98.3% of branches (99.4% and 98.1% by the own bench). The
+recorded bench figures (latency 16, 1 sample a cycle) did not move. At
+K = 4 the same check gave 29 of 30 and 19 of 20 with the same two
+survivors, and the same coverage.
+
+Weak points: the three new catches at K = 8 and the one at K = 4 come
+from the gate bench, which does not count at a release. scan_takeover's
+expectation (the engine's selection) is the design's behaviour, since the
+specification does not say what a result carries when its history is
+overwritten. The solver's held-write branch (dpd_solver.sv, sol_wready
+low) is still never reached.
