@@ -31,5 +31,5 @@ R30,2026-12-25,df79663,signoff --record (make signoff from a clean checkout),8,8
 R31,2026-12-25,0330e3f,signoff --release (R30 build),8,81874,14698,65.90,23.4,,,0,8.7,0,0,"SIGNOFF PASS with the release bars, 29 passed, record compared"
 R32,2026-12-25,e3572cc,synthesis trial (K=4),4,55939,10497,,,,,,,,,"8 macros, 13.9% SLVT; estimate 57,000 cells; -208 ps with ideal clocks"
 R33,2026-12-25,e3572cc,equivalence (K=8 RTL against the R30 final netlist),8,,,,,,,,,,,"proved in 1 min 39 s; K=8 synthesis again identical to R30"
-R34,2026-12-25,718afdf,flow (first K=4 layout) and signoff --only slack electrical clocks routing,4,65193,9972,65.98,27.0,60.4,,0,9.6,0,0,"die 18,655 um2; clk_slv skew 92.3 ps at SS before nested gates were levelled, 36.5 after; hold buffers 2.33%; crestone_dpd stage DEFs identical to R30"
+R34,2026-12-25,718afdf,flow (first K=4 layout) and signoff --only slack electrical clocks routing,4,65193,9972,65.98,21.8,52.2,714.2,0,9.6,0,0,"die 18,655 um2; clk_slv skew 92.3 ps at SS before nested gates were levelled, 36.5 after; hold buffers 2.33%; crestone_dpd stage DEFs identical to R30"
 R36,2026-12-25,cfb744c,signoff --only function --record (K=8),8,,,,,,,,,,,"mutants 29/30 and 19/20 with the gate bench (27/30 and 18/20 by the own bench); coverage 99.5/98.3%; gatesim pass"
