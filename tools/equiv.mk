@@ -19,6 +19,7 @@ equiv-proof: $(BUILD_DIR)/final/$(DESIGN).odb tools/equiv.sh tools/equiv_job.tmp
 	  EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	  EQUIV_LIBS="$(LIBS_SS)" EQUIV_MACRO_LIBS="$(MACRO_LIBS)" \
 	  EQUIV_MACROS="$(MACRO_NAMES)" EQUIV_RTL="$(EQUIV_RTL)" EQUIV="$(EQUIV)" \
+	  EQUIV_DEFINES="$(DESIGN_DEFINES)" \
 	  SYNTH_RTL="$(SYNTH_RTL)" bash tools/equiv.sh
 
 # BAD CASE

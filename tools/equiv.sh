@@ -11,6 +11,7 @@ read -r -a cell_libs <<< "${EQUIV_LIBS:?standard cell libraries needed}"
 read -r -a macro_libs <<< "${EQUIV_MACRO_LIBS:-}"
 read -r -a macros <<< "${EQUIV_MACROS:-}"
 read -r -a sources <<< "${EQUIV_RTL:?RTL files needed}"
+read -r -a defines <<< "${EQUIV_DEFINES:-}"
 read -r -a checker <<< "${EQUIV:-eqcheck --config}"
 
 # WORK FOLDER
@@ -24,6 +25,9 @@ mkdir -p "$work/in" "$work/synth"
 # The RTL ties scan_out low and the chains are stitched after placement, so
 # the port is left out of both designs.
 ref_options=(--top "$top" --remove-port scan_out --threads "$threads")
+for define in "${defines[@]}"; do
+  ref_options+=(-D "$define")
+done
 for file in "${cell_libs[@]}"; do
   ref_options+=(--lib "$file")
 done
