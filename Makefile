@@ -5,10 +5,12 @@
 DESIGN := crestone_dpd
 ifeq ($(DESIGN),crestone_dpd)
 PIN_TABLE := flow/pins_release_3x.csv
+PICTURE := doc/layout.png
 else ifeq ($(DESIGN),crestone_dpd_k4)
 DESIGN_DEFINES := CRESTONE_DPD_K4
 DESIGN_JSON := design_k4.json
 PIN_TABLE := flow/pins_k4.csv
+PICTURE := doc/layout_k4.png
 BUILD_DIR ?= build/k4
 # CI and sign-off lay it out at the same thread count
 THREADS ?= 4
@@ -143,9 +145,9 @@ $(B)/final/$(DESIGN).gds: $(B)/final/gds_inputs.sha
 	  2>&1 | tee $(B)/final/gds.log
 
 # PICTURE
-picture: doc/layout.png
+picture: $(PICTURE)
 
-doc/layout.png: $(B)/$(PICTURE_STAGE)/$(DESIGN).odb flow/picture.tcl flow/picture_scale.py flow/lefs.tcl flow/settings.tcl
+$(PICTURE): $(B)/$(PICTURE_STAGE)/$(DESIGN).odb flow/picture.tcl flow/picture_scale.py flow/lefs.tcl flow/settings.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/$(PICTURE_STAGE)/$(DESIGN).def PICTURE_PNG=$(B)/$(PICTURE_STAGE)/layout_full.png \
 	  PICTURE_BOXES=$(B)/$(PICTURE_STAGE)/spare_islands.txt $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(B)/$(PICTURE_STAGE)/picture.log
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture_scale.py \
