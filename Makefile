@@ -289,7 +289,7 @@ signoff: signoff-layout
 
 signoff-layout: $(B)/final/$(DESIGN).gds
 	@rm -f $(B)/signoff_failed
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(B)/signoff_failed
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B)/signoff/$(DESIGN) || touch $(B)/signoff_failed
 	$(MAKE) checks
 	@if [ -e $(B)/signoff_failed ]; then echo "$(SIGNOFF_CONFIG): the sign-off run failed"; exit 1; fi
 
