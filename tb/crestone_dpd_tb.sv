@@ -42,11 +42,40 @@ module crestone_dpd_tb;
   localparam int BG_EMPTY = 0;
   localparam int BG_PERIODIC = 1;
   localparam int BG_RANDOM = 2;
+  localparam int BG_SMALL = 3;                       // a sample of up to 2,000 per part in every slot
 
   // ORx generator
   localparam int ORX_OFF = 0;
   localparam int ORX_ON = 1;
   localparam int ORX_BURST = 2;
+  localparam int ORX_RANDOM = 3;                     // a valid word of small random samples, not the PA model
+
+  // LEARNING ON UNCORRELATED STREAMS
+  localparam logic [13:0] REG_FLOOR_TARGET = 14'h0023;
+  localparam logic [13:0] REG_FLOOR_ORX = 14'h0024;
+  localparam int DECISION_LIMIT = 40000;
+
+  // Only linear candidates (taps 0 to K/2 - 1, plain and conjugate), so that random TX and ORx streams give a
+  // well-conditioned Gram matrix and small coefficients
+  function automatic logic [LANES-1:0][4:0] linear_sel();
+    logic [LANES-1:0][4:0] sel;
+    for (int k = 0; k < LANES; k++) begin
+      sel[k] = 5'(6 * (k % (LANES / 2)) + k / (LANES / 2));
+    end
+    return sel;
+  endfunction
+
+  localparam logic [LANES-1:0][4:0] LINEAR_SEL = linear_sel();
+
+  // LIN_MIN in the hold phase. LIN_OPEN with LIN_MAX at 8191 accepts the whole range, and LIN_SHUT rejects
+  // every tap-0 coefficient below 8191.
+  localparam logic [15:0] LIN_OPEN = 16'h2000;
+  localparam logic [15:0] LIN_SHUT = 16'h1FFF;
+
+  // The clk_slv hold registers load in the cycle that ends with a falling clk_slv edge. In the present design a
+  // write in an odd slot takes effect at a rising clk_slv edge and is loaded in the next cycle, and one in an
+  // even slot takes effect at the load itself and is overwritten before the next one.
+  localparam int OPEN_PARITY = 1;
 
   typedef struct {
     bit          valid;
@@ -86,6 +115,8 @@ module crestone_dpd_tb;
   logic clk_dsp = 1'b0;
   logic clk_orx = 1'b0;
   logic scan_own = 1'b0;
+  bit   dsp_clock_on = 1'b1;                         // low stops clk_dsp at its next low phase
+  bit   orx_clock_on = 1'b1;
   logic scan_follow = 1'b0;
   wire  scan_clk = scan_follow ? clk_dsp : scan_own;
 
@@ -145,6 +176,8 @@ module crestone_dpd_tb;
   int  period_index = 0;
   int  orx_mode = ORX_OFF;
   bit  scan_orx = 1'b0;
+  bit  scan_orx_edge = 1'b0;         // scan mode words held only around the rising scan_clk edge
+  bit  lin_toggle = 1'b0;            // LIN_MIN written in every slot of the hold phase
   int  scan_orx_phase = 0;
   logic [3:0][31:0] taps = '0;
 
@@ -240,13 +273,17 @@ module crestone_dpd_tb;
     fork
       forever begin
         #(half_dsp_ns);
-        clk_dsp = ~clk_dsp;
+        if (dsp_clock_on || clk_dsp) begin
+          clk_dsp = ~clk_dsp;
+        end
       end
       begin
         #(real'(orx_phase_ps) / 1000.0);
         forever begin
           #(half_orx_ns);
-          clk_orx = ~clk_orx;
+          if (orx_clock_on || clk_orx) begin
+            clk_orx = ~clk_orx;
+          end
         end
       end
       forever begin
@@ -539,8 +576,12 @@ module crestone_dpd_tb;
       taps = '0;
       return;
     end
-    if (slot_q.size() != 0) begin
+    if (lin_toggle && slot_parity(n) == OPEN_PARITY) begin
+      s = make_slot(1'b1, 1'b1, cmd_write(REG_LIN_MIN, LIN_OPEN));
+    end else if (slot_q.size() != 0) begin
       s = slot_q.pop_front();
+    end else if (lin_toggle) begin
+      s = make_slot(1'b1, 1'b1, cmd_write(REG_LIN_MIN, LIN_SHUT));
     end else begin
       s.valid = 1'b0;
       s.flag = 1'b0;
@@ -560,6 +601,10 @@ module crestone_dpd_tb;
         BG_RANDOM: begin
           s.valid = ($urandom_range(7) != 0);
           s.data = $urandom;
+        end
+        BG_SMALL: begin
+          s.valid = 1'b1;
+          s.data = random_sample();
         end
         default: ;
       endcase
@@ -615,6 +660,10 @@ module crestone_dpd_tb;
   end
 
   // ORX GENERATOR
+  function automatic logic [31:0] random_sample();
+    return sample_word(longint'($urandom_range(4000)) - 2000, longint'($urandom_range(4000)) - 2000);
+  endfunction
+
   function automatic void orx_drive();
     logic [95:0] word;
     bit have;
@@ -628,6 +677,9 @@ module crestone_dpd_tb;
     if ((orx_mode == ORX_ON && have) || orx_mode == ORX_BURST) begin
       orx_valid = 1'b1;
       orx_data = word;
+    end else if (orx_mode == ORX_RANDOM) begin
+      orx_valid = 1'b1;
+      orx_data = {random_sample(), random_sample(), random_sample()};
     end else begin
       orx_valid = 1'b0;
       orx_data = {$urandom, $urandom, $urandom};
@@ -642,7 +694,7 @@ module crestone_dpd_tb;
 
   // In scan mode every root runs on scan_clk, so a word goes in one scan_clk cycle of three.
   always @(negedge clk_dsp) begin
-    if (scan_orx) begin
+    if (scan_orx && !scan_orx_edge) begin
       if (scan_orx_phase == 0) begin
         orx_drive();
       end else begin
@@ -650,6 +702,25 @@ module crestone_dpd_tb;
         orx_data = {$urandom, $urandom, $urandom};
       end
       scan_orx_phase = (scan_orx_phase + 1) % 3;
+    end
+  end
+
+  // The same words held only from a quarter period before the rising scan_clk edge to a quarter period after
+  // it, so that a root on the falling edge would take none.
+  initial begin
+    forever begin
+      @(negedge clk_dsp);
+      if (scan_orx && scan_orx_edge) begin
+        #(half_dsp_ns / 2.0);
+        if (scan_orx_phase == 0) begin
+          orx_drive();
+        end
+        @(posedge clk_dsp);
+        #(half_dsp_ns / 2.0);
+        orx_valid = 1'b0;
+        orx_data = {$urandom, $urandom, $urandom};
+        scan_orx_phase = (scan_orx_phase + 1) % 3;
+      end
     end
   end
 
@@ -1200,6 +1271,7 @@ module crestone_dpd_tb;
     rst_orx_n = 1'b1;
     wait_cycles(8);
     scan_capture();
+    scan_orx_window();
     // Leave scan mode 100 ps after the clk_dsp edge. At the edge itself the RTL assertion on the clk_slv load
     // phase can see the new scan_mode with the scan clock still on the clk_slv root, and fails by that race.
     #(0.1);
@@ -1211,6 +1283,8 @@ module crestone_dpd_tb;
     if ($isunknown(scan_out)) begin
       fail("scan_out", $sformatf("scan_out %04h is unknown", scan_out));
     end
+
+    scan_takeover();
   endtask
 
   // A capture and its Gram pass in scan mode, where clk_slv is scan_clk too
@@ -1245,6 +1319,164 @@ module crestone_dpd_tb;
     orx_mode = ORX_OFF;
     settle();
     scan_orx = 1'b0;
+  endtask
+
+  // In scan mode the FIFO writer runs on the rising scan_clk edge. It must take words that are held only around
+  // that edge, fill and run without a restart.
+  task automatic scan_orx_window();
+    logic [15:0] value;
+    int taken;
+    scan_orx_phase = 0;
+    scan_orx_edge = 1'b1;
+    scan_orx = 1'b1;
+    orx_mode = ORX_ON;
+    poll_state(16'h0001 << FIFO_RUN, 16'h0001 << FIFO_RUN, 600, 8, taken, value);
+    if (taken < 0) begin
+      fail("scan mode words at the rising edge", $sformatf("the FIFO did not run (STATE %04h)", value));
+    end
+    clear_status();
+    wait_cycles(300);
+    expect_reg("STATUS after words at the rising scan_clk edge", REG_STATUS, 16'h0000, 16'h0001 << FIFO_RESTART);
+    expect_reg("FIFO_RESTARTS after words at the rising scan_clk edge", REG_FIFO_RESTARTS, 16'h0000);
+    expect_reg("FIFO_RUN after words at the rising scan_clk edge", REG_STATE, 16'h0001 << FIFO_RUN, 16'h0001 << FIFO_RUN);
+    orx_mode = ORX_OFF;
+    settle();
+    scan_orx = 1'b0;
+    scan_orx_edge = 1'b0;
+  endtask
+
+  // Learning registers of the phases on uncorrelated streams: both floors at 0, the LIN range open, D = 2
+  function automatic void learn_registers();
+    push_write(REG_FLOOR_TARGET, 16'h0000);
+    push_write(REG_FLOOR_ORX, 16'h0000);
+    push_write(REG_LIN_MIN, LIN_OPEN);
+    push_write(REG_LIN_MAX, 16'h1FFF);
+    push_write(REG_TARGET_DELAY, 16'd2);
+  endfunction
+
+  // Host set of the given selection with identity coefficients, committed and checked in the active set
+  task automatic learn_settings(logic [LANES-1:0][4:0] sel);
+    coef_set_t set = identity_set();
+    coef_set_t active;
+    set.sel = sel;
+    write_set(REG_HOST_SEL, set);
+    push_write(REG_COMMAND, CMD_COMMIT | CMD_SYNC);
+    arm_model(set);
+    read_set(REG_ACTIVE_SEL, active);
+    check_set("learning set active", active, set);
+    learn_registers();
+  endtask
+
+  // An accepted result in the solver staging set, with the given selection
+  task automatic expect_staged(string name, logic [LANES-1:0][4:0] sel);
+    logic [15:0] status;
+    coef_set_t staged;
+    read_reg(REG_STATUS, status);
+    read_set(REG_SOLVER_SEL, staged);
+    $display("%s: STATUS %04h, solver set%s", name, status, set_text(staged));
+    if (status[SOLVE_ABORTED] || status[RESULT_REJECTED]) begin
+      fail(name, $sformatf("STATUS %04h: the result was aborted or rejected", status));
+    end else if (!status[RESULT_DROPPED] && !status[RESULT_COMMITTED]) begin
+      fail(name, $sformatf("STATUS %04h: no result was staged", status));
+    end
+    if (staged.sel != sel) begin
+      fail(name, $sformatf("solver staging set%s does not carry the selection of the solved capture", set_text(staged)));
+    end
+  endtask
+
+  // Both clocks stop low before scan_mode rises, since a root mux may pass a short pulse while it switches, and
+  // the resets are released while they are stopped. clk_orx stays stopped. The bypass takes the design out of
+  // reset at once, so the slot already driven for the next edge is made empty.
+  task automatic stopped_scan_entry();
+    dsp_clock_on = 1'b0;
+    orx_clock_on = 1'b0;
+    #(8.0 * half_dsp_ns);
+    scan_follow = 1'b1;
+    scan_mode = 1'b1;
+    rst_dsp_n = 1'b1;
+    rst_orx_n = 1'b1;
+    tx_in_valid = 1'b0;
+    tx_in_flag = 1'b0;
+    boundary_carry |= timer_step();
+    dsp_take_cycle = cycle + 2;
+    #(4.0 * half_dsp_ns);
+    dsp_clock_on = 1'b1;
+    wait_cycles(2);
+  endtask
+
+  // rst_dsp_n falls while the Gram engine is in the first pass of capture A. clk_slv is stopped in reset, and
+  // scan mode then holds every reset inactive, so in the present design the engine goes on from where it
+  // stopped. The capture, which was reset, fills the history again with capture B and hands it over before the
+  // engine has finished. The result must carry the selection latched at the start of A. A and B differ only in
+  // the last lane, whose codes 24 and 25 both select zero, so the rows of both captures are alike and the solve
+  // still passes.
+  task automatic scan_takeover();
+    logic [LANES-1:0][4:0] sel_a = LINEAR_SEL;
+    logic [LANES-1:0][4:0] sel_b;
+    logic [15:0] value;
+    int taken;
+    watchdog_cycles = cycle + 40000;
+    sel_a[LANES-1] = 5'd24;
+    sel_b = sel_a;
+    sel_b[LANES-1] = 5'd25;
+
+    // capture A up to its first pass
+    background = BG_EMPTY;
+    learn_settings(sel_a);
+    background = BG_SMALL;
+    orx_mode = ORX_RANDOM;
+    wait_cycles(400);
+    clear_status();
+    push_write(REG_CTRL, 16'h0001);
+    poll_state(16'h0001 << GRAM_BUSY, 16'h0001 << GRAM_BUSY, 3000, 4, taken, value);
+    if (taken < 0) begin
+      fail("scan takeover", $sformatf("the engine did not start on capture A (STATE %04h)", value));
+      return;
+    end
+
+    // reset, then scan mode with the clocks stopped
+    background = BG_EMPTY;
+    assert_dsp_reset();
+    wait_cycles(24);
+    stopped_scan_entry();
+    scan_orx_phase = 0;
+    scan_orx_edge = 1'b1;
+    scan_orx = 1'b1;
+
+    // Capture B, handed over while the engine still reads A. The engine needs only 128(K+3) clk_dsp cycles in
+    // scan mode, so B takes the shortest way: the host coefficients are back at identity after the reset, only
+    // the selection is written, and the samples keep the output of the identity set that the model expects.
+    for (int k = 0; k < LANES; k++) begin
+      push_write(REG_HOST_SEL + 14'(k), {11'h0, sel_b[k]});
+    end
+    push_write(REG_COMMAND, CMD_COMMIT | CMD_SYNC);
+    learn_registers();
+    background = BG_SMALL;
+    poll_state(16'h0001 << FIFO_RUN, 16'h0001 << FIFO_RUN, 600, 8, taken, value);
+    if (taken < 0) begin
+      fail("scan takeover", $sformatf("the FIFO did not run in scan mode (STATE %04h)", value));
+    end
+    // The solver's event toggles were not reset either, and the rejected scan mode capture left one set. The
+    // clk_dsp side, which was reset, takes it for a new RESULT_REJECTED once it runs, so STATUS is cleared here.
+    clear_status();
+    push_write(REG_CTRL, 16'h0001);
+    poll_state(16'h0001 << CAPTURE_BUSY, 16'h0001 << CAPTURE_BUSY, 1000, 4, taken, value);
+    if (taken < 0) begin
+      fail("scan takeover", $sformatf("capture B did not start (STATE %04h)", value));
+    end
+    push_write(REG_CTRL, 16'h0000);
+    poll_state(16'h0001 << CAPTURE_BUSY, 16'h0000, 1000, 4, taken, value);
+    if (taken < 0 || !value[GRAM_BUSY]) begin
+      fail("scan takeover", $sformatf("STATE %04h: capture B was not handed over while the engine read A", value));
+    end
+    poll_state(16'h0038, 16'h0000, DECISION_LIMIT, 100, taken, value);
+    if (taken < 0) begin
+      fail("scan takeover", $sformatf("capture, engine or solver still busy (STATE %04h)", value));
+    end
+    expect_staged("scan takeover", sel_a);
+    orx_mode = ORX_OFF;
+    background = BG_EMPTY;
+    settle();
   endtask
 
   task automatic test_swap();
@@ -1404,6 +1636,107 @@ module crestone_dpd_tb;
     settle();
 
     gain_settle(offset);
+    solve_overlap();
+  endtask
+
+  // SOLVE BESIDE THE ENGINE
+  // A solver write that meets an engine write to the same RAM is held for one clk_slv cycle. A solve writes
+  // K(K+3)/2 values, so in the present design a Gram pass beside it may lengthen it by at most that many
+  // clk_slv cycles. Two slots each way cover the clk_slv phase of its start and end.
+  localparam int OVERLAP_ALLOWANCE = LANES * (LANES + 3) + 4;
+
+  // STATE is read in every slot from the LEARN_EN write on, and LEARN_EN is cleared as soon as the given
+  // capture has started. Without samples in the stream the result is small, and LIN_MIN at its reset value
+  // rejects it, so no commit adds to the solve. Gives the slots from the first read with SOLVER_BUSY to the
+  // first without, and how many of those reads also show GRAM_BUSY.
+  task automatic time_solve(string name, int captures, output int solve_slots, output int overlap_reads);
+    int ids [$];
+    int started = 0;
+    bit capture_seen = 1'b0;
+    int rise = -1;
+    int fall = -1;
+    int start;
+    int taken;
+    logic [15:0] value;
+    overlap_reads = 0;
+    clear_status();
+    push_write(REG_CTRL, 16'h0001);
+    start = cycle;
+    while (fall < 0 && cycle - start < DECISION_LIMIT) begin
+      @(posedge clk_dsp);
+      ids.push_back(push_read(REG_STATE, 1'b0, 16'h0, 16'h0, ""));
+      while (ids.size() != 0 && answer_value.exists(ids[0])) begin
+        int id = ids.pop_front();
+        value = answer_value[id];
+        if (value[CAPTURE_BUSY] && !capture_seen) begin
+          started++;
+          if (started == captures) begin
+            push_write(REG_CTRL, 16'h0000);
+          end
+        end
+        capture_seen = value[CAPTURE_BUSY];
+        if (rise < 0) begin
+          if (value[SOLVER_BUSY]) begin
+            rise = id_slot[id];
+          end
+        end else if (!value[SOLVER_BUSY]) begin
+          fall = id_slot[id];
+        end else if (value[GRAM_BUSY]) begin
+          overlap_reads++;
+        end
+      end
+    end
+    slot_q.delete();
+    settle();
+    solve_slots = fall - rise;
+    if (fall < 0) begin
+      fail(name, $sformatf("no solve started and ended within %0d cycles (STATE %04h)", DECISION_LIMIT, value));
+    end
+    poll_state(16'h0038, 16'h0000, DECISION_LIMIT, 200, taken, value);
+    if (taken < 0) begin
+      fail({name, " end"}, $sformatf("capture, engine or solver still busy (STATE %04h)", value));
+    end
+    read_reg(REG_STATUS, value);
+    $display("%s: SOLVER_BUSY high for %0d slots, GRAM_BUSY in %0d of them, STATUS %04h", name, solve_slots,
+             overlap_reads, value);
+    if (value[SOLVE_ABORTED] || !value[RESULT_REJECTED]) begin
+      fail(name, $sformatf("STATUS %04h, expected RESULT_REJECTED without SOLVE_ABORTED", value));
+    end
+  endtask
+
+  // The second capture of a pair is handed to the engine while the solver works on the first, so the engine
+  // writes its bank in the middle of the solve. That solve may take longer than one alone only by the held
+  // writes.
+  task automatic solve_overlap();
+    int alone_slots;
+    int beside_slots;
+    int overlap_reads;
+    watchdog_cycles = cycle + 60000;
+    orx_mode = ORX_OFF;
+    background = BG_EMPTY;
+    learn_settings(LINEAR_SEL);
+    push_write(REG_GAIN_I, 16'h4000);
+    push_write(REG_GAIN_Q, 16'h0000);
+    push_write(REG_LIN_MIN, 16'd2048);
+    push_write(REG_LIN_MAX, 16'd8191);
+    background = BG_SMALL;
+    orx_mode = ORX_RANDOM;
+    wait_cycles(400);
+    background = BG_EMPTY;
+
+    time_solve("solve alone", 1, alone_slots, overlap_reads);
+    time_solve("solve beside the engine", 2, beside_slots, overlap_reads);
+    if (overlap_reads < 256) begin
+      fail("solve beside the engine", $sformatf("GRAM_BUSY high in only %0d slots of the solve, less than a pass",
+                                                overlap_reads));
+    end
+    if (beside_slots > alone_slots + OVERLAP_ALLOWANCE) begin
+      fail("solve beside the engine", $sformatf("took %0d slots against %0d alone, more than %0d longer", beside_slots,
+                                                alone_slots, OVERLAP_ALLOWANCE));
+    end
+    orx_mode = ORX_OFF;
+    background = BG_RANDOM;
+    settle();
   endtask
 
   // C5: GAIN is written while the engine owns the history, so the next capture starts with every ORx tap
@@ -2313,6 +2646,40 @@ module crestone_dpd_tb;
     wait_taken();
     wait_cycles(200);
     handover_pair("reset of 25 cycles", host);
+    settle();
+
+    hold_phase();
+  endtask
+
+  // The solver takes LIN_MIN through a clk_slv hold register. For a whole learning run LIN_MIN is written in
+  // every slot, open in the slots whose value the hold registers load (OPEN_PARITY) and shut in the others,
+  // where the reads also go. The solver must see only the open value and accept the result. A hold register
+  // that loaded in every clk_dsp cycle would pass the shut value on at the next rising clk_slv edge. With a
+  // command in every slot the target and the coefficients are zero.
+  task automatic hold_phase();
+    logic [15:0] value;
+    int taken;
+    watchdog_cycles = cycle + 60000;
+    background = BG_EMPTY;
+    learn_settings(LINEAR_SEL);
+    clear_status();
+    orx_mode = ORX_RANDOM;
+    wait_cycles(400);
+
+    lin_toggle = 1'b1;
+    push_write(REG_CTRL, 16'h0001);
+    poll_state(16'h0001 << CAPTURE_BUSY, 16'h0001 << CAPTURE_BUSY, 2000, 8, taken, value);
+    if (taken < 0) begin
+      fail("hold phase", $sformatf("no capture started (STATE %04h)", value));
+    end
+    push_write(REG_CTRL, 16'h0000);
+    poll_state(16'h0038, 16'h0000, DECISION_LIMIT, 200, taken, value);
+    lin_toggle = 1'b0;
+    if (taken < 0) begin
+      fail("hold phase", $sformatf("capture, engine or solver still busy (STATE %04h)", value));
+    end
+    expect_staged("hold phase", LINEAR_SEL);
+    orx_mode = ORX_OFF;
     settle();
   endtask
 
