@@ -671,13 +671,21 @@ rejected or aborted result keeps the old sets and leaves the solver staging
 set unchanged. An accepted one is written to the solver staging set with the
 latched selection and raises the commit request.
 
+LIN_MIN, LIN_MAX and DIAG_LOAD reach the solver through hold registers that
+load once per clk_slv cycle, in the clk_dsp cycle that ends with a falling
+clk_slv edge. With slots counted from slot 0 after the last reset, a value
+written in an odd slot is the one loaded; one written in an even slot is
+loaded only if it is still there in the next slot.
+
 Engine and solver writes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The engine writes a bank only while it owns it, and the solver works only in
 the other. Both write the Gram RAMs through one arbiter: in a cycle where
 both write one RAM, the engine's write goes first and the solver's is held
-for one cycle, so no write is lost.
+for one cycle, so no write is lost. A solve writes K(K+3)/2 values, so a
+Gram pass beside it lengthens it by at most K(K+3)/2 clk_slv cycles, and a
+solve alone takes the same time for the same verdict.
 
 Resets
 ------
@@ -712,4 +720,9 @@ Resets
 - rst_dsp_n alone: the reader clears its pointer and the writer, seeing the
   reader stop, clears its own and accepts nothing until the reader runs
   again.
-- In scan mode (scan_mode = 1) both resets are held inactive.
+- In scan mode (scan_mode = 1) both resets are held inactive, and every
+  clock root takes the rising edge of scan_clk. If scan mode is entered
+  with the clocks stopped while rst_dsp_n is low, the clk_slv domain
+  (Gram engine, solver and their event toggles) is not cleared: it goes on
+  from where it stopped, and the clk_dsp side may report its last decision
+  once more.
