@@ -252,3 +252,90 @@ expectation (the engine's selection) is the design's behaviour, since the
 specification does not say what a result carries when its history is
 overwritten. The solver's held-write branch (dpd_solver.sv, sol_wready
 low) is still never reached.
+
+R35: first whole sign-off of crestone_dpd_k4
+--------------------------------------------
+
+``make k4-signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+af68f7f (RTL frozen at e3572cc, outline of the freeze), which built the
+derivative from synthesis to GDS at 4 threads in build/k4 and ran the
+whole sign-off (33 min in all). The sign-off run passed; the own checks
+that follow it stopped because the run had written its folder under
+build/ and not build/k4, so the clock and hold checks found no
+parasitics. The Makefile now names the run's folder (05cea93), the
+folder was moved there, and ``make k4-checks`` then passed
+every own check on the same layout (2 min). Lines of the sign-off run:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 565 s
+   PASS  clocks       13 of 13 items passed, 1236 s
+   PASS  drc          3 of 3 items passed, 1474 s
+   PASS  lvs          7 of 7 items passed, 200 s
+   PASS  ir           2 of 2 items passed, 1362 s
+   PASS  gatesim      24 of 24 items passed, 1474 s
+   PASS  mutants      2 of 2 items passed, 1659 s
+   PASS  equiv        6 of 6 items passed, 153 s
+   SIGNOFF PASS crestone_dpd_k4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - crestone_dpd_k4 (R35)
+     - crestone_dpd (R30)
+   * - Die
+     - 167.292 x 111.510 um (18,655 um2)
+     - 203.310 x 135.540 um (27,557 um2)
+   * - Synthesized cells, placed cells
+     - 55,931, 65,185
+     - 81,874, 95,303
+   * - Setup, func, SS / TT / FF (ps)
+     - +27.0 / +60.4 / +67.6
+     - +23.4 at SS
+   * - Hold, func and shift, SS / TT / FF (ps)
+     - +23.3 / +15.8 / +9.6
+     - +23.1 / +15.9 / +8.7
+   * - Insertion at SS, clk_dsp / clk_slv / clk_orx (ps)
+     - 296.3 / 428.6 / 227.7
+     - 316.7 / 413.2 / 197.9
+   * - Skew at SS over every sink (ps)
+     - 53.8 / 36.5 / 7.3
+     - 50.8 / 45.9 / 5.1
+   * - Spare flops usable
+     - 140 of 140
+     - 206 of 206
+   * - Hold buffers, share of cell area
+     - 2.33%
+     - 2.82%
+   * - SLVT share of cells
+     - 16.05%
+     - 18.05%
+   * - Start utilization
+     - 65.98%
+     - 65.90%
+   * - Workload power at TT (estimate)
+     - 54.2 mW, 29.0 of it in the macros
+     - 87.8 mW
+   * - Static IR drop (estimate)
+     - 0.515% (3.60 mV)
+     - 0.565%
+   * - TX latency, spread; throughput
+     - 16, 0; 1.0
+     - 16, 0; 1.0
+   * - Mutants, with the gate bench
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20 (R36)
+   * - Coverage, lines and branches
+     - 99.5%, 98.3%
+     - 99.5%, 98.3%
+
+The own checks on R35: clocks (insertion and skew per domain within
+380 / 450 / 380 ps and 60 ps at SS, TT and FF over every sink; 90 gate
+enables timed), hold (no failing endpoint in either mode at any corner),
+cells, scan (16 chains, 11,460 stages, one lockup latch), reset,
+crossings, floorplan (every pin at its table place, 70 islands, every
+register within 11.7 um of one) and gating (90 gates: 28 open, 62 load,
+231,891 cycles equal). The picture doc/layout_k4.png is of this layout.
+The bench of R35 is that of af68f7f; the phases added to it in eaad0db
+were judged afterwards (R37).
