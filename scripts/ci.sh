@@ -10,8 +10,13 @@ cd "$(dirname "$0")/.."
 log_dir=${CI_LOG_DIR:-build/ci}
 k8_options=(THREADS=8 SIGNOFF_JOBS=2 EQUIV_THREADS=3 GATING_JOBS=2 CHECK_THREADS=2 SYNTH_THREADS=4)
 k4_options=(THREADS=4 SIGNOFF_JOBS=1 EQUIV_THREADS=2 GATING_JOBS=1 CHECK_THREADS=2 SYNTH_THREADS=2)
-layout_steps=(ci-layout ci-early check-floorplan check-floorplan-bad)
-logic_steps=(equiv check-gating check-gating-bad)
+
+# The sign-off timing of the layout is the longest step, so it takes the
+# cores that the flow leaves free, and the early run goes to the other lane.
+k8_layout_jobs=4
+k4_layout_jobs=3
+layout_steps=(ci-layout check-floorplan check-floorplan-bad)
+logic_steps=(equiv check-gating check-gating-bad ci-early)
 
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
@@ -23,12 +28,16 @@ summary=$log_dir/summary.txt
 # its own. Its result line goes to the summary.
 step() {
   local part=$1 name=$2 target=$2 start result
-  local -n options=${part}_options
+  local -n options=${part}_options layout_jobs=${part}_layout_jobs
+  local extra=()
   if [ "$part" = k4 ]; then
     target=k4-$name
   fi
+  if [ "$name" = ci-layout ]; then
+    extra=(SIGNOFF_JOBS=$layout_jobs)
+  fi
   start=$(date +%s)
-  if make --no-print-directory "$target" "${options[@]}" > "$log_dir/${part}_$name.log" 2>&1; then
+  if make --no-print-directory "$target" "${options[@]}" "${extra[@]}" > "$log_dir/${part}_$name.log" 2>&1; then
     result=passed
   else
     result=FAILED
