@@ -719,7 +719,11 @@ the testbench. The testbench follows the define, since a bench may not
 override parameters, and the reference model takes K, so both parts are
 verified from the same sources. The derivative is built in build/k4 by
 its own make targets, and ``make signoff`` keeps building and judging
-crestone_dpd.
+crestone_dpd. CI runs both parts side by side, each at the thread count
+of its sign-off build (8 and 4): the lock, design, bench, mutants and
+coverage checks beside the flow to GDS, then the routing and slack
+checks, the equivalence proof, the early run and the gating and
+floorplan checks of each layout.
 
 An RTL change made for the derivative must not change crestone_dpd: the
 K = 8 elaboration is proved equivalent to the release 3.0 netlist after
