@@ -697,9 +697,15 @@ What changes with K:
    * - GRAM_BUSY high for a capture with a free bank, 2 x 128(K+3) + 18 clk_dsp cycles
      - 2,834
      - 1,810
-   * - Cholesky solve, K by K
-     - 8 by 8
-     - 4 by 4
+   * - Capture, rows of K kernels and a target
+     - 128 rows of 8 kernels
+     - 128 rows of 4 kernels
+   * - Cholesky solve, K by K, values written K(K+3)/2
+     - 8 by 8, 44
+     - 4 by 4, 14
+   * - Solve time, SOLVER_BUSY high, clk_dsp cycles (bench, learn_basic gain case, accepted or rejected alike)
+     - 7,854
+     - 1,882
    * - Macros: fakeregfile_128x64 (delay, K/2 history, target), fakeregfile_64x64 (Gram, K)
      - 6 and 8, 14 in all
      - 4 and 4, 8 in all
