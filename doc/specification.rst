@@ -703,7 +703,7 @@ What changes with K:
    * - Cholesky solve, K by K, values written K(K+3)/2
      - 8 by 8, 44
      - 4 by 4, 14
-   * - Solve time, SOLVER_BUSY high, clk_dsp cycles (bench, learn_basic gain case, accepted or rejected alike)
+   * - Solve time, SOLVER_BUSY high, clk_dsp cycles (bench, learn_basic gain case)
      - 7,854
      - 1,882
    * - Macros: fakeregfile_128x64 (delay, K/2 history, target), fakeregfile_64x64 (Gram, K)
