@@ -1,6 +1,69 @@
 Release note
 ============
 
+Release 4.0, first pass of crestone_dpd_k4
+------------------------------------------
+
+Release 4.0 adds the derivative crestone_dpd_k4, the RTL of release 3.0 at
+K = 4, for radios whose power amplifiers need fewer kernels. It keeps
+every port, pin edge and order, clock, mode, register address and the TX
+latency of 16 cycles, and its cell is named crestone_dpd_k4 in every
+hand-off view. This first pass takes it through its RTL freeze (e3572cc)
+and a whole sign-off: ``make k4-signoff`` on a clean checkout of af68f7f
+gave SIGNOFF PASS (28 passed), and every own check passed on that layout
+(run R35). Its closure and release follow once its outline joins the
+locked limits. crestone_dpd stays release 3.0 as signed off.
+
+What changed
+~~~~~~~~~~~~
+
+- The define CRESTONE_DPD_K4 names the top crestone_dpd_k4 with K = 4.
+  Synthesis takes the top and defines of the part. The K = 8 elaboration
+  of the new RTL is proved equal to the R30 final netlist (R33).
+- The derivative has its own design file (design_k4.json), sign-off
+  configuration (signoff/crestone_dpd_k4.toml), build folder (build/k4),
+  pin table, gate list and layout picture, and ``make k4-TARGET`` runs
+  any target for it.
+- The floorplan follows the macros found: capture RAMs in back-to-back
+  pairs from the west, Gram RAMs in rows of up to two lanes from the east
+  (one row at K = 4). The outline was derived at 66% on 3:2 from the
+  frozen K = 4 scan netlist: 2,978 sites by 397 rows, die 167.292 by
+  111.510 um (18,655 um2). Pins keep the edges, layers and order of 3.0;
+  the grid is derived for the core; 70 spare islands (1,050 cells) keep
+  the K = 8 share of synthesized cells.
+- The clock tree stage levels nested gates that the tree builder hung
+  above their siblings (clk_slv skew 92.3 ps before, 36.5 ps after), an
+  input that placement leaves on logic gets its buffer back, and the
+  router is run again on nets at fault. None of these moves anything in
+  crestone_dpd: every stage's DEF is identical to R30 (R34).
+- The reference model and the case generator take K; the testbench and
+  the gate bench follow the define; the own checks (clocks, hold, cells,
+  scan, reset, crossings, floorplan, gating, equivalence) follow the part.
+- Release 3.0 findings: the five mutants that survived in R30 have better
+  tests, now phases of the top-level testbench (mutants 29 of 30 and 19 of
+  20 by the testbench alone at both K; the two left change no output).
+  The capture-timing figures of the integration notes were measured again
+  on the R30 layout.
+- CI runs both parts side by side at pinned thread counts: 18 steps in
+  19 min 10 s on a fresh clone (R38).
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The derivative's die is held by the floorplan check (18,700 um2) until it
+  joins the locked limits; no power goal is set for it. Its power and IR
+  drop rest, as for crestone_dpd, on the typical-only register-file views
+  and the assumed macro power.
+- clk_slv insertion at SS is 428.6 ps against 450 ps, and clk_dsp skew
+  53.8 ps against 60 ps, in R35: the thinnest margins of the derivative.
+- Three expectations of the new bench phases are the design's behaviour,
+  now written into the interface specification rather than derived from
+  an earlier rule (the solver hold registers' load slot, a solve's bound
+  beside a Gram pass, what scan mode entered during a clock-stopped reset
+  leaves running).
+- No ATPG, as in release 3.0. Hand-off views, integration figures and the
+  hold report of the derivative were not made in this pass.
+
 Release 3.0
 -----------
 

@@ -339,3 +339,67 @@ register within 11.7 um of one) and gating (90 gates: 28 open, 62 load,
 231,891 cycles equal). The picture doc/layout_k4.png is of this layout.
 The bench of R35 is that of af68f7f; the phases added to it in eaad0db
 were judged afterwards (R37).
+
+R37 and R38: CI of both parts
+-----------------------------
+
+``bash .ci/run`` with HOME unset on a fresh clone, both parts side by
+side (scripts/ci.sh). Step times in seconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - R37, crestone_dpd
+     - R37, crestone_dpd_k4
+     - R38, crestone_dpd
+     - R38, crestone_dpd_k4
+   * - ci-function (lock, design, bench, mutants, coverage)
+     - 708
+     - 819
+     - 691
+     - 823
+   * - final (synthesis to GDS)
+     - 347
+     - 306
+     - 319
+     - 272
+   * - ci-layout (routing, slack)
+     - 1,034
+     - 1,239
+     - 560
+     - 501
+   * - ci-early
+     - 415
+     - 368
+     - 436
+     - 392
+   * - equiv
+     - 207
+     - 160
+     - 238
+     - 194
+   * - check-gating, its bad case
+     - 118, 24
+     - 86, 18
+     - 132, 25
+     - 94, 16
+   * - check-floorplan, its bad case
+     - 1, 1
+     - 1, 0
+     - 1, 1
+     - 1, 1
+   * - Whole run
+     - 1,914 (31 min 54 s)
+     -
+     - 1,150 (19 min 10 s)
+     -
+
+R37 (cdf4aab) passed all 18 steps but took 31 min 54 s with about five
+cores busy on average: after the flows, the timing of each layout ran at
+one or two jobs and the early run waited behind it. R38 (f012455) gives
+the layout timing four and three jobs and moves the early run to the lane of the proofs: 18 passed in
+19 min 10 s. The derivative's layout in CI gave the same setup and hold
+slack as R35 (+27.0 and +9.6 ps), since both lay out at 4 threads. By the
+design's own bench, the mutants were 29 of 30 and 19 of 20 at both parts,
+and coverage 99.5% of lines and 98.3% of branches.

@@ -34,3 +34,5 @@ R33,2026-12-25,e3572cc,equivalence (K=8 RTL against the R30 final netlist),8,,,,
 R34,2026-12-25,718afdf,flow (first K=4 layout) and signoff --only slack electrical clocks routing,4,65193,9972,65.98,21.8,52.2,714.2,0,9.6,0,0,"die 18,655 um2; clk_slv skew 92.3 ps at SS before nested gates were levelled, 36.5 after; hold buffers 2.33%; crestone_dpd stage DEFs identical to R30"
 R36,2026-12-25,cfb744c,signoff --only function --record (K=8),8,,,,,,,,,,,"mutants 29/30 and 19/20 with the gate bench (27/30 and 18/20 by the own bench); coverage 99.5/98.3%; gatesim pass"
 R35,2026-12-25,af68f7f,make k4-signoff --record (clean checkout) and make k4-checks,4,55931,10091,65.98,27.0,,,0,9.6,0,0,"SIGNOFF PASS crestone_dpd_k4, 28 passed; own checks pass; 54.2 mW; die 18,655 um2; skew 53.8 / 36.5 / 7.3 ps at SS; hold buffers 2.33%"
+R37,2026-12-25,cdf4aab,CI (.ci/run both parts; HOME unset; fresh clone),8+4,,,,,,,,,,,"18 of 18 steps passed in 31 min 54 s; layout timing at one or two jobs was the long step"
+R38,2026-12-25,f012455,CI (.ci/run both parts; HOME unset; fresh clone),8+4,,,,,,,,,,,"18 of 18 steps passed in 19 min 10 s; K=4 layout slack equal to R35"

@@ -27,6 +27,37 @@ Later commits change documents and run records only.
 command installed on the build machine; the tools behind synthesis,
 layout, simulation and equivalence are named in [tools/](tools/README.rst).
 
+**Derivative crestone_dpd_k4 (release 4.0, first pass).** The same RTL at
+K = 4 (4 of 24 kernels, 8 register files), with every port, pin edge and
+order, clock, mode, register address and the TX latency of crestone_dpd,
+for radios whose power amplifiers need fewer kernels (specification,
+section Derivative crestone_dpd_k4). Its RTL is frozen at commit e3572cc
+and its outline is fixed from that scan netlist: 167.292 by 111.510 um
+(18,655 um2, 32% below crestone_dpd). From a clean checkout of af68f7f,
+`make k4-signoff` built it and gave SIGNOFF PASS (28 passed) with
+`signoff/crestone_dpd_k4.toml`, and every own check passed on that layout
+(run R35). Its closure and release follow once its outline joins the
+locked limits. crestone_dpd stays as released: the new RTL's K = 8
+elaboration is proved equal to the R30 netlist, and every flow stage of
+crestone_dpd rebuilds to the R30 DEFs (R33, R34).
+
+![Placed and routed layout of crestone_dpd_k4 (run R35)](doc/layout_k4.png)
+
+| Figure, crestone_dpd_k4 | Limit | R35 |
+|---|---|---|
+| Setup, func, SS / TT / FF | no violation | +27.0 / +60.4 / +67.6 ps |
+| Hold, func and shift, SS / TT / FF | no violation | +23.3 / +15.8 / +9.6 ps |
+| Insertion (SS), clk_dsp / clk_slv / clk_orx | 380 / 450 / 380 ps | 296.3 / 428.6 / 227.7 ps |
+| Skew per domain (SS), every sink | at most 60 ps | 53.8 / 36.5 / 7.3 ps |
+| Hold buffers | at most 7% of cell area | 2.33% |
+| SLVT share | at most 25% of cells | 16.05% |
+| Start utilization, outline | 66% on 3:2 | 65.98%, ratio 1.5002 |
+| TX latency, spread, throughput | at most 17, 0, 1 a cycle | 16, 0, 1.0 |
+| Power, workload at TT | none set for the derivative | 54.2 mW, estimate |
+| Static IR drop | at most 2% per rail | 0.515%, estimate |
+| Synthesized cells | at most 114,000 | 55,931 |
+| Mutants, coverage | 85% and 70%; 90% | 29 of 30 and 19 of 20; 99.5% and 98.3% |
+
 Earlier releases stay reproducible from their commits:
 
 | Release | Commit | Rebuild and sign-off from a clean checkout | Runs |
@@ -59,7 +90,7 @@ Earlier releases stay reproducible from their commits:
 | SLVT share | at most 25% of cells | 18.05% of the design's cells (16.27% in 2.0) | make checks, R30 |
 | Signal layers | M1 to M7 | M2 to M7 routed, 0 violations | sign-off routing, R30 |
 | Static IR drop | at most 2% per rail | 0.565% (3.95 mV), estimate | sign-off ir, R30 |
-| Mutants caught | at least 85% and 70% | 27 of 30, 18 of 20 | sign-off mutants, R30 |
+| Mutants caught | at least 85% and 70% | 27 of 30, 18 of 20 (R30); 29 of 30, 19 of 20 with the bench of eaad0db (R37) | sign-off mutants |
 | Coverage | 90% lines and branches | 99.5% lines, 98.3% branches | sign-off coverage, R30 |
 
 Every figure comes from the layout that run R30 rebuilt from a clean
@@ -105,8 +136,10 @@ in [tools/README.rst](tools/README.rst), all installed on the build machine.
 | `make power-case POWER_TEST=learn_basic` | Power of the final netlist at TT with the activity of one bench run, by unit (build/power) |
 | `make signoff` | The layout if needed, the whole sign-off run and the project's own checks |
 | `make checks-bad` | Each own check on its planted bad case, which it must fail |
-| `make ci` | The test command that CI runs |
+| `make ci` | The test command that CI runs: both parts side by side, each step timed (build/ci/summary.txt) |
 | `make k4-TARGET`, such as `make k4-final` | Any target above for the K = 4 derivative crestone_dpd_k4, in build/k4 (K = 4 derivative: physical plan, doc/derivative.rst) |
 
 Each stage reruns only when the content of its inputs changes. CI runs
-`bash .ci/run`, which installs its packages and calls `make ci`.
+`bash .ci/run`, which installs its packages and calls `make ci`; on a
+fresh clone with HOME unset it passed all 18 steps of both parts in
+19 min 10 s (run R38).
