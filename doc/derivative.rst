@@ -391,8 +391,10 @@ are identical to those of release 3.0.
 Run time
 --------
 
-On 8 threads, synthesis takes 51 s (2 minutes of CPU), the floorplan a
-second, placement 12 s and the stages from the clock tree to the GDS about
-3 minutes, so the flow takes about 4.5 minutes against about 4 minutes for
-crestone_dpd. The sign-off checks slack, electrical, clocks and routing take
-about 14 minutes on 4 jobs, most of it in the clock check.
+The derivative is laid out at 4 threads, in its sign-off build and in CI
+alike, so that both give the same layout. The flow from synthesis to GDS
+then takes about 5 minutes, and ``make k4-signoff`` about 33 minutes with
+the whole sign-off run (R35). In CI both parts run side by side within the
+machine's 15 cores; all 18 steps took 19 min 10 s (R38), the longest being
+the derivative's function checks (823 s, beside its flow) and each part's
+flow followed by its routing and slack checks (about 14 minutes).
