@@ -79,6 +79,39 @@ cells; units below 50 um2 left out):
      - 8,478.7 (55,931)
      - 0.69
 
+By cell function (area in um2, cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - K = 8
+     - K = 4
+   * - Registers
+     - 4,495.0 (15,394)
+     - 3,348.0 (11,468)
+   * - Hold muxes
+     - 130.3 (1,054)
+     - 102.9 (846)
+   * - QN inverters
+     - 270.6 (5,908)
+     - 219.7 (4,862)
+   * - Arithmetic
+     - 2,558.6 (13,633)
+     - 1,646.8 (8,702)
+   * - Selection
+     - 3,468.9 (25,589)
+     - 2,192.8 (16,328)
+   * - Other logic
+     - 1,371.0 (20,020)
+     - 933.1 (13,517)
+   * - Clock gates
+     - 29.9 (114)
+     - 23.6 (90)
+   * - Buffers and ties
+     - 17.4 (162)
+     - 11.7 (118)
+
 The lanes (apply array, crossbars, Gram lanes) halve with K, as they
 should. The basis generators, the ORx path and most of the solver (its
 binary32 datapath is one unit whatever K) do not depend on K, and they
@@ -246,8 +279,28 @@ recorded bench figures (latency 16, 1 sample a cycle) did not move. At
 K = 4 the same check gave 29 of 30 and 19 of 20 with the same two
 survivors, and the same coverage.
 
-Weak points: the three new catches at K = 8 and the one at K = 4 come
-from the gate bench, which does not count at a release. scan_takeover's
+The two survivors change no output, at either K (the arguments stand in
+both sign-off configurations):
+
+- '~rst_slv_sync_n' stuck at 1 in gram_clk_enable keeps the Gram engine's
+  gate open outside reset as well. The extra edges come only in IDLE with
+  hist_full_slv low, where every engine register keeps its value (state,
+  read flags, lane sums that load only with product_valid, operand
+  indices) and the history RAM reads nothing, and the gate is forced open
+  in reset, so the registers without a reset have settled before the
+  first closed cycle.
+- 'exp_a == 8'hFF' stuck at 0 in the FMA: operand a is a converted Gram
+  entry, an FMA result, a value that the solver wrote in the same solve,
+  or the rsqrt seed of a positive pivot. An FMA result is infinite or NaN
+  only when that operation raised the error flag, which aborts the solve,
+  and DIAG_LOAD enters only as addend c, so a is finite in every solve that
+  can still be accepted.
+
+Weak points: the three new catches at K = 8 and the one at K = 4 came
+first from the gate bench, which does not count at a release; eaad0db
+carried the four tests into the top-level testbench as phases of its
+config, learn_basic and reset_solve runs, where the mutants check then
+caught all four by the testbench alone (R37). scan_takeover's
 expectation (the engine's selection) is the design's behaviour, since the
 specification does not say what a result carries when its history is
 overwritten. The solver's held-write branch (dpd_solver.sv, sol_wready
