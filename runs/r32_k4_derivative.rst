@@ -456,3 +456,13 @@ the layout timing four and three jobs and moves the early run to the lane of the
 slack as R35 (+27.0 and +9.6 ps), since both lay out at 4 threads. By the
 design's own bench, the mutants were 29 of 30 and 19 of 20 at both parts,
 and coverage 99.5% of lines and 98.3% of branches.
+
+R39: the new bench phases on the netlists
+-----------------------------------------
+
+The phases that eaad0db added to the testbench (scan entry with the
+clocks stopped, a solve beside a Gram pass, the hold phase) also run in
+the gate-level check. ``signoff run --only bench,gatesim`` with the testbench of
+eaad0db, on the synthesized and final netlists of R30 (crestone_dpd,
+with --record) and of R35 (crestone_dpd_k4): bench 17 of 17 and gatesim
+24 of 24 at both parts. The recorded bench figures did not move.

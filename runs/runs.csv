@@ -36,3 +36,4 @@ R36,2026-12-25,cfb744c,signoff --only function --record (K=8),8,,,,,,,,,,,"mutan
 R35,2026-12-25,af68f7f,make k4-signoff --record (clean checkout) and make k4-checks,4,55931,10091,65.98,27.0,,,0,9.6,0,0,"SIGNOFF PASS crestone_dpd_k4, 28 passed; own checks pass; 54.2 mW; die 18,655 um2; skew 53.8 / 36.5 / 7.3 ps at SS; hold buffers 2.33%"
 R37,2026-12-25,cdf4aab,CI (.ci/run both parts; HOME unset; fresh clone),8+4,,,,,,,,,,,"18 of 18 steps passed in 31 min 54 s; layout timing at one or two jobs was the long step"
 R38,2026-12-25,f012455,CI (.ci/run both parts; HOME unset; fresh clone),8+4,,,,,,,,,,,"18 of 18 steps passed in 19 min 10 s; K=4 layout slack equal to R35"
+R39,2026-12-25,f012455,signoff --only bench gatesim (R30 and R35 netlists; K=8 with --record),8+4,,,,,,,,,,,"bench 17/17 and gatesim 24/24 at both parts with the new testbench phases"
