@@ -466,3 +466,20 @@ the gate-level check. ``signoff run --only bench,gatesim`` with the testbench of
 eaad0db, on the synthesized and final netlists of R30 (crestone_dpd,
 with --record) and of R35 (crestone_dpd_k4): bench 17 of 17 and gatesim
 24 of 24 at both parts. The recorded bench figures did not move.
+
+R40: crestone_dpd_k4 again at the end of the first pass
+-------------------------------------------------------
+
+``make k4-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` on a clean
+checkout of a03a59b, whose layout inputs are those of R35 and whose
+testbench has the phases of eaad0db: the flow rebuilt the same layout
+(setup +27.0 ps, hold +9.6 ps, skew 53.8 / 36.5 / 7.3 ps at SS, hold
+buffers 2.33%, SLVT 16.05%), SIGNOFF PASS with 28 passed, and every own
+check passed after it in the same make (23 min in all). The recorded
+figures did not move. By the testbench alone the mutants were 29 of 30
+and 19 of 20, with the two survivors that change no output.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1021 s
+   SIGNOFF PASS crestone_dpd_k4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -37,3 +37,4 @@ R35,2026-12-25,af68f7f,make k4-signoff --record (clean checkout) and make k4-che
 R37,2026-12-25,cdf4aab,CI (.ci/run both parts; HOME unset; fresh clone),8+4,,,,,,,,,,,"18 of 18 steps passed in 31 min 54 s; layout timing at one or two jobs was the long step"
 R38,2026-12-25,f012455,CI (.ci/run both parts; HOME unset; fresh clone),8+4,,,,,,,,,,,"18 of 18 steps passed in 19 min 10 s; K=4 layout slack equal to R35"
 R39,2026-12-25,f012455,signoff --only bench gatesim (R30 and R35 netlists; K=8 with --record),8+4,,,,,,,,,,,"bench 17/17 and gatesim 24/24 at both parts with the new testbench phases"
+R40,2026-12-25,a03a59b,make k4-signoff --record (clean checkout),4,55931,10091,65.98,27.0,,,0,9.6,0,0,"SIGNOFF PASS crestone_dpd_k4, 28 passed; own checks pass; same layout as R35; mutants 29/30 and 19/20 by the testbench alone"
