@@ -11,7 +11,8 @@ latency of 16 cycles, and its cell is named crestone_dpd_k4 in every
 hand-off view. This first pass takes it through its RTL freeze (e3572cc)
 and a whole sign-off: ``make k4-signoff`` on a clean checkout of af68f7f
 gave SIGNOFF PASS (28 passed), and every own check passed on that layout
-(run R35). Its closure and release follow once its outline joins the
+(run R35); at a03a59b, with the testbench phases added since, the same
+make rebuilt the same layout and passed again (R40). Its closure and release follow once its outline joins the
 locked limits. crestone_dpd stays release 3.0 as signed off.
 
 What changed

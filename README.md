@@ -36,7 +36,8 @@ and its outline is fixed from that scan netlist: 167.292 by 111.510 um
 (18,655 um2, 32% below crestone_dpd). From a clean checkout of af68f7f,
 `make k4-signoff` built it and gave SIGNOFF PASS (28 passed) with
 `signoff/crestone_dpd_k4.toml`, and every own check passed on that layout
-(run R35). Its closure and release follow once its outline joins the
+(run R35); a clean checkout of a03a59b, with the testbench phases added
+since, rebuilt the same layout and passed again (R40). Its closure and release follow once its outline joins the
 locked limits. crestone_dpd stays as released: the new RTL's K = 8
 elaboration is proved equal to the R30 netlist, and every flow stage of
 crestone_dpd rebuilds to the R30 DEFs (R33, R34).
