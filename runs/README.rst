@@ -60,10 +60,11 @@ short record beside it. Figures come from the reports of the run named.
        synthesis trials and why the synthesis's own clock gates were not
        used, the load gates, the outline of the 3.0 freeze, leaf gates moved
        up the tree, make signoff from a clean checkout and the release run
-   * - R32 to R40
+   * - R32 to R41
      - r32_k4_derivative.rst
      - Release 4.0, first pass of the K = 4 derivative crestone_dpd_k4:
        trial synthesis by unit and function beside K = 8, the proof that
        crestone_dpd is unchanged, the first layout and its clk_slv skew
        fix, the first whole sign-offs (R35, R40), the mutant tests of the
-       3.0 findings, and CI of both parts within 30 minutes
+       3.0 findings, CI of both parts within 30 minutes, and crestone_dpd
+       signed off again with this pass's scripts (R41)

@@ -483,3 +483,20 @@ and 19 of 20, with the two survivors that change no output.
 
    PASS  mutants      2 of 2 items passed, 1021 s
    SIGNOFF PASS crestone_dpd_k4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+R41: crestone_dpd at the end of the first pass
+----------------------------------------------
+
+``make signoff SIGNOFF_JOBS=6`` on a clean checkout of a03a59b, with the
+scripts, checks and testbench of this pass: the flow rebuilt the layout of
+R30 (insertion 316.7 / 413.2 / 197.9 ps and skew 50.8 / 45.9 / 5.1 ps at
+SS, hold buffers 2.82%), SIGNOFF PASS with 29 passed, the record compared
+(18 of 18 figures within their bounds), and every own check passed after
+it (33 min in all). By the testbench alone the mutants were 29 of 30 and
+19 of 20, and coverage 99.5% of lines and 98.3% of branches. Release 3.0
+is not released again: its commits and records stand as they were.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS crestone_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -38,3 +38,4 @@ R37,2026-12-25,cdf4aab,CI (.ci/run both parts; HOME unset; fresh clone),8+4,,,,,
 R38,2026-12-25,f012455,CI (.ci/run both parts; HOME unset; fresh clone),8+4,,,,,,,,,,,"18 of 18 steps passed in 19 min 10 s; K=4 layout slack equal to R35"
 R39,2026-12-25,f012455,signoff --only bench gatesim (R30 and R35 netlists; K=8 with --record),8+4,,,,,,,,,,,"bench 17/17 and gatesim 24/24 at both parts with the new testbench phases"
 R40,2026-12-25,a03a59b,make k4-signoff --record (clean checkout),4,55931,10091,65.98,27.0,,,0,9.6,0,0,"SIGNOFF PASS crestone_dpd_k4, 28 passed; own checks pass; same layout as R35; mutants 29/30 and 19/20 by the testbench alone"
+R41,2026-12-25,a03a59b,make signoff (clean checkout),8,81874,14698,65.90,23.4,,,0,8.7,0,0,"SIGNOFF PASS crestone_dpd, 29 passed, record compared; own checks pass; layout of R30; mutants 29/30 and 19/20 by the testbench alone"

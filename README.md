@@ -40,7 +40,9 @@ and its outline is fixed from that scan netlist: 167.292 by 111.510 um
 since, rebuilt the same layout and passed again (R40). Its closure and release follow once its outline joins the
 locked limits. crestone_dpd stays as released: the new RTL's K = 8
 elaboration is proved equal to the R30 netlist, and every flow stage of
-crestone_dpd rebuilds to the R30 DEFs (R33, R34).
+crestone_dpd rebuilds to the R30 DEFs (R33, R34); `make signoff` on a
+clean checkout of a03a59b rebuilt the R30 layout and passed with the
+record compared and every own check (R41).
 
 ![Placed and routed layout of crestone_dpd_k4 (run R35)](doc/layout_k4.png)
 
