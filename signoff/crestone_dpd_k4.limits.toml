@@ -74,3 +74,10 @@ max = 17
 figure = "tx_latency_spread_cycles"
 value = "bench_max_tx_latency_cycles - bench_min_tx_latency_cycles"
 max = 0
+
+# Outline of the derivative: 3:2 at 66% starting utilization on its frozen
+# scan netlist (167.292 by 111.510 um, 18,655 um2), with the site and row
+# grid's rounding and no more
+[[goal]]
+figure = "die_area_um2"
+max = 18700
