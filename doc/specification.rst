@@ -735,6 +735,19 @@ An RTL change made for the derivative must not change crestone_dpd: the
 K = 8 elaboration is proved equivalent to the release 3.0 netlist after
 each such change, or crestone_dpd is rebuilt and signed off again.
 
+Power goal
+~~~~~~~~~~
+
+The power goal of release 2.0 (at most 109 mW of workload power at TT) was
+derived from the workload of crestone_dpd, and the derivative meets it at
+half, so it would judge nothing. The derivative's goal is derived from its
+first pass in the way that release 3.0 derived its own goal from release
+2.0: at most 2% above the workload power of run R35 at TT (54.203 mW), so
+at most 55.3 mW. The sign-off configuration of the derivative holds this
+goal in place of 109 mW. Like every power figure of the parts, it is an
+estimate on the typical-only register-file models and the assumed macro
+power.
+
 Floorplan
 ---------
 

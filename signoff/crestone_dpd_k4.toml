@@ -159,9 +159,8 @@ plusargs = ["+test=gated_state", "+test=scan_orx", "+test=hold_phase", "+test=sc
 # 0xFFFFFFFF and every ORx and TX stream, a is finite in every solve that can
 # still be accepted, and verdict, STATUS and staging set are the same.
 
-# GOALS OF RELEASE 2.0
-# Workload power at TT: release 1.2's 128.6 mW less half of the 38 mW that
-# clocked macros and registers holding their value
+# GOALS OF THE DERIVATIVE
+# Workload power at TT: at most 2% above the first pass (R35, 54.203 mW)
 [[goal]]
 figure = "power_mw"
-max = 109
+max = 55.3
