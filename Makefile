@@ -11,6 +11,7 @@ DESIGN_DEFINES := CRESTONE_DPD_K4
 DESIGN_JSON := design_k4.json
 PIN_TABLE := flow/pins_k4.csv
 PICTURE := doc/layout_k4.png
+HOLD_DOC := doc/hold_report_k4.rst
 BUILD_DIR ?= build/k4
 # CI and sign-off lay it out at the same thread count
 THREADS ?= 4
@@ -189,10 +190,11 @@ check-floorplan-bad:
 early: $(B)/place/$(DESIGN).odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/place/$(DESIGN).def
 
-# The folders that this make exports follow the default part, so the part's
-# make must work them out afresh
+# The folders and thread count that this make exports follow the default
+# part, so the part's make must work them out afresh. A count given on the
+# command line still holds.
 k4-%:
-	env -u BUILD_DIR -u SYNTH_DIR -u NETLIST $(MAKE) --no-print-directory $* DESIGN=crestone_dpd_k4
+	env -u BUILD_DIR -u SYNTH_DIR -u NETLIST -u THREADS $(MAKE) --no-print-directory $* DESIGN=crestone_dpd_k4
 
 FORCE:
 
@@ -223,7 +225,7 @@ define view_read
 
 endef
 
-.PHONY: views views-read check-sdc check-sdc-bad
+.PHONY: views views-read views-bad check-sdc check-sdc-bad
 
 views: $(B)/final/$(DESIGN).gds
 	@for file in $(VIEW_FINAL); do test -s $$file || { echo "missing $$file, so there is no final layout to hand off"; exit 1; }; done
@@ -242,8 +244,38 @@ views-read:
 	$(call view_read,lef,all)
 	$(foreach mode,$(VIEW_MODES),$(call view_read,netlist,$(mode)))
 	@QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/read_gds.py -rd gds=$(VIEW_DIR)/$(DESIGN).gds -rd design=$(DESIGN) \
-	  > $(VIEW_DIR)/logs/read_gds.log 2>&1 || { tail -5 $(VIEW_DIR)/logs/read_gds.log; exit 1; }
+	  -rd def_file=$(B)/final/$(DESIGN).def > $(VIEW_DIR)/logs/read_gds.log 2>&1 || { tail -5 $(VIEW_DIR)/logs/read_gds.log; exit 1; }
 	@grep "^read back" $(VIEW_DIR)/logs/read_gds.log | tee -a $(VIEW_DIR)/readback.txt
+	@python3 scripts/check_views.py --design $(DESIGN) --views $(VIEW_DIR) --pins $(PIN_TABLE) --def $(B)/final/$(DESIGN).def \
+	  > $(VIEW_DIR)/logs/check_views.log 2>&1 || { grep -v "^read back" $(VIEW_DIR)/logs/check_views.log; exit 1; }
+	@grep "^read back" $(VIEW_DIR)/logs/check_views.log | tee -a $(VIEW_DIR)/readback.txt
+
+# The views' own read-back must fail on a netlist that names no part of
+# ours, a pin table with a moved and a dropped pin, and a die of another size
+VIEW_BAD = $(B)/reports/bad/views
+views-bad:
+	@for file in $(VIEW_FINAL); do test -s $$file || { echo "missing $$file"; exit 1; }; done
+	@test -s $(VIEW_DIR)/$(DESIGN).lef || { echo "missing $(VIEW_DIR)/$(DESIGN).lef, so there are no views to read back"; exit 1; }
+	@rm -rf $(VIEW_BAD) && mkdir -p $(VIEW_BAD)/views
+	@for file in $(VIEW_DIR)/$(DESIGN)*; do ln -s $$(realpath $$file) $(VIEW_BAD)/views/; done
+	@ln -sfn $$(realpath tests/cases/view_name_bad.v) $(VIEW_BAD)/views/$(DESIGN).v
+	@awk -F, 'BEGIN {OFS = ","} $$1 == "clk_dsp" {$$3 = sprintf("%.3f", $$3 + 0.048); $$5 = sprintf("%.3f", $$5 + 0.048)} $$1 != "orx_valid"' $(PIN_TABLE) > $(VIEW_BAD)/pins.csv
+	@if python3 scripts/check_views.py --design $(DESIGN) --views $(VIEW_BAD)/views --pins $(VIEW_BAD)/pins.csv \
+	    --def $(B)/final/$(DESIGN).def > $(VIEW_BAD)/check_views.log 2>&1; then \
+	  echo "check_views passed a foreign netlist and a pin table with a moved and a dropped pin"; exit 1; \
+	fi
+	@grep "^MISS" $(VIEW_BAD)/check_views.log | cut -c1-160
+	@grep -q "MISS $(DESIGN).v names crestone_dpd_k8" $(VIEW_BAD)/check_views.log \
+	  && grep -q "MISS $(DESIGN).lef pin clk_dsp on" $(VIEW_BAD)/check_views.log \
+	  && grep -q "MISS $(DESIGN)_func_SS.lib has pin orx_valid, which the pin table does not hold" $(VIEW_BAD)/check_views.log \
+	  || { echo "check_views missed the foreign netlist, the moved pin or the dropped pin"; exit 1; }
+	@sed 's/^DESIGN crestone_dpd ;/DESIGN $(DESIGN) ;/' tests/cases/die_bad.def > $(VIEW_BAD)/die_bad.def
+	@if QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/read_gds.py -rd gds=$(VIEW_DIR)/$(DESIGN).gds -rd design=$(DESIGN) \
+	    -rd def_file=$(VIEW_BAD)/die_bad.def > $(VIEW_BAD)/read_gds.log 2>&1; then \
+	  echo "read_gds passed a GDS against a die of another size"; exit 1; \
+	fi
+	@grep -q "MISS $(DESIGN).gds outline" $(VIEW_BAD)/read_gds.log || { cat $(VIEW_BAD)/read_gds.log; exit 1; }
+	@echo "the views' read-back failed on the foreign netlist, the moved and dropped pins and the other die, as it must"
 
 # A hand-off SDC must stand alone: no sourced script, no helper of a tool,
 # no path of this machine
@@ -389,7 +421,7 @@ hold-report:
 	@test -n "$(RUN)" || { echo "name the run of the final layout, as in make hold-report RUN=R07"; exit 1; }
 	status=0; \
 	$(MAKE) --no-print-directory check-hold || status=1; \
-	python3 scripts/hold_doc.py --reports $(REPORT_DIR) --run '$(RUN)' --commit '$(COMMIT)' --output $(HOLD_DOC) || status=1; \
+	python3 scripts/hold_doc.py --design $(DESIGN) --reports $(REPORT_DIR) --run '$(RUN)' --commit '$(COMMIT)' --output $(HOLD_DOC) || status=1; \
 	exit $$status
 
 # INTEGRATION FIGURES
