@@ -392,7 +392,10 @@ Run time
 --------
 
 The derivative is laid out at 4 threads, in its sign-off build and in CI
-alike, so that both give the same layout. The flow from synthesis to GDS
+alike. Until release 4.0 ``make k4-TARGET`` passed on the thread count of
+crestone_dpd, so the builds of R35 and R40 ran at 8 threads; the 4-thread
+build of CI (R38) gave the same final DEF byte for byte, so the layout does
+not depend on the count. The flow from synthesis to GDS
 then takes about 5 minutes, and ``make k4-signoff`` about 33 minutes with
 the whole sign-off run (R35). In CI both parts run side by side within the
 machine's 15 cores; all 18 steps took 19 min 10 s (R38), the longest being
