@@ -683,7 +683,9 @@ Engine and solver writes
 The engine writes a bank only while it owns it, and the solver works only in
 the other. Both write the Gram RAMs through one arbiter: in a cycle where
 both write one RAM, the engine's write goes first and the solver's is held
-for one cycle, so no write is lost. A solve writes K(K+3)/2 values, so a
+for one cycle, so no write is lost. A held write changes neither the
+solve's coefficients and verdict nor the entries that the engine writes for
+the next solve. A solve writes K(K+3)/2 values, so a
 Gram pass beside it lengthens it by at most K(K+3)/2 clk_slv cycles, and a
 solve alone takes the same time for the same verdict.
 
