@@ -11,7 +11,7 @@ POWER_THREADS ?= 4
 POWER_TIMEOUT ?= 10800
 POWER_BAD_DIR ?= $(B)/power/bad
 
-POWER_CASE = timeout $(POWER_TIMEOUT) python3 scripts/power_case.py --platform $(PLATFORM_DIR) \
+POWER_CASE = timeout $(POWER_TIMEOUT) python3 scripts/power_case.py --design $(DESIGN) $(addprefix --define ,$(DESIGN_DEFINES)) --platform $(PLATFORM_DIR) \
   --liberty $(LIBS_TT) --macro-liberty $(MACRO_LIBS) --openroad "$(OPENROAD)" --threads $(POWER_THREADS)
 
 .PHONY: power-case power-case-bad

@@ -215,7 +215,7 @@ def verilator_version():
     return result.stdout.strip()
 
 
-def build_bench(netlist, platform_dir, sim_dir, threads, timeout):
+def build_bench(netlist, platform_dir, sim_dir, threads, timeout, defines):
     sim_dir.mkdir(parents=True, exist_ok=True)
     with open(sim_dir / "build.lock", "w") as lock:
         fcntl.flock(lock, fcntl.LOCK_EX)
@@ -228,7 +228,7 @@ def build_bench(netlist, platform_dir, sim_dir, threads, timeout):
                    "--timescale", "1ns/1ps", "--top-module", BENCH_TOP, "--trace-saif", "--trace-underscore",
                    "--x-assign", "unique", "--x-initial", "unique", "--output-split", "20000",
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-ZERODLY",
-                   "-Mdir", str(sim_dir / "obj"), "-o", "power_bench"]
+                   "-Mdir", str(sim_dir / "obj"), "-o", "power_bench", *(f"-D{name}" for name in defines)]
         digest = hashlib.sha256()
         digest.update(verilator_version().encode())
         digest.update(" ".join(options).encode())
@@ -715,7 +715,10 @@ def compare(output, other):
 
 # MAIN
 def main():
+    global DESIGN
     parser = argparse.ArgumentParser(description="Power of a final layout with the activity of one bench run")
+    parser.add_argument("--design", default=os.environ.get("DESIGN", DESIGN))
+    parser.add_argument("--define", action="append", default=[], help="a define of the part, for the bench")
     parser.add_argument("--final", type=Path, default=ROOT / "build" / "final")
     parser.add_argument("--test", default="learn_basic")
     parser.add_argument("--output", type=Path)
@@ -734,6 +737,7 @@ def main():
     parser.add_argument("--compare", type=Path, help="an earlier output folder to compare with")
     args = parser.parse_args()
 
+    DESIGN = args.design
     args.final = args.final if args.final.is_absolute() else ROOT / args.final
     args.output = args.output or ROOT / "build" / "power" / args.test
     args.output = args.output if args.output.is_absolute() else ROOT / args.output
@@ -769,7 +773,7 @@ def main():
         model_files, _ = write_models(args.platform, args.output / "models")
     else:
         binary, model_files, times["build"] = build_bench(netlist, args.platform, args.sim_dir, args.threads,
-                                                          args.build_timeout)
+                                                          args.build_timeout, args.define)
         source, times["bench"] = run_bench(binary, args.test, args.output, args.sim_timeout)
 
     # ACTIVITY
