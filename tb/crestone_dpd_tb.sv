@@ -1637,6 +1637,7 @@ module crestone_dpd_tb;
 
     gain_settle(offset);
     solve_overlap();
+    held_write(offset);
   endtask
 
   // SOLVE BESIDE THE ENGINE
@@ -1735,6 +1736,143 @@ module crestone_dpd_tb;
                                                 alone_slots, OVERLAP_ALLOWANCE));
     end
     orx_mode = ORX_OFF;
+    background = BG_RANDOM;
+    settle();
+  endtask
+
+  // HELD SOLVER WRITE
+  // The engine writes every lane of its bank in the last cycle of each pass, and a solver write that falls in
+  // that cycle is held for one clk_slv cycle. Capture 2 is started by the ORx stream alone, HELD_GAP slots after
+  // capture 1, so that one end of pass meets a solver write of solve 1. The reference pair starts capture 2 three
+  // clk_slv cycles earlier, where no write meets a pass end. Both solves of both pairs must give the table
+  // result, and solve 1 of the held pair must end later than that of the reference by held cycles alone.
+
+  // Gaps found by simulation of the present design. A gap meets its write over three slots, one clk_orx period,
+  // and each value is the middle one. At K = 8 the end of pass 7 meets the write of U[3][6], and at K = 4 the
+  // end of pass 0 meets that of U[2][3].
+`ifdef CRESTONE_DPD_K4
+  localparam int HELD_GAP = 2447;
+`else
+  localparam int HELD_GAP = 3212;
+`endif
+  localparam int REFERENCE_GAP = HELD_GAP - 6;
+
+  // Slots from the ORx start of capture 1 to the end of solve 1, or -1
+  task automatic held_pair(string name, int target_delay, int gap, coef_set_t result, output int finish);
+    int start;
+    int quiet;
+    int slot;
+    int taken;
+    logic [15:0] value;
+    logic [15:0] status;
+    coef_set_t solver;
+    finish = -1;
+    clear_status();
+    push_write(REG_TARGET_DELAY, 16'(target_delay));
+    push_write(REG_CTRL, 16'h0001);
+    wait_drained();
+    background = BG_PERIODIC;
+    wait_cycles(target_delay + 400);
+
+    // capture 1 at a fixed clk_orx and clk_slv phase
+    do begin
+      @(posedge clk_orx);
+    end while (slot_parity(cycle + 1) != 0);
+    @(posedge clk_dsp);
+    orx_mode = ORX_ON;
+    start = cycle;
+
+    // An ORx gap clears LEARN_EN once capture 1 is in the history, and LEARN_EN is set again while the FIFO
+    // stands, so capture 2 waits for the stream and not for the history.
+    wait_cycles(400);
+    orx_mode = ORX_OFF;
+    poll_state(16'h0004, 16'h0000, 400, 4, taken, value);
+    if (taken < 0) begin
+      fail({name, " gap"}, "STATE.FIFO_RUN stayed high after orx_valid went low");
+    end
+    push_write(REG_CTRL, 16'h0001);
+    wait_drained();
+    quiet = cycle;
+    while (cycle - start < gap) begin
+      @(posedge clk_dsp);
+    end
+    if (cycle - quiet < target_delay + 400) begin
+      fail({name, " timing"}, $sformatf("only %0d periodic slots before capture 2", cycle - quiet));
+    end
+    orx_mode = ORX_ON;
+
+    // capture 2 handed over; its result is dropped too, so no set swaps
+    wait_cycles(200);
+    push_write(REG_CTRL, 16'h0000);
+    expect_reg({name, " capture 2 handed"}, REG_STATE, 16'h0030, 16'h0038);
+    watch_register(REG_STATE, 16'h0001 << SOLVER_BUSY, 16'h0000, DECISION_LIMIT, slot, value);
+    if (slot < 0) begin
+      fail({name, " solve 1"}, "STATE.SOLVER_BUSY never fell");
+      return;
+    end
+    finish = slot - start;
+    read_reg(REG_STATUS, status);
+    read_set(REG_SOLVER_SEL, solver);
+    $display("%s: solve 1 ended %0d slots after the ORx start, STATUS %04h, solver set%s", name, finish, status,
+             set_text(solver));
+    check_set({name, " solve 1"}, solver, result);
+    if (status[SOLVE_ABORTED] || status[RESULT_REJECTED] || status[RESULT_COMMITTED] || !status[RESULT_DROPPED]) begin
+      fail({name, " solve 1 STATUS"}, $sformatf("expected RESULT_DROPPED alone of the result bits, seen %04h", status));
+    end
+    expect_reg({name, " CAPTURES"}, REG_CAPTURES, 16'd2);
+    clear_status();
+
+    // solve 2 on the bank that the engine wrote beside solve 1
+    poll_state(16'h0038, 16'h0000, DECISION_LIMIT, 100, taken, value);
+    if (taken < 0) begin
+      fail({name, " idle"}, $sformatf("capture, engine or solver still busy (STATE %04h)", value));
+    end
+    read_reg(REG_STATUS, status);
+    read_set(REG_SOLVER_SEL, solver);
+    $display("%s: solve 2 STATUS %04h, solver set%s", name, status, set_text(solver));
+    check_set({name, " solve 2"}, solver, result);
+    if (status != (16'h0001 << RESULT_DROPPED)) begin
+      fail({name, " solve 2 STATUS"}, $sformatf("expected RESULT_DROPPED alone, seen %04h", status));
+    end
+    expect_reg({name, " GRAM_CYCLES"}, REG_GRAM_CYCLES, 16'(GRAM_CYCLES));
+    orx_mode = ORX_OFF;
+    background = BG_EMPTY;
+    poll_state(16'h0004, 16'h0000, 400, 4, taken, value);
+    settle();
+  endtask
+
+  task automatic held_write(int offset);
+    int target_delay;
+    int held_gap = HELD_GAP;
+    int reference_gap = REFERENCE_GAP;
+    int held_finish;
+    int reference_finish;
+    coef_set_t host;
+    coef_set_t result;
+    void'($value$plusargs("held_gap=%d", held_gap));
+    void'($value$plusargs("reference_gap=%d", reference_gap));
+    watchdog_cycles = cycle + 100000;
+    orx_mode = ORX_OFF;
+    background = BG_EMPTY;
+    settle();
+    load_learn("basic");
+    write_learn_regs();
+    host = regs_host_set();
+    arm_model(host);
+    result = table_set(0, host);
+    target_delay = (PERIOD - offset) % PERIOD;
+
+    held_pair("held write reference", target_delay, reference_gap, result, reference_finish);
+    held_pair("held write", target_delay, held_gap, result, held_finish);
+    $display("held write: solve 1 ends %0d slots later than in the reference pair, held writes %0d",
+             held_finish - reference_finish, (held_finish - reference_finish + 1) / 2);
+    if (held_finish - reference_finish < 1) begin
+      fail("held write", $sformatf("solve 1 ended %0d slots after the ORx start, as in the reference pair (%0d): %s",
+                                   held_finish, reference_finish, "no solver write was held"));
+    end else if (held_finish - reference_finish > OVERLAP_ALLOWANCE) begin
+      fail("held write", $sformatf("solve 1 ended %0d slots after the ORx start against %0d in the reference pair, %s %0d",
+                                   held_finish, reference_finish, "more than", OVERLAP_ALLOWANCE));
+    end
     background = BG_RANDOM;
     settle();
   endtask
