@@ -1276,3 +1276,14 @@ A gate in no class fails the check, and each class has a bad case that
 holds one gate closed for four edges. The equivalence proof (``make
 equiv``) and the sign-off comparisons cover the final netlist against the
 RTL.
+
+The learn_basic run also reaches the write arbiter's held solver write at
+both parts. The Gram engine writes every lane in one clk_slv cycle at the
+end of each pass, and a second capture, started by the ORx stream a fixed
+gap after the first (3,212 slots at K = 8, 2,447 at K = 4), puts such a
+write in a cycle in which the solver writes the same lane. The solve's
+coefficients and verdict and the next Gram result must equal those of the
+same solve without the collision (a gap six slots shorter), and the held
+solve must end later than that one by the held cycles alone. The gaps fit
+the present cycle counts of engine and solver only, so the phase fails,
+rather than passing without a collision, if either changes.
