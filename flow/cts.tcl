@@ -279,6 +279,10 @@ proc gate_has_tree {inst} {
   return 0
 }
 set lowered {}
+set vacated {}
+set nested_gates {}
+set gate_parent [dict create]
+set gate_level [dict create]
 foreach parent [$block getInsts] {
   if {![regexp {^ICG} [[$parent getMaster] getName]] || [[$parent findITerm GCLK] getNet] eq "NULL"
       || ![gate_has_tree $parent]} {
@@ -309,6 +313,12 @@ foreach parent [$block getInsts] {
   }
   set gate_depth [tcl::mathfunc::max 0 {*}[lmap entry $gates {lindex $entry 1}]]
   foreach entry $gates {
+    lappend nested_gates [lindex $entry 0]
+    dict set gate_parent [[lindex $entry 0] getName] [$parent getName]
+  }
+  dict set gate_level [$parent getName] \
+    [lmap entry $buffers {if {[lindex $entry 1] == $gate_depth} {[lindex $entry 0] getName} else continue}]
+  foreach entry $gates {
     lassign $entry gate depth
     if {$depth >= $gate_depth} {
       continue
@@ -329,6 +339,7 @@ foreach parent [$block getInsts] {
       }
     }
     set clock_pin [$gate findITerm CLK]
+    lappend vacated [net_driver [$clock_pin getNet]]
     $clock_pin disconnect
     $clock_pin connect [[$nearest findITerm Y] getNet]
     lappend lowered [$gate getName]
@@ -336,11 +347,123 @@ foreach parent [$block getInsts] {
 }
 puts "nested clock gates moved down to the level of their siblings: [llength $lowered] $lowered"
 
+# VACATED TREE BUFFERS
+# A buffer whose gates all moved down is left driving nothing, but still
+# loads the net above it.
+set unloaded {}
+foreach inst [lsort -unique $vacated] {
+  if {$inst eq "" || ![regexp {^clkbuf_} [$inst getName]]} {
+    continue
+  }
+  set output_net [[$inst findITerm Y] getNet]
+  set loads 0
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    lappend unloaded [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+  }
+}
+puts "tree buffers left without loads removed: $unloaded"
+
+# CLK_SLV GATE OUTPUTS
+# A deep clk_slv gate that drives several tree buffers itself gets one root
+# buffer to drive them. u_gram_cg of crestone_dpd_k4 drove four of them over
+# 95 um in R40, with 116 ps edges and a 55 ps gate delay at SS.
+set root_master [[ord::get_db] findMaster $clock_root_buffer]
+set gate_outputs {}
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]] || ![regexp $slv_gate_pattern [$inst getName]]} {
+    continue
+  }
+  set gate_net [[$inst findITerm GCLK] getNet]
+  set branches {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^clkbuf_} [[$iterm getInst] getName]]} {
+      lappend branches $iterm
+    }
+  }
+  if {[llength $branches] < 2} {
+    continue
+  }
+  set index [llength $gate_outputs]
+  set root [odb::dbInst_create $block $root_master "clkbuf_gate_$index"]
+  set root_net [odb::dbNet_create $block "clknet_gate_$index"]
+  $root_net setSigType CLOCK
+  [$root findITerm A] connect $gate_net
+  [$root findITerm Y] connect $root_net
+  foreach iterm $branches {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  lassign [$inst getLocation] x y
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  lappend gate_outputs [$inst getName]
+}
+puts "clk_slv gates given a root buffer: $gate_outputs"
+
+# NESTED GATE FEEDS
+# A nested gate with two buffer levels behind it needs an early clock, but
+# the builder hangs it on a leaf buffer shared with its siblings. In R40 the
+# u_solver/u_rsqrt_row gates of crestone_dpd_k4 shared one BUFx8 over 103 um
+# with 14 other loads, and their registers were the last of clk_slv at SS.
+# Such a gate gets a tree buffer of its own beside that leaf, fed from the
+# same net, so that the upper net takes no more wire.
+set feed_master [[ord::get_db] findMaster [lindex $clock_buffer_list 0]]
+set fed_gates {}
+set fed_parents [dict create]
+foreach gate $nested_gates {
+  set clock_pin [$gate findITerm CLK]
+  set feeder [net_driver [$clock_pin getNet]]
+  if {$feeder eq "" || ![regexp {^clkbuf_} [$feeder getName]]} {
+    continue
+  }
+  set shared 0
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $gate} {
+      set shared 1
+    }
+  }
+  set two_levels 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set root [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^clkbuf_} [$root getName]]} {
+      continue
+    }
+    foreach load [[[$root findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal] && [regexp {^clkbuf_} [[$load getInst] getName]]} {
+        set two_levels 1
+      }
+    }
+  }
+  if {!$shared || !$two_levels} {
+    continue
+  }
+  set index [llength $fed_gates]
+  set feed [odb::dbInst_create $block $feed_master "clkbuf_feed_$index"]
+  set feed_net [odb::dbNet_create $block "clknet_feed_$index"]
+  $feed_net setSigType CLOCK
+  [$feed findITerm A] connect [[$feeder findITerm A] getNet]
+  [$feed findITerm Y] connect $feed_net
+  $clock_pin disconnect
+  $clock_pin connect $feed_net
+  lassign [$feeder getLocation] x y
+  $feed setLocation $x $y
+  $feed setPlacementStatus PLACED
+  lappend fed_gates [$gate getName]
+  dict set fed_parents [dict get $gate_parent [$gate getName]] 1
+}
+puts "nested clock gates fed by a buffer of their own: [llength $fed_gates] $fed_gates"
+
 # GATE ROOTS
 # The builder starts the tree behind each clock gate with an ordinary tree
 # buffer, which drove nine branches of the Gram tree with 70 ps edges. It
 # takes the root buffer's master instead.
-set root_master [[ord::get_db] findMaster $clock_root_buffer]
 set gate_roots {}
 foreach inst [$block getInsts] {
   if {![regexp {^ICG} [[$inst getMaster] getName]]} {
@@ -511,6 +634,109 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ONE-LEVEL NESTED GATES
+# A nested gate with its registers straight on its root buffer needs a late
+# clock. Once its siblings have feeds of their own, the leaf that is left to
+# it is lightly loaded and fast (u_solver/u_coef_row[0], [1] and [3] of
+# crestone_dpd_k4 came out 28 ps ahead of the solver's registers). Under a
+# parent whose gates got feeds, each such gate is tried on every buffer of
+# its level and kept where its registers come nearest the mean of the
+# parent's own registers at the slow corner.
+proc tree_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^clkbuf_} [$inst getName]] && [regexp {^(BUF|CKBUF)} $master]} {
+      lappend registers {*}[tree_registers [[$inst findITerm Y] getNet]]
+    } elseif {![regexp {^(ICG|BUF|CKBUF)} $master] && ![[$inst getMaster] isBlock]} {
+      lappend registers $iterm
+    }
+  }
+  return $registers
+}
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]}]
+  }
+  return [expr {$sum / max(1, [llength $iterms])}]
+}
+set rehung {}
+foreach parent_name [dict keys $fed_parents] {
+  set parent [$block findInst $parent_name]
+  set target [mean_arrival [tree_registers [[$parent findITerm GCLK] getNet]]]
+  set level {}
+  foreach name [dict get $gate_level $parent_name] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend level [[$inst findITerm Y] getNet]
+    }
+  }
+  foreach gate $nested_gates {
+    if {[dict get $gate_parent [$gate getName]] ne $parent_name || [lsearch -exact $fed_gates [$gate getName]] >= 0} {
+      continue
+    }
+    set one_level 1
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      set root [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^clkbuf_} [$root getName]]} {
+        continue
+      }
+      foreach load [[[$root findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal] && [regexp {^clkbuf_} [[$load getInst] getName]]} {
+          set one_level 0
+        }
+      }
+    }
+    set clock_pin [$gate findITerm CLK]
+    if {!$one_level || [lsearch -exact $level [$clock_pin getNet]] < 0} {
+      continue
+    }
+    set registers [tree_registers [[$gate findITerm GCLK] getNet]]
+    set start [$clock_pin getNet]
+    set best $start
+    set best_error [expr {abs([mean_arrival $registers] - $target)}]
+    foreach net $level {
+      if {$net eq $start} {
+        continue
+      }
+      $clock_pin disconnect
+      $clock_pin connect $net
+      estimate_parasitics -placement
+      set error [expr {abs([mean_arrival $registers] - $target)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    if {$best ne $start} {
+      lappend rehung [$gate getName]
+    }
+  }
+
+  # A leaf that all its gates left goes
+  foreach net $level {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy [net_driver $net]
+      odb::dbNet_destroy $net
+    }
+  }
+}
+estimate_parasitics -placement
+puts "one-level nested gates moved along their level: [llength $rehung] $rehung"
 
 # MACRO CLOCK LEAD
 # A macro buffer fed beside the leaf buffer lands later than the leaf, by
