@@ -11,7 +11,10 @@ specification.
 
 Figures that come from the layout are those of run R30 (commit df79663),
 the release 3.0 layout that ``make signoff`` rebuilt from a clean checkout
-and signed off, and must be renewed on every new layout. Release 3.0 has a
+and signed off, and must be renewed on every new layout. Release 4.0 (run
+R43, commit 1708391) rebuilt the same layout byte for byte, so they stand
+for it too. The derivative crestone_dpd_k4 has integration notes of its
+own. Release 3.0 has a
 new outline and new pin places (section Outline and pins). Figures marked
 R23 are those of release 2.0 that were not measured again on R30, and say
 so where they stand. The commands below read
@@ -810,6 +813,12 @@ several corners loaded the fast model took the slow clock-to-output.
 - The timing models leave out exceptions that end at a pin, such as the
   5,000 ps bound to scan_out in functional mode, so they may be tighter
   there than the block's own constraints.
+- Since release 4.0 the read-back also checks that every view names only
+  its own part, that the LEF and every Liberty model hold the pins of the
+  pin table (the LEF at their places and layers), and that the LEF size
+  and the GDS outline are the DEF's die. ``make views-bad`` shows it
+  failing on a netlist of another name, a moved and a dropped pin, and a
+  die of another size.
 - Not read back: the models' arcs were not compared with timing of the
   netlist, the abstract was not placed or routed at a parent, the SDC was
   read at TT only, and the GDS was opened but not checked against the kit's
