@@ -68,3 +68,9 @@ short record beside it. Figures come from the reports of the run named.
        fix, the first whole sign-offs (R35, R40), the mutant tests of the
        3.0 findings, CI of both parts within 30 minutes, and crestone_dpd
        signed off again with this pass's scripts (R41)
+   * - R42 to R47
+     - r42_release_40.rst
+     - Release 4.0 of both parts: the derivative's clk_slv tree (its cause
+       and a clock-tree step that leaves crestone_dpd unchanged), make
+       signoff and make k4-signoff from one clean checkout side by side,
+       the release runs, and CI

@@ -39,3 +39,8 @@ R38,2026-12-25,f012455,CI (.ci/run both parts; HOME unset; fresh clone),8+4,,,,,
 R39,2026-12-25,f012455,signoff --only bench gatesim (R30 and R35 netlists; K=8 with --record),8+4,,,,,,,,,,,"bench 17/17 and gatesim 24/24 at both parts with the new testbench phases"
 R40,2026-12-25,a03a59b,make k4-signoff --record (clean checkout),4,55931,10091,65.98,27.0,,,0,9.6,0,0,"SIGNOFF PASS crestone_dpd_k4, 28 passed; own checks pass; same layout as R35; mutants 29/30 and 19/20 by the testbench alone"
 R41,2026-12-25,a03a59b,make signoff (clean checkout),8,81874,14698,65.90,23.4,,,0,8.7,0,0,"SIGNOFF PASS crestone_dpd, 29 passed, record compared; own checks pass; layout of R30; mutants 29/30 and 19/20 by the testbench alone"
+R42,2026-12-25,1708391,flow from cts (K=4 on a copy of R40) and signoff --only timing layout; K=8 rerun,4,55931,10074,65.98,23.5,,,0,9.1,0,0,"clk_slv insertion 428.6 -> 411.0 ps and skew 36.5 -> 31.4 ps at SS; clk_dsp skew 53.0; hold buffers 2.27%; crestone_dpd DEFs and GDS identical to R41"
+R43,2026-12-25,1708391,make signoff --record (clean checkout; beside R44),8,81874,14698,65.90,23.4,,,0,8.7,0,0,"SIGNOFF PASS crestone_dpd, 28 passed; own checks pass; final DEF identical to R30 and R41; figures unchanged"
+R44,2026-12-25,1708391,make k4-signoff --record (clean checkout; beside R43),4,55931,10074,65.98,23.5,,,0,9.1,0,0,"SIGNOFF PASS crestone_dpd_k4, 28 passed; goals die 18,655 of 18,700 um2 and 54.1 of 55.3 mW; own checks pass; skew 53.0 / 31.4 / 7.2 ps at SS"
+R45,2026-12-25,709cd76,signoff --release (R43 build),8,81874,14698,65.90,23.4,,,0,8.7,0,0,"SIGNOFF PASS with the release bars, 29 passed, record compared"
+R46,2026-12-25,709cd76,signoff --release (R44 build),4,55931,10074,65.98,23.5,,,0,9.1,0,0,"SIGNOFF PASS with the release bars, 29 passed, record compared"
