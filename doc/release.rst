@@ -1,6 +1,182 @@
 Release note
 ============
 
+Release 4.0
+-----------
+
+Release 4.0 holds two parts from the same RTL. crestone_dpd (K = 8) is the
+layout of release 3.0, byte for byte, rebuilt and signed off with this
+release's testbench and scripts. crestone_dpd_k4 (K = 4, define
+CRESTONE_DPD_K4) is new: the same ports, pin edges and order, clocks,
+modes, register addresses and TX latency of 16 cycles on a die of 167.292
+by 111.510 um (18,655 um2, 32% smaller), with 8 register-file macros and
+90 clock gates. Its cell is named crestone_dpd_k4 in every hand-off view.
+
+From one clean checkout of 1708391, ``make signoff`` and ``make
+k4-signoff`` with ``--record`` rebuilt both layouts side by side and gave
+SIGNOFF PASS (28 passed each), with every own check passing (R43 in 33
+minutes, R44 in 29 minutes). ``signoff run ... --release`` passed the
+same builds at 709cd76, which holds the recorded figures (R45, R46).
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - crestone_dpd
+     - crestone_dpd_k4
+   * - Sign-off configuration, design file
+     - signoff/crestone_dpd.toml, design.json
+     - signoff/crestone_dpd_k4.toml, design_k4.json
+   * - Build
+     - ``make signoff`` in build/
+     - ``make k4-signoff`` in build/k4
+   * - Hand-off views (``make views``, ``make k4-views``)
+     - GDS, LEF, Liberty (func and shift at SS, TT, FF), netlist, SPEF, SDC of both modes
+     - the same, each naming crestone_dpd_k4
+   * - Picture
+     - doc/layout.png
+     - doc/layout_k4.png
+   * - Integration notes
+     - Integration notes
+     - Integration notes of crestone_dpd_k4
+   * - Hold report (generated)
+     - doc/hold_report.rst, R43
+     - doc/hold_report_k4.rst, R44
+   * - Pin table
+     - flow/pins_release_3x.csv
+     - flow/pins_k4.csv
+
+What changed since the first pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The derivative's outline is a locked goal (die at most 18,700 um2), and
+  its sign-off configuration holds a power goal of its own, at most
+  55.3 mW for the workload at TT, 2% above the first pass (specification,
+  section Power goal) in place of the 109 mW of crestone_dpd.
+- The clock-tree stage gives nested clk_slv gates with two buffer levels a
+  feed of their own, gives a deep clk_slv gate that drives several tree
+  buffers one root buffer, removes a tree buffer left without loads, and
+  places one-level nested gates nearest their parent's register mean
+  (R42). clk_slv insertion of the derivative fell from 428.6 to 411.0 ps
+  at SS and its skew from 36.5 to 31.4 ps; none of the steps acts on
+  crestone_dpd.
+- The testbench reaches the solver's held write (an engine write in the
+  cycle of a solver write to the same lane) in the learn_basic run, at
+  both parts, and checks that the solve's coefficients, verdict and the
+  next Gram result are those of the same solve without the collision.
+  The interface now states that outcome. Branch coverage rose from 98.3%
+  to 98.5%.
+- The views' read-back checks each view against its part: only its own
+  name, the LEF and Liberty pins against the pin table, the LEF size and
+  the GDS outline against the DEF die, with a bad case. The hold report
+  names its part, and ``make k4-power-case`` builds the bench with the
+  part's define.
+- ``make k4-TARGET`` lays the derivative out at 4 threads. It used to pass
+  on the count of crestone_dpd, so R35 and R40 ran at 8; the 4-thread CI
+  build had given the same final DEF, so no figure changes.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - crestone_dpd (R43)
+     - crestone_dpd_k4 (R44)
+     - Limit or goal
+   * - Die
+     - 203.310 by 135.540 um, 27,557 um2
+     - 167.292 by 111.510 um, 18,655 um2
+     - at most 27,700 and 18,700 um2
+   * - Starting utilization
+     - 65.90%
+     - 65.98%
+     - 66% +- 1%
+   * - Power, workload at TT (sign-off)
+     - 87.8 mW
+     - 54.1 mW
+     - at most 109 and 55.3 mW
+   * - Power, learn_basic at TT (``make power-case``)
+     - 118.6 mW (R30 layout)
+     - 71.4 mW
+     - none
+   * - Setup at SS, func
+     - +23.4 ps
+     - +23.5 ps
+     - no violation
+   * - Hold SS / TT / FF, both modes
+     - +23.1 / +15.9 / +8.7 ps
+     - +22.5 / +15.2 / +9.1 ps
+     - no violation
+   * - Insertion at SS, clk_dsp / clk_slv / clk_orx
+     - 316.7 / 413.2 / 197.9 ps
+     - 297.0 / 411.0 / 226.8 ps
+     - 380 / 450 / 380 ps
+   * - Skew at SS over every sink
+     - 50.8 / 45.9 / 5.1 ps
+     - 53.0 / 31.4 / 7.2 ps
+     - at most 60 ps
+   * - Hold buffers
+     - 2.82%
+     - 2.27%
+     - at most 7% of cell area
+   * - SLVT share
+     - 18.05%
+     - 17.16%
+     - at most 25% of cells
+   * - Static IR drop
+     - 0.565%
+     - 0.559%
+     - at most 2% per rail
+   * - Synthesized cells
+     - 81,874
+     - 55,931
+     - at most 170,000 and 114,000
+   * - Mutants by the testbench alone
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - at least 85% and 70%
+   * - Coverage, lines and branches
+     - 99.5%, 98.5%
+     - 99.5%, 98.5%
+     - at least 90%
+
+Known weaknesses and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every power and IR figure rests on the register files' typical-only
+  Liberty and an assumed array power (44 mW at K = 8, 26 mW at K = 4), and
+  so does every timing figure at a macro pin (a 10% derate each way stands
+  in for the missing corners).
+- Two mutants survive at both parts: the reset term of the Gram clock
+  enable stuck at 1 and the floating-point special case exp_a == 8'hFF
+  stuck at 0. Both are argued to change no output, in the sign-off
+  configurations and the run records; neither is a proof.
+- The sign-off DRC runs the kit's deck on a sample of windows (59 of 294
+  at K = 8, 41 of 204 at K = 4), and markers in 12 rules that stock blocks
+  also break are not judged.
+- No ATPG was run. The load gates' enables are combinational, so a
+  capture cycle's gating follows a cone of logic that ATPG must model.
+- clk_dsp skew of the derivative is 53.0 of 60 ps at SS, its thinnest
+  margin; we found no change that would not also move crestone_dpd (R42).
+  The clock-tree change cost the derivative 3.5 ps of setup at SS on a
+  u_apply path, which we put down to the spread of routing and repair and
+  did not prove. The derivative's TX and ORx inputs hold at FF with
+  +13.3 ps, 6 and 15 ps less than crestone_dpd's.
+- The held-write phase finds its collision by fixed gaps that fit the
+  present cycle counts of engine and solver. It fails, rather than passing
+  quietly, if they change. Three earlier expectations of bench phases are
+  the design's behaviour written into the interface.
+- The derivative's die goal is judged by the whole sign-off and by the
+  floorplan check; CI's sign-off steps do not run the goals check, which
+  needs the bench and power figures of one run.
+- The sign-off RTL comparison leaves some compare points to random
+  cycles, as in 3.0.
+
 Release 4.0, first pass of crestone_dpd_k4
 ------------------------------------------
 
