@@ -264,6 +264,15 @@ corner, and the skew limit is 60 ps in every domain. clk_slv keeps 21 ps
 of its 450 ps at SS, and clk_dsp 6 ps of its 60 ps of skew, so these two
 are the ones to watch at the RTL freeze.
 
+Release 4.0 traced both margins to the tree (run record R42). clk_slv
+lost its 15 ps below the solver and Gram gates: nested gates with two
+buffer levels behind them hung on shared leaf buffers, and u_gram_cg drove
+four tree buffers itself. The clock-tree stage now gives such gates a feed
+and a root buffer of their own, which brought clk_slv to 411.0 ps and
+31.4 ps of skew at SS and leaves crestone_dpd unchanged. clk_dsp has the
+shape of crestone_dpd's tree and keeps 53.0 ps of skew, since every change
+we saw there would also move crestone_dpd.
+
 Spare cells
 -----------
 
