@@ -364,13 +364,13 @@ block's pins. At TT:
 
    * - Case
      - crestone_dpd_k4
-     - crestone_dpd (release 3.0)
+     - crestone_dpd (release 4.0)
    * - workload: TX stream, learning idle (sign-off power)
      - 54.1 mW, 29.0 mW of it in the macros
      - 87.8 mW
    * - learn_basic: a capture, Gram accumulation and a solve (``make power-case``)
      - 71.4 mW
-     - 118.6 mW
+     - 114.1 mW
 
 Both are estimates: the macro power is the assumed array power of section
 Macros plus the Liberty power of the typical-only views. The derivative's

@@ -101,9 +101,9 @@ Figures
      - 54.1 mW
      - at most 109 and 55.3 mW
    * - Power, learn_basic at TT (``make power-case``)
-     - 118.6 mW (R30 layout)
+     - 114.1 mW
      - 71.4 mW
-     - none
+     - at most 122.8 mW at K = 8
    * - Setup at SS, func
      - +23.4 ps
      - +23.5 ps

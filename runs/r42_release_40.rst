@@ -262,7 +262,11 @@ k4-integration-figures`` and ``make k4-picture`` made the hold reports,
 the figures of the derivative's integration notes and its picture; the
 K = 8 hold report came out as R30's in every figure. ``make
 k4-power-case`` gave 71.4 mW for learn_basic at TT, with the held-write
-phase in the run (72.0 mW on R40 with the bench before it).
+phase in the run (72.0 mW on R40 with the bench before it), and ``make
+power-case`` on R43 114.1 mW for crestone_dpd (118.6 mW on the same layout
+in R30, whose learn_basic run was a third shorter). ``make views`` and
+``make views-bad`` on R43 passed and failed as they must, with the new
+read-back.
 
 Not run: ATPG; a comparison of the timing models' arcs with the
 netlist's timing; a parent-level placement of either abstract.
