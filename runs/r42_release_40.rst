@@ -264,7 +264,8 @@ K = 8 hold report came out as R30's in every figure. ``make
 k4-power-case`` gave 71.4 mW for learn_basic at TT, with the held-write
 phase in the run (72.0 mW on R40 with the bench before it), and ``make
 power-case`` on R43 114.1 mW for crestone_dpd (118.6 mW on the same layout
-in R30, whose learn_basic run was a third shorter). ``make views`` and
+in R30, when the learn_basic run had 93,516 clk_dsp cycles against
+162,688 now, before the phases of this release and its first pass). ``make views`` and
 ``make views-bad`` on R43 passed and failed as they must, with the new
 read-back.
 

@@ -55,7 +55,7 @@ Every release stays reproducible from its commit:
 | Die area, 3:2 outline at 66% | at most 27,700 um2 | 203.310 x 135.540 um (27,557 um2; 28,557 in 2.0) | sign-off goals, R43 |
 | Starting utilization | 66% +- 1% | 65.90% (13,463 um2 of standard cells; 14,286 in 2.0) | make checks, R43 |
 | Power, workload at TT | at most 109 mW; own goal at most 2% above 2.0 (90.9) | 87.8 mW (89.1 in 2.0), estimate | sign-off power, R43 |
-| Power, learn_basic at TT | own goal at most 2% above 2.0 (122.8) | 114.1 mW with the held-write phase in the run (118.6 in R30 without it, 120.4 in 2.0), estimate | make power-case, R43 |
+| Power, learn_basic at TT | own goal at most 2% above 2.0 (122.8) | 114.1 mW on a learn_basic run that release 4.0 lengthened with new phases (118.6 in R30, 120.4 in 2.0), estimate | make power-case, R43 |
 | clk_dsp, clk_slv, clk_orx at frequency, setup | no violation, at most 5 ps below 2.0 (+23.5) | +23.4 ps worst (func, SS) | sign-off slack, R43 |
 | Hold, func, SS / TT / FF | no violation; FF at most 5 ps below 2.0 (+9.2) | +23.1 / +15.9 / +8.7 ps | sign-off slack, R43 |
 | Hold, shift, SS / TT / FF | no violation; FF at most 5 ps below 2.0 (+9.2) | +23.1 / +15.9 / +8.7 ps | sign-off slack, R43 |
