@@ -669,7 +669,8 @@ kept.
        and until then the floorplan check holds it to 18,700 um2. Hold
        share, SLVT, insertion, skew and utilization are held by the own
        checks and the synthesis script.
-     - Sign-off slack in shift mode; own checks (R35)
+     - Sign-off slack in shift mode; own checks (R35); the die as a
+       locked goal, judged by the sign-off (R44)
    * - D12
      - Hold buffers and SLVT were not projected for K = 4, and the
        K-independent solver and crossings weigh more in a smaller total.

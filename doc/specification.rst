@@ -814,7 +814,9 @@ eight macros take 4 x 280.9 + 4 x 234.1 = 2,060.0 um2, so the core is
 The die is 32% smaller than that of crestone_dpd. The rows on either side
 (396 and 398) give 66.33% and 65.66%, further from the target. The flow
 takes this core from its settings, and the floorplan check holds the die
-to 18,700 um2 and reports the start utilization on it. The physical plan
+to 18,700 um2 and reports the start utilization on it. Since release 4.0
+the die is also a goal of the derivative's locked limits (at most
+18,700 um2), which the sign-off judges. The physical plan
 of the derivative is in the note K = 4 derivative: physical plan.
 
 The record of release 1.0 follows. The RTL was frozen at commit 4721d3e.
