@@ -16,7 +16,9 @@ From one clean checkout of 1708391, ``make signoff`` and ``make
 k4-signoff`` with ``--record`` rebuilt both layouts side by side and gave
 SIGNOFF PASS (28 passed each), with every own check passing (R43 in 33
 minutes, R44 in 29 minutes). ``signoff run ... --release`` passed the
-same builds at 709cd76, which holds the recorded figures (R45, R46).
+same builds at 709cd76, which holds the recorded figures (R45, R46). CI
+passed its 18 steps for both parts in 17 minutes on a fresh clone and
+rebuilt both layouts byte for byte (R47).
 
 Contents
 ~~~~~~~~

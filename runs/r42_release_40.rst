@@ -271,3 +271,17 @@ read-back.
 
 Not run: ATPG; a comparison of the timing models' arcs with the
 netlist's timing; a parent-level placement of either abstract.
+
+R47: CI of release 4.0
+----------------------
+
+``bash .ci/run`` with HOME unset on a fresh clone of 7fb1c70 beside the
+shared lock: 18 of 18 steps passed in 17 minutes 8 seconds (ci.sh 1,028 s).
+The lock check passed at both parts with the derivative's die goal in its
+limits. Both CI layouts, crestone_dpd at 8 threads and the derivative at
+4, came out byte for byte as the final DEFs of R43 and R44. The longest
+steps were the derivative's function checks (749 s, beside its flow) and
+the flows followed by the routing and slack checks (about 12 to 13
+minutes). A first try from a clone outside the project's parent folder
+was stopped after a minute: there the lock check has no lock to compare
+and says N/A, which is what a CI machine without the lock sees.

@@ -44,3 +44,4 @@ R43,2026-12-25,1708391,make signoff --record (clean checkout; beside R44),8,8187
 R44,2026-12-25,1708391,make k4-signoff --record (clean checkout; beside R43),4,55931,10074,65.98,23.5,,,0,9.1,0,0,"SIGNOFF PASS crestone_dpd_k4, 28 passed; goals die 18,655 of 18,700 um2 and 54.1 of 55.3 mW; own checks pass; skew 53.0 / 31.4 / 7.2 ps at SS"
 R45,2026-12-25,709cd76,signoff --release (R43 build),8,81874,14698,65.90,23.4,,,0,8.7,0,0,"SIGNOFF PASS with the release bars, 29 passed, record compared"
 R46,2026-12-25,709cd76,signoff --release (R44 build),4,55931,10074,65.98,23.5,,,0,9.1,0,0,"SIGNOFF PASS with the release bars, 29 passed, record compared"
+R47,2026-12-25,7fb1c70,CI (.ci/run both parts; HOME unset; fresh clone),8+4,,,,,,,,,,,"18 of 18 steps passed in 17 min 8 s; lock check with the die goal passed; both layouts identical to R43 and R44"

@@ -162,4 +162,5 @@ in [tools/README.rst](tools/README.rst), all installed on the build machine.
 Each stage reruns only when the content of its inputs changes. CI runs
 `bash .ci/run`, which installs its packages and calls `make ci`; on a
 fresh clone with HOME unset it passed all 18 steps of both parts in
-19 min 10 s (run R38).
+17 min 8 s, and rebuilt both release 4.0 layouts byte for byte (run
+R47).
