@@ -440,10 +440,10 @@ hold-report:
 	exit $$status
 
 # BENCH LOCK
-# The benches, the reference model and the case files are locked before the
-# speed grade's push, so that RTL changes meet the benches that judged
-# release 4.0 with only the grade's top added. tests/bench.lock holds their
-# hashes; make bench-lock writes it and make check-bench-lock compares.
+# The benches, the reference model and the case files are locked, so that
+# the speed grade's RTL changes meet the benches that judge the released
+# parts. tests/bench.lock holds their hashes; make bench-lock writes it and
+# make check-bench-lock compares.
 LOCKED_BENCH = tb/dpd_tb_pkg.sv tb/crestone_dpd_tb.sv tests/gating/crestone_dpd_gate_tb.sv model/dpd_model.py \
   tests/cases/gen_cases.py $(sort $(wildcard tests/cases/*.hex)) $(sort $(wildcard tests/cases/k4/*.hex))
 

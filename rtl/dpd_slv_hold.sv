@@ -30,9 +30,10 @@ module dpd_slv_hold #(
     q <= d;
   end
 
-  // Nothing changes at a clk_dsp edge where clk_slv rises
+  // Nothing changes at a clk_dsp edge where clk_slv rises. In shift the
+  // test enable opens the gate at every edge, so the check is off then.
   a_still_at_clk_slv_rise: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) !load |=> $stable(q)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || test_enable !== 1'b0) !load |=> $stable(q)
   );
 
 endmodule

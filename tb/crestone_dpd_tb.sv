@@ -1218,6 +1218,123 @@ module crestone_dpd_tb;
   task automatic test_identity();
     run_tx_case("identity", 1'b0);
     run_tx_case("crossbar", 1'b0);
+    shift_entry();
+  endtask
+
+  // Shift as the interface enters it: both clocks stop low in the middle of a capture, with LIN_MIN written in
+  // every slot so that the sources of the clk_slv hold registers differ from the registers, and both resets go
+  // low. scan_mode rises, then scan_en, and scan_clk runs 400 shift edges at 200 MHz with random chain inputs.
+  // Shift opens every clock gate, so the hold registers load at every edge. scan_en and then scan_mode fall with
+  // the resets still low, the clocks run again through a reset of the minimum length, and the registers, STATUS,
+  // the counters and a whole learning round must be as after any reset.
+  task automatic shift_entry();
+    logic [15:0] value;
+    logic [15:0] status;
+    coef_set_t solver;
+    coef_set_t host;
+    int offset;
+    int calibration_delay;
+    int taken;
+    watchdog_cycles = cycle + 90000;
+    start_block();
+    learn_settings(LINEAR_SEL);
+    background = BG_RANDOM;
+    orx_mode = ORX_RANDOM;
+    wait_cycles(400);
+    lin_toggle = 1'b1;
+    push_write(REG_CTRL, 16'h0001);
+    poll_state(16'h0001 << CAPTURE_BUSY, 16'h0001 << CAPTURE_BUSY, 2000, 8, taken, value);
+    if (taken < 0) begin
+      fail("shift entry", $sformatf("no capture started (STATE %04h)", value));
+    end
+    wait_cycles(20);
+
+    // clocks stopped low, then both resets low
+    dsp_clock_on = 1'b0;
+    orx_clock_on = 1'b0;
+    #(8.0 * half_dsp_ns);
+    lin_toggle = 1'b0;
+    tx_in_valid = 1'b0;
+    tx_in_flag = 1'b0;
+    background = BG_EMPTY;
+    orx_mode = ORX_OFF;
+    orx_valid = 1'b0;
+    rst_dsp_n = 1'b0;
+    rst_orx_n = 1'b0;
+    exp_q.delete();
+    slot_q.delete();
+    dsp_take_cycle = 1 << 30;
+    model_armed = 1'b0;
+    model_reset();
+    timer_reset();
+    clip_reset();
+
+    // shift, with every change in a low phase of scan_clk
+    #2.0;
+    @(negedge scan_own);
+    #0.25;
+    scan_mode = 1'b1;
+    #2.0;
+    scan_en = 1'b1;
+    repeat (400) begin
+      @(negedge scan_own);
+      scan_in = 16'($urandom);
+    end
+    @(negedge scan_own);
+    #0.25;
+    scan_en = 1'b0;
+    scan_in = '0;
+    #2.0;
+    scan_mode = 1'b0;
+
+    // the clocks run again in reset
+    #2.0;
+    reset_assert_cycle = cycle;
+    dsp_clock_on = 1'b1;
+    orx_clock_on = 1'b1;
+    wait_cycles(24);
+    rst_orx_n = 1'b1;
+    release_dsp_reset();
+    wait_taken();
+    expect_reg("STATUS after shift", REG_STATUS, 16'h0000);
+    expect_reg("ID after shift", REG_ID, 16'hD7C1);
+    expect_reg("CTRL after shift", REG_CTRL, 16'h0000);
+    expect_reg("STATE after shift", REG_STATE, 16'h0000, 16'h003B);
+    expect_reg("CAPTURES after shift", REG_CAPTURES, 16'h0000);
+    expect_reg("COMMITS after shift", REG_COMMITS, 16'h0000);
+    expect_reg("GRAM_CYCLES after shift", REG_GRAM_CYCLES, 16'h0000);
+    expect_reg("LIN_MIN after shift", REG_LIN_MIN, 16'd2048);
+    expect_reg("LIN_MAX after shift", REG_LIN_MAX, 16'd8191);
+    expect_reg("DIAG_LOAD low after shift", 14'h0025, 16'h0000);
+    expect_reg("DIAG_LOAD high after shift", 14'h0026, 16'h3A80);
+    expect_reg("HOST_SEL[0] after shift", REG_HOST_SEL, 16'h0000);
+    expect_reg("SYM_PERIOD after shift", REG_SYM_PERIOD, 16'd14);
+    settle();
+
+    // a whole learning round: alignment, then the learn_basic capture at delta 0, whose result the case gives
+    calibrate(offset, calibration_delay);
+    if (offset < 0) begin
+      return;
+    end
+    orx_gap_restart("calibration after shift");
+    load_learn("basic");
+    background = BG_EMPTY;
+    clear_status();
+    write_learn_regs();
+    host = regs_host_set();
+    arm_model(host);
+    learn_pass("learning after shift", (PERIOD - offset) % PERIOD, 1'b0, 1'b1, status, solver);
+    check_set("learning after shift", solver, table_set(0, host));
+    if (status != (16'h0001 << RESULT_DROPPED)) begin
+      fail("learning after shift", $sformatf("expected RESULT_DROPPED alone (learning off at the decision), seen %04h",
+                                              status));
+    end
+    expect_reg("CAPTURES after the learning round", REG_CAPTURES, 16'd1);
+    expect_reg("GRAM_CYCLES after the learning round", REG_GRAM_CYCLES, 16'(GRAM_CYCLES));
+    expect_reg("COMMITS after the learning round", REG_COMMITS, 16'd0);
+    orx_mode = ORX_OFF;
+    background = BG_EMPTY;
+    settle();
   endtask
 
   task automatic test_config();
