@@ -117,6 +117,7 @@ module crestone_dpd_tb;
   logic scan_own = 1'b0;
   bit   dsp_clock_on = 1'b1;                         // low stops clk_dsp at its next low phase
   bit   orx_clock_on = 1'b1;
+  bit   scan_clock_on = 1'b1;                        // low stops scan_clk at its next low phase
   logic scan_follow = 1'b0;
   wire  scan_clk = scan_follow ? clk_dsp : scan_own;
 
@@ -290,7 +291,9 @@ module crestone_dpd_tb;
       end
       forever begin
         #2.5;
-        scan_own = ~scan_own;
+        if (scan_clock_on || scan_own) begin
+          scan_own = ~scan_own;
+        end
       end
     join_none
   end
@@ -1223,7 +1226,8 @@ module crestone_dpd_tb;
 
   // Shift as the interface enters it: both clocks stop low in the middle of a capture, with LIN_MIN written in
   // every slot so that the sources of the clk_slv hold registers differ from the registers, and both resets go
-  // low. scan_mode rises, then scan_en, and scan_clk runs 400 shift edges at 200 MHz with random chain inputs.
+  // low. With scan_clk stopped too, scan_mode rises, then scan_en, and scan_clk runs 400 shift edges at 200 MHz
+  // with random chain inputs.
   // Shift opens every clock gate, so the hold registers load at every edge. scan_en and then scan_mode fall with
   // the resets still low, the clocks run again through a reset of the minimum length, and the registers, STATUS,
   // the counters and a whole learning round must be as after any reset.
@@ -1269,23 +1273,26 @@ module crestone_dpd_tb;
     timer_reset();
     clip_reset();
 
-    // shift, with every change in a low phase of scan_clk
-    #2.0;
+    // shift, with scan_mode and scan_en changed while scan_clk is stopped too
     @(negedge scan_own);
-    #0.25;
+    scan_clock_on = 1'b0;
+    #2.0;
     scan_mode = 1'b1;
     #2.0;
     scan_en = 1'b1;
+    #2.0;
+    scan_clock_on = 1'b1;
     repeat (400) begin
       @(negedge scan_own);
       scan_in = 16'($urandom);
     end
-    @(negedge scan_own);
-    #0.25;
+    scan_clock_on = 1'b0;
+    #5.0;
     scan_en = 1'b0;
     scan_in = '0;
     #2.0;
     scan_mode = 1'b0;
+    scan_clock_on = 1'b1;
 
     // the clocks run again in reset
     #2.0;
