@@ -536,6 +536,72 @@ integration-figures-bad:
 	done
 	@echo "capture_report failed on the renamed pointer flop and the missing reset synchronizer, as it must"
 
+# RESET RELEASE WINDOW
+# The phases of a rst_dsp_n release that a clk_dsp edge at the port takes,
+# at each corner and at all three. The window at all three must hold the one
+# that the interface states for the part (Resets): a release from
+# RESET_AFTER_PS after the edge to RESET_BEFORE_PS before it. The bad cases
+# hold rst_dsp_n at a constant, so that no recovery check is found, and
+# state a window 1 ps wider than the layout's.
+RESET_WINDOW_DIR = $(REPORT_DIR)/reset_window
+RESET_WINDOW_LOGS = $(addprefix $(RESET_WINDOW_DIR)/,$(addsuffix .log,$(CHECK_CORNERS)))
+ifeq ($(DESIGN),crestone_dpd_k4)
+RESET_AFTER_PS ?= 96
+RESET_BEFORE_PS ?= 382
+else ifeq ($(DESIGN),crestone_dpd_hs)
+RESET_AFTER_PS ?= 86
+RESET_BEFORE_PS ?= 336
+else
+RESET_AFTER_PS ?= 108
+RESET_BEFORE_PS ?= 356
+endif
+
+# $(1) stated after, $(2) stated before
+define reset_window_summary
+awk -v part=$(DESIGN) -v stated_after=$(1) -v stated_before=$(2) \
+  '/^reset window (SS|TT|FF): a clk_dsp edge takes/ { n++; \
+    if (n == 1 || $$11 < after) after = $$11; if (n == 1 || $$16 < before) before = $$16 } \
+  END { if (n != 3) { print "reset window: " n " corners of 3 reported"; exit 1 } \
+    printf "reset window %s: at SS, TT and FF a clk_dsp edge takes a release from %.1f ps after it to %.1f ps before it\n", \
+      part, after, before; \
+    if (after < stated_after || before < stated_before) { \
+      printf "reset window %s: MISS, the stated window is %s ps after to %s ps before\n", part, stated_after, stated_before; exit 1 } \
+    printf "reset window %s: holds the stated window, %s ps after to %s ps before\n", part, stated_after, stated_before }' \
+  $(RESET_WINDOW_LOGS)
+endef
+
+.PHONY: reset-window reset-window-bad ci-reset-window
+
+reset-window:
+	@mkdir -p $(RESET_WINDOW_DIR)
+	@for corner in $(CHECK_CORNERS); do \
+	  CHECK_CORNER=$$corner $(CHECK_ENV) timeout $(CHECK_TIMEOUT) $(PNR) scripts/reset_window.tcl \
+	    > $(RESET_WINDOW_DIR)/$$corner.log 2>&1 || { tail -5 $(RESET_WINDOW_DIR)/$$corner.log; exit 1; }; \
+	  grep "^reset window $$corner:" $(RESET_WINDOW_DIR)/$$corner.log; \
+	done
+	@$(call reset_window_summary,$(RESET_AFTER_PS),$(RESET_BEFORE_PS)) | tee $(RESET_WINDOW_DIR)/window.txt
+
+reset-window-bad: reset-window
+	@mkdir -p $(REPORT_DIR)/bad
+	@if CHECK_CORNER=SS CHECK_REPORT_DIR=$(REPORT_DIR)/bad CHECK_SPEF_DIR=$(CHECK_SPEF_DIR) \
+	    CHECK_PERTURB=tests/cases/reset_window_bad.tcl timeout $(CHECK_TIMEOUT) $(PNR) scripts/reset_window.tcl \
+	    > $(REPORT_DIR)/reset_window_bad.log 2>&1; then \
+	  echo "reset_window gave a window with rst_dsp_n held constant"; exit 1; \
+	fi
+	@grep -F 'no recovery check from rst_dsp_n to u_clock_reset/u_dsp_reset_sync/stage_q[0]' $(REPORT_DIR)/reset_window_bad.log \
+	  || { tail -5 $(REPORT_DIR)/reset_window_bad.log; exit 1; }
+	@echo "reset_window failed with rst_dsp_n held constant, as it must"
+	@after=$$(awk '/^reset window .*: at SS, TT and FF/ { print int($$16) + 1 }' $(RESET_WINDOW_DIR)/window.txt); \
+	if ( $(call reset_window_summary,$$after,0) ) > $(REPORT_DIR)/reset_window_wide.log 2>&1; then \
+	  echo "the reset window check passed a stated window wider than the layout's"; exit 1; \
+	fi; \
+	grep "MISS, the stated window is $$after ps after" $(REPORT_DIR)/reset_window_wide.log
+	@echo "the reset window check failed on a stated window 1 ps wider than the layout's, as it must"
+
+# CI reads the parasitics of its own sign-off timing run
+ci-reset-window:
+	$(MAKE) --no-print-directory reset-window-bad CHECK_SPEF_DIR=$(B)/signoff/ci_layout/parasitics
+
 check-cells-bad:
 	@mkdir -p $(B)/reports/bad
 	@if SPARE_USED= python3 scripts/cell_report.py --floorplan tests/cases/cell_bad.def --final tests/cases/cell_bad.def \

@@ -23,9 +23,11 @@ hs_layout_jobs=6
 k8_lanes=(k8_layout_steps k8_logic_steps)
 k4_lanes=(k4_layout_steps k4_logic_steps)
 hs_lanes=(hs_layout_steps hs_logic_steps hs_early_steps)
-k8_layout_steps=(ci-layout check-floorplan check-floorplan-bad)
-k4_layout_steps=(ci-layout check-floorplan check-floorplan-bad)
-hs_layout_steps=(ci-layout check-floorplan check-floorplan-bad)
+# After the sign-off timing, each layout's rst_dsp_n release window is
+# measured on that run's extraction and must hold the interface's.
+k8_layout_steps=(ci-layout ci-reset-window check-floorplan check-floorplan-bad)
+k4_layout_steps=(ci-layout ci-reset-window check-floorplan check-floorplan-bad)
+hs_layout_steps=(ci-layout ci-reset-window check-floorplan check-floorplan-bad)
 k8_logic_steps=(equiv same-elaboration check-gating check-gating-bad ci-early)
 k4_logic_steps=(equiv same-elaboration check-gating check-gating-bad ci-early)
 
