@@ -200,6 +200,7 @@ in [tools/README.rst](tools/README.rst), all installed on the build machine.
 | `make checks-bad` | Each own check on its planted bad case, which it must fail |
 | `make ci` | The test command that CI runs: the three parts side by side, each step timed (build/ci/summary.txt) |
 | `make path-report` | Failing endpoints and margins at SS by unit, slack bin and clock pair, and the worst paths of each unit with depth, delays, fanout and SLVT share (build/reports/paths) |
+| `make reset-window` | The phases of a rst_dsp_n release that a clk_dsp edge takes, at SS, TT and FF on the final layout and the sign-off extraction, against the window that the interface states (build/reports/reset_window) |
 | `make same-elaboration` | The part's elaboration against the release 4.0 RTL (the speed grade's against crestone_dpd's under its own top) |
 | `make check-bench-lock` | The benches, model and case files against their hashes in tests/bench.lock (written by `make bench-lock`) |
 | `make k4-TARGET`, such as `make k4-final` | Any target above for the K = 4 derivative crestone_dpd_k4, in build/k4 (K = 4 derivative: physical plan, doc/derivative.rst) |
