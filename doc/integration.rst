@@ -92,7 +92,8 @@ Clocks
 clk_dsp and clk_orx are driven at the block's ports. The block divides
 clk_dsp by two for clk_slv, so the parent supplies no clock for it. clk_orx
 must be frequency-locked to clk_dsp/3, at any phase, since the ORx FIFO
-absorbs the phase. scan_clk replaces all three clocks at their root muxes
+absorbs the phase. It may stop and resume, as the Crestone-DPD interface
+(ORx path) states. scan_clk replaces all three clocks at their root muxes
 while scan_mode is high.
 
 The port budgets count from the mean clock arrival at the block's
@@ -146,7 +147,7 @@ path over every sink behind it. For clk_dsp these include the clk_slv tree,
 so the model's range is wider than the skew of either domain, and the table
 above is the figure to balance against.
 
-Clocks must run during a reset (see Resets).
+The clocks that a reset needs are given under Resets.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -650,7 +651,9 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released by a synchronizer on
-its own clock. Both clocks must run while a reset is low.
+its own clock. The Crestone-DPD interface, section Resets, gives when the
+clocks must run and the window of phases in which a release of rst_dsp_n
+is taken by a given clk_dsp edge.
 
 .. list-table::
    :header-rows: 1
@@ -668,9 +671,10 @@ its own clock. Both clocks must run while a reset is low.
      - 4 clk_orx cycles
      - u_clock_reset/u_orx_reset_sync
 
-- rst_dsp_n must rise at least 100 ps before the clk_dsp edge that is to
-  count, and its path to the clears is constrained to 100 ps. Removal is
-  not timed, since the synchronizers take the release on a later edge.
+- The release window of rst_dsp_n follows from the clk_dsp insertion
+  delay at the first stage of u_clock_reset/u_dsp_reset_sync, from the
+  path to its clear, which is constrained to 100 ps, and from the stage's
+  recovery and removal times. Removal is not timed.
 - rst_dsp_n alone flushes the TX pipeline with zero samples, holds
   tx_out_valid low and ignores tx_in. It stops clk_slv low and restarts it
   with a known phase. The ORx FIFO's reader clears its pointer, and the

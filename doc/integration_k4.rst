@@ -230,9 +230,12 @@ build/k4/reports/clocks.csv). Skew over every sink at SS is 53.0 ps in
 clk_dsp, 31.4 ps in clk_slv and 7.2 ps in clk_orx, against 60 ps. clk_slv
 counts from the clk_dsp port. The clk_dsp tree arrives 21 ps earlier than
 in crestone_dpd, the clk_slv tree 8 ps later and the clk_orx tree 29 ps
-later, so a parent built for crestone_dpd must be balanced again. In shift mode the three trees hang
-from scan_clk unbalanced to one another (212.7 to 320.8 ps at SS over every
-sink), which the lockup latch of the one chain that changes trees allows.
+later, so a parent built for crestone_dpd must be balanced again. The
+clk_dsp insertion delay also sets the rst_dsp_n release window, which the
+Crestone-DPD interface (Resets) gives for each part. In shift mode the
+three trees hang from scan_clk unbalanced to one another (212.7 to 320.8
+ps at SS over every sink), which the lockup latch of the one chain that
+changes trees allows.
 
 The derivative has 90 clock gates against 114, because the load gates of
 the host lanes and solver rows and the history RAM gates come one to a
@@ -312,9 +315,9 @@ Every register address is that of crestone_dpd. The figures that differ:
    * - GRAM_BUSY high for a capture with a free bank
      - 1,810 clk_dsp cycles
      - 2,834
-   * - Solve time, SOLVER_BUSY high (learn_basic gain case)
-     - 1,882 clk_dsp cycles
-     - 7,854
+   * - Solve time alone, SOLVER_BUSY high (run R62); an aborted solve ends earlier, and an accepted one stays busy while its result waits for a guard window to close
+     - 1,882 clk_dsp cycles rejected, 1,892 accepted
+     - 7,854 rejected, 7,864 accepted
 
 The registers themselves are specified in the Crestone-DPD interface.
 

@@ -38,7 +38,7 @@ Ports
      - out
      - 32
      - clk_dsp
-     - Predistorted sample or answer word
+     - Predistorted sample, laid out as on tx_in_data, or answer word
    * - tx_out_valid
      - out
      - 1
@@ -53,7 +53,7 @@ Ports
      - in
      - 96
      - clk_orx
-     - Three observed samples, the earliest in [31:0]
+     - Three observed samples, the earliest in [31:0], each laid out as on tx_in_data
    * - orx_valid
      - in
      - 1
@@ -289,7 +289,7 @@ K-1; addresses for k of K or more are unused.
      - GRAM_CYCLES
      - RO
      - 0
-     - clk_slv cycles in which the engine read the history for the last capture (1,408 at K=8, 896 at K=4)
+     - clk_slv cycles in which the engine read the history for the last capture whose reads have ended (1,408 at K=8, 896 at K=4)
    * - 0x0010, 0x0011
      - SYM_LEN
      - RW
@@ -324,12 +324,12 @@ K-1; addresses for k of K or more are unused.
      - FLOOR_TARGET
      - RW
      - 64
-     - Target energy floor
+     - [15:0] unsigned, target energy floor
    * - 0x0024
      - FLOOR_ORX
      - RW
      - 64
-     - ORx energy floor
+     - [15:0] unsigned, ORx energy floor
    * - 0x0025, 0x0026
      - DIAG_LOAD
      - RW
@@ -431,7 +431,7 @@ the block passes samples through unchanged. Every set resets to it.
 
 Every sticky bit is set in the cycle of its event and stays set until a
 COMMAND.CLEAR or a clk_dsp reset. CLEAR acts first, so an event in the
-decode cycle of a CLEAR leaves its bit set.
+decode cycle of a CLEAR leaves its bit set and counts 1 in its counter.
 
 TX_CLIPPED follows one sample slot. A sample is clipped when stage 15
 saturates its real or imaginary part, that is when (SI + 2048) >> 12 or
@@ -535,11 +535,14 @@ Symbol timer
 
 The timer counts slots. COMMAND.SYNC in slot s makes slot s+1 the first
 slot of symbol 0. The first slot after reset is also the first of
-symbol 0. Symbol i of a group has SYM_LONG slots if i is 0 and SYM_PERIOD
-is not 0, and SYM_LEN slots otherwise; after SYM_PERIOD symbols the next
-group starts. With SYM_PERIOD = 14, SYM_LONG = 53376 and SYM_LEN = 52608 a
-group is 0.5 ms at 1474.56 MSps (737,280 slots). Lengths below 32 are not
-supported. A new length takes effect at the next boundary.
+symbol 0. The first slot of every symbol is a boundary slot. Symbol i of
+a group has SYM_LONG slots if i is 0 and SYM_PERIOD is not 0, and SYM_LEN
+slots otherwise; after SYM_PERIOD symbols the next group starts. With
+SYM_PERIOD = 14, SYM_LONG = 53376 and SYM_LEN = 52608 a group is 0.5 ms at
+1474.56 MSps (737,280 slots). Lengths below 32 are not supported. A new
+length takes effect at the next boundary. The index of each symbol is set
+when the symbol before it starts, from SYM_PERIOD as it stands then, and
+whether symbol 0 is long follows SYM_PERIOD at its own start.
 
 ORx path
 --------
@@ -550,11 +553,18 @@ read on clk_dsp, three samples a word, earliest first, one sample a cycle.
 - After every start or restart the reader waits until the FIFO holds four
   words (half full), and then reads without a gap. The average rate is
   exactly one word every three clk_dsp cycles, so the level stays near half.
+- A word with orx_valid low is a pause of the ORx stream, which loses no
+  sample. Each pause lowers the level for good, so three in all after a
+  start are absorbed and the fourth gives an underflow. clk_orx may stop
+  and resume at any phase. The words it misses count as words with
+  orx_valid low.
 - A restart happens on a reset of either domain, on overflow (a word arrives
   while the FIFO is full, and is dropped) and on underflow (the reader needs
   a sample and the FIFO is empty). It sets FIFO_RESTART, counts in
   FIFO_RESTARTS, clears CTRL.LEARN_EN and aborts a capture in progress
-  (CAPTURE_ABORTED). The host trims TARGET_DELAY again and sets LEARN_EN.
+  (CAPTURE_ABORTED). A restart by rst_dsp_n is not recorded. While
+  FIFO_RUN is low, a further rst_orx_n may count or not. The host trims
+  TARGET_DELAY again and sets LEARN_EN.
 - A restart clears both pointers by a handshake, so no word written before
   it is ever read. While either domain is in reset the writer accepts
   nothing.
@@ -565,10 +575,10 @@ Capture and learning
 --------------------
 
 While LEARN_EN is 1 and the FIFO runs, a capture starts as soon as the
-history is free. The history has one owner at a time: the capture from its
-start to its last row, then the Gram engine until its last pass has read
-the history. A capture therefore never overwrites one that the engine has
-not read.
+history is free. Clearing LEARN_EN stops no capture in progress. The
+history has one owner at a time: the capture from its start to its last
+row, then the Gram engine until its last pass has read the history. A
+capture therefore never overwrites one that the engine has not read.
 
 - At capture start the gain, TARGET_DELAY and active selection are latched.
   The first row is written only when every tap of the ORx crossbar output
@@ -675,7 +685,9 @@ LIN_MIN, LIN_MAX and DIAG_LOAD reach the solver through hold registers that
 load once per clk_slv cycle, in the clk_dsp cycle that ends with a falling
 clk_slv edge. With slots counted from slot 0 after the last reset, a value
 written in an odd slot is the one loaded; one written in an even slot is
-loaded only if it is still there in the next slot.
+loaded only if it is still there in the next slot. A solve uses each value
+as it stands when it uses it, so a write while SOLVER_BUSY is high takes
+effect part way through that solve.
 
 Engine and solver writes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -705,14 +717,25 @@ Resets
      - 4 clk_orx cycles
      - clk_orx domain: FIFO write side
 
-- Both clocks must run during a reset. Each reset is asserted
+- Both clocks must run for the minimum low time before the release. A
+  reset may be asserted while they are stopped. Each reset is asserted
   asynchronously and released by a synchronizer on its own clock.
 - While clk_dsp is in reset, tx_in is ignored, zero samples fill the TX
-  pipeline and tx_out_valid is low. The minimum length flushes the 16
-  pipeline stages and the tap line, so the first samples after reset see a
-  zero history. When rst_dsp_n rises more than 100 ps before a clk_dsp edge,
-  the first word taken from tx_in is the one sampled on the third rising edge
-  after it.
+  pipeline and tx_out_valid is low. tx_out_flag and tx_out_data are 0
+  whenever tx_out_valid is low, and the slots of the words not taken in
+  and just after a reset leave as empty slots. The minimum length flushes
+  the 16 pipeline stages and the tap line, so the first samples after reset
+  see a zero history.
+- rst_dsp_n must rise between X ps after and Y ps before a clk_dsp edge at
+  the port for that edge to take it. X is 108 and Y is 356 in
+  crestone_dpd, and X is 96 and Y is 382 in crestone_dpd_k4: the window
+  of each release layout at SS, TT and FF, timed with the derates and
+  clock uncertainty of the constraints (run R61, ``make reset-window``).
+  The first word taken from tx_in is then the one sampled on the second
+  rising edge after the edge that took the release, which is the third
+  rising edge after a release that came before it. A release between two
+  such windows is taken by either of the two edges, so the first word
+  taken is one of two neighbours. A SYNC fixes slot 0 where it matters.
 - The clk_slv divider stops low while clk_dsp is in reset and restarts with
   a known phase. Every clk_slv register sees at least two clk_slv edges in
   reset. The clk_dsp side starts no capture until clk_slv is out of reset.

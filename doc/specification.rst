@@ -703,9 +703,9 @@ What changes with K:
    * - Cholesky solve, K by K, values written K(K+3)/2
      - 8 by 8, 44
      - 4 by 4, 14
-   * - Solve time, SOLVER_BUSY high, clk_dsp cycles (bench, learn_basic gain case)
-     - 7,854
-     - 1,882
+   * - Solve time alone, SOLVER_BUSY high, clk_dsp cycles (run R62). An aborted solve ends earlier, by the row of the abort, and an accepted one stays busy while its result waits for a guard window to close
+     - 7,854 rejected, 7,864 accepted
+     - 1,882 rejected, 1,892 accepted
    * - Macros: fakeregfile_128x64 (delay, K/2 history, target), fakeregfile_64x64 (Gram, K)
      - 6 and 8, 14 in all
      - 4 and 4, 8 in all
@@ -808,6 +808,11 @@ crestone_dpd:
   left to the TX input register (388 ps at crestone_dpd), 291.5 ps from
   the TX output register (353 ps) and 1,849.6 - 1,020 - 60 = 769.6 ps to
   the ORx input register (955 ps).
+- The rst_dsp_n release window of the interface (Resets) shrinks with the
+  period and the clock's insertion delay. On the grade's trial layout
+  (R52) at SS, TT and FF, a clk_dsp edge takes a release from 86 ps after
+  it to 336 ps before it (run R61, ``make hs-reset-window``), against 108
+  and 356 ps at crestone_dpd.
 
 What stays
 ~~~~~~~~~~
