@@ -83,3 +83,12 @@ short record beside it. Figures come from the reports of the run named.
        crestone_dpd_k4 rebuilt byte for byte, the whole sign-off of the
        grade's committed flow (SIGNOFF OPEN, setup -6.3 ps on 21
        endpoints), and CI of the three parts in 23 minutes
+   * - R56 to R63
+     - r56_shift_and_release_window.rst
+     - The clk_slv hold-register assertion mended for shift and the shift
+       entry of the identity run (fails before the mend, passes after),
+       the three parts rebuilt with netlists and layouts byte for byte as
+       released, the whole sign-off of each part again (SIGNOFF PASS at
+       both released parts, OPEN on its two rows at the grade), the
+       rst_dsp_n release window of each layout, the solve time by verdict,
+       and CI

@@ -53,3 +53,11 @@ R52,2026-12-26,8fd2df4,make hs-final without high-effort sizing; make final and 
 R53,2026-12-26,8fd2df4,make hs-signoff (whole sign-off of the grade's flow),8,82458,15489,66.47,-6.3,72.1,,-43,10.1,0,0,"SIGNOFF OPEN crestone_dpd_hs: 27 passed, open slack (21 endpoints) and record; own checks pass; SLVT 16.86%, clk_slv 439.5 ps, skew 57.3 ps; power 98.14 mW"
 R54,2026-12-26,24adcda,CI (.ci/run three parts; HOME unset; fresh clone),8+4+4,,,,,,,,,,,"31 of 31 steps passed but in 33 min 4 s, the grade's flow waiting for the derivative's; three final DEFs identical to their builds"
 R55,2026-12-26,2849136,CI (.ci/run three parts; HOME unset; fresh clone),8+4+4,,,,,,,,,,,"31 of 31 steps passed in 23 min 2 s; the grade's slack open on its pending row; three final DEFs identical to release 4.0 and R52"
+R56,2026-12-26,0a78f1b,bench identity run (four-state simulator and Verilator; shift entry),8+4,,,,,,,,,,,"RTL of 1d6817e fails a_still_at_clk_slv_rise in shift (199 failures at K8 and K4, exit 1); mended RTL passes at both parts and the grade"
+R57,2026-12-26,0a78f1b,make final; make k4-final; make hs-final,8+4+4,,,,,,,,,0,0,"synthesized netlists byte for byte release 4.0's (1708391) and R52's; every stage DEF as 1d6817e; 0 of 39 masks changed"
+R58,2026-12-26,0a78f1b,make signoff (whole sign-off and own checks),8,81874,14698,65.90,23.4,,,0,8.7,0,0,"SIGNOFF PASS crestone_dpd, 29 passed; own checks pass; figures as R43, branch coverage 99.1%"
+R59,2026-12-26,0a78f1b,make k4-signoff (whole sign-off and own checks),4,55931,10074,65.98,23.5,,,0,9.1,0,0,"SIGNOFF PASS crestone_dpd_k4, 29 passed; own checks pass; TT/FF setup +69.3/+74.1 ps on the rst_dsp_n recovery paths (R44 +135.5/+177.6)"
+R60,2026-12-26,0a78f1b,make hs-signoff (whole sign-off and own checks),8,82458,15489,66.47,-6.3,,,-43,10.1,0,0,"SIGNOFF OPEN crestone_dpd_hs: 27 passed, open slack (21 endpoints) and record on their pending rows; own checks pass; figures as R53, branch coverage 99.1%"
+R61,2026-12-26,19fdc41,make reset-window at the three parts (sign-off extraction),8+4+4,,,,,,,,,,,"a clk_dsp edge takes a release of rst_dsp_n from 108.6/96.9/86.0 ps after it to 356.8/382.4/336.2 ps before it at SS TT FF"
+R62,2026-12-26,0a78f1b,solve time by verdict (monitor beside the bench; learn_basic learn_host learn_reject),8+4,,,,,,,,,,,"SOLVER_BUSY 7854/1882 rejected, 7864/1892 accepted, +2 with a held write, +8 with the result waiting for a guard window"
+R63,2026-12-26,9d4c784,CI (.ci/run three parts; HOME unset; fresh clone),8+4+4,,,,,,,,,,,"34 of 34 steps passed in 24 min 6 s; release window check at each part; three final DEFs identical to R57"

@@ -44,7 +44,13 @@ its own power goal, with hand-off views, hold report and integration
 notes. Later commits leave both parts' layouts byte for byte as released
 (runs R49, R51, R52 and CI R55) and add the speed grade, whose open items
 stand in [signoff/pending](signoff/pending) under its name; the released
-parts have none. `signoff` is the sign-off command installed on the build
+parts have none. Commit 0a78f1b mends an RTL assertion that failed in
+shift mode and ends the testbench's identity run with a shift entry. The
+synthesized netlists of both parts stay byte for byte those of release
+4.0, and so does every layout stage (R57). On that commit `make signoff`
+and `make k4-signoff` gave SIGNOFF PASS again, 29 passed each, with every
+own check passing (R58, R59); later commits change documents, the reset
+window check and CI only. `signoff` is the sign-off command installed on the build
 machine; the tools behind synthesis,
 layout, simulation and equivalence are named in [tools/](tools/README.rst).
 
@@ -82,12 +88,14 @@ Every release stays reproducible from its commit:
 | Signal layers | M1 to M7 | M2 to M7 routed, 0 violations | sign-off routing, R43 |
 | Static IR drop | at most 2% per rail | 0.565% (3.95 mV), estimate | sign-off ir, R43 |
 | Mutants caught | at least 85% and 70% | 29 of 30, 19 of 20 by the testbench alone (27 of 30, 18 of 20 in R30) | sign-off mutants, R43 |
-| Coverage | 90% lines and branches | 99.5% lines, 98.5% branches (98.3% in R30) | sign-off coverage, R43 |
+| Coverage | 90% lines and branches | 99.5% lines, 99.1% branches (98.5% in R43, before the shift entry) | sign-off coverage, R58 |
+| rst_dsp_n release window, SS / TT / FF | the interface's: 108 ps after to 356 ps before an edge | 108.6 ps after to 356.8 ps before | make reset-window, R61 |
 
 Every figure comes from the layout that run R43 rebuilt from a clean
 checkout of commit 1708391 and judged, and that R45 judged again with the
 release bars; its final DEF is byte for byte that of R30, and every layout
-figure equals R30's. Figures that involve the register-file macros rest on
+figure equals R30's. R58 judged the same layout at commit 0a78f1b and
+gave the same figures, except the branch coverage. Figures that involve the register-file macros rest on
 their typical-only timing view and an assumed macro power, and are
 estimates. The own clock and hold checks read the sign-off run's
 extraction. The area by unit and function, and the comparison with release
@@ -102,7 +110,7 @@ extraction. The area by unit and function, and the comparison with release
 | Starting utilization | 66% +- 1% | 65.98% (9,314.1 um2 of standard cells), ratio 1.5002 | make checks, R44 |
 | Power, workload at TT | at most 55.3 mW (2% above the first pass, R35) | 54.1 mW (54.2 in R35), estimate | sign-off power, R44 |
 | Power, learn_basic at TT | none set | 71.4 mW (72.0 on R40, before the held-write phase joined the run), estimate | make power-case, R44 |
-| clk_dsp, clk_slv, clk_orx at frequency, setup, SS / TT / FF | no violation | +23.5 / +135.5 / +177.6 ps (func) | sign-off slack, R44 |
+| clk_dsp, clk_slv, clk_orx at frequency, setup, SS / TT / FF | no violation | +23.5 / +69.3 / +74.1 ps (func; at TT and FF the recovery paths of the rst_dsp_n bound of 100 ps; R44 gave +135.5 / +177.6 ps) | sign-off slack, R59 |
 | Hold, func and shift, SS / TT / FF | no violation | +22.5 / +15.2 / +9.1 ps | sign-off slack, R44 |
 | Clock-gate enables | timed and met at SS, TT, FF in both modes | 90 gates, worst setup +88.1 ps, hold +61.8 ps | make checks, R44 |
 | Hold buffers | at most 7% of cell area | 2.27% (225.7 um2) | make checks, R44 |
@@ -118,11 +126,16 @@ extraction. The area by unit and function, and the comparison with release
 | Static IR drop | at most 2% per rail | 0.559% (3.91 mV), estimate | sign-off ir, R44 |
 | Synthesized cells | at most 114,000 | 55,931 | sign-off size, R44 |
 | Mutants caught | at least 85% and 70% | 29 of 30, 19 of 20 by the testbench alone | sign-off mutants, R44 |
-| Coverage | 90% lines and branches | 99.5% lines, 98.5% branches | sign-off coverage, R44 |
+| Coverage | 90% lines and branches | 99.5% lines, 99.1% branches (98.5% in R44) | sign-off coverage, R59 |
+| rst_dsp_n release window, SS / TT / FF | the interface's: 96 ps after to 382 ps before an edge | 96.9 ps after to 382.4 ps before | make reset-window, R61 |
 
 Every figure comes from the layout that run R44 rebuilt from the same
 clean checkout of 1708391 and judged, and that R46 judged again with the
-release bars. The setup figures at TT and FF are the sign-off command's
+release bars. R59 judged the same layout at commit 0a78f1b and gave the
+same figures, except the branch coverage and the setup figures at TT and
+FF. There the worst paths are now the recovery paths from rst_dsp_n under
+its 100 ps bound, which R44's figures did not include; the cause of the
+difference on the same layout was not traced. The setup figures at TT and FF are the sign-off command's
 worst over all paths; the first pass quoted the flow's own report there
 (+60.4 and +67.6 ps in R35). Figures that rest on the register-file
 macros are estimates, as for crestone_dpd. What chip integration takes
@@ -153,10 +166,13 @@ clocks.
 | TX latency, spread; throughput | at most 17 cycles, spread 0; 1 sample a cycle | 16 cycles, spread 0; 1.0 | the same |
 | Signal layers | M1 to M7 | M2 to M7 routed, 0 violations | the same |
 | Spare flops | usable in a metal-only change | 206 of 206 within the clock windows | not counted |
-| Mutants, coverage | at least 85% and 70%; 90% | 29 of 30, 19 of 20; 99.5% lines, 98.5% branches | the same |
+| Mutants, coverage | at least 85% and 70%; 90% | 29 of 30, 19 of 20; 99.5% lines, 99.1% branches (R60; 98.5% at R53, before the shift entry) | the same |
+| rst_dsp_n release window, SS / TT / FF | the specification's: 86 ps after to 336 ps before an edge | 86.0 ps after to 336.2 ps before (R61) | not measured |
 
 Every own check passes at R53 (clocks, hold, cells, scan, reset,
-crossings, floorplan, gating). The misses and what the push will do about
+crossings, floorplan, gating). R60 judged the same layout at commit
+0a78f1b: SIGNOFF OPEN on the same two rows, with the same figures except
+the branch coverage, and every own check passing. The misses and what the push will do about
 them are in the specification (sections Trials and Push plan) and the
 [run record](runs/r48_speed_grade_trials.rst).
 
@@ -208,6 +224,7 @@ in [tools/README.rst](tools/README.rst), all installed on the build machine.
 
 Each stage reruns only when the content of its inputs changes. CI runs
 `bash .ci/run`, which installs its packages and calls `make ci`; on a
-fresh clone with HOME unset it passed all 31 steps of the three parts in
-23 min 2 s, rebuilt both release 4.0 layouts byte for byte and the
-grade's trial layout as measured (run R55).
+fresh clone of commit 9d4c784 with HOME unset it passed all 34 steps of
+the three parts in 24 min 6 s, rebuilt both release 4.0 layouts byte for
+byte and the grade's trial layout as measured, and found each layout's
+rst_dsp_n release window holding the stated one (run R63).
