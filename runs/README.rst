@@ -83,7 +83,7 @@ short record beside it. Figures come from the reports of the run named.
        crestone_dpd_k4 rebuilt byte for byte, the whole sign-off of the
        grade's committed flow (SIGNOFF OPEN, setup -6.3 ps on 21
        endpoints), and CI of the three parts in 23 minutes
-   * - R56 to R63
+   * - R56 to R65
      - r56_shift_and_release_window.rst
      - The clk_slv hold-register assertion mended for shift and the shift
        entry of the identity run (fails before the mend, passes after),
@@ -91,4 +91,4 @@ short record beside it. Figures come from the reports of the run named.
        released, the whole sign-off of each part again (SIGNOFF PASS at
        both released parts, OPEN on its two rows at the grade), the
        rst_dsp_n release window of each layout, the solve time by verdict,
-       and CI
+       CI, and the release bars at both released parts

@@ -1,4 +1,4 @@
-R56 to R63: shift-mode assertion, rst_dsp_n release window, solve times
+R56 to R65: shift-mode assertion, rst_dsp_n release window, solve times
 =======================================================================
 
 These runs mend an RTL assertion that failed in shift mode, add a shift
@@ -241,3 +241,11 @@ Commit 9d4c784 in a fresh clone with HOME unset, ``bash .ci/run``: 34 of
 cases after each part's sign-off timing, on that run's extraction, and it
 found the three windows above. The three final DEFs are byte for byte
 those of R57.
+
+R64, R65: release bars
+----------------------
+
+``signoff run ... --release`` on the builds of R58 and R59 at commit
+b7bba36, one after the other: SIGNOFF PASS with the release bars at
+crestone_dpd (R64) and crestone_dpd_k4 (R65), 29 passed each, the record
+compared with runs/signoff.csv.

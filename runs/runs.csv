@@ -61,3 +61,5 @@ R60,2026-12-26,0a78f1b,make hs-signoff (whole sign-off and own checks),8,82458,1
 R61,2026-12-26,19fdc41,make reset-window at the three parts (sign-off extraction),8+4+4,,,,,,,,,,,"a clk_dsp edge takes a release of rst_dsp_n from 108.6/96.9/86.0 ps after it to 356.8/382.4/336.2 ps before it at SS TT FF"
 R62,2026-12-26,0a78f1b,solve time by verdict (monitor beside the bench; learn_basic learn_host learn_reject),8+4,,,,,,,,,,,"SOLVER_BUSY 7854/1882 rejected, 7864/1892 accepted, +2 with a held write, +8 with the result waiting for a guard window"
 R63,2026-12-26,9d4c784,CI (.ci/run three parts; HOME unset; fresh clone),8+4+4,,,,,,,,,,,"34 of 34 steps passed in 24 min 6 s; release window check at each part; three final DEFs identical to R57"
+R64,2026-12-26,b7bba36,signoff --release (R58 build),8,81874,14698,65.90,23.4,,,0,8.7,0,0,"SIGNOFF PASS with the release bars, 29 passed, record compared"
+R65,2026-12-26,b7bba36,signoff --release (R59 build),4,55931,10074,65.98,23.5,,,0,9.1,0,0,"SIGNOFF PASS with the release bars, 29 passed, record compared"

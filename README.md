@@ -49,8 +49,9 @@ shift mode and ends the testbench's identity run with a shift entry. The
 synthesized netlists of both parts stay byte for byte those of release
 4.0, and so does every layout stage (R57). On that commit `make signoff`
 and `make k4-signoff` gave SIGNOFF PASS again, 29 passed each, with every
-own check passing (R58, R59); later commits change documents, the reset
-window check and CI only. `signoff` is the sign-off command installed on the build
+own check passing (R58, R59), and `signoff run ... --release` passed the
+same builds at commit b7bba36 (R64, R65); later commits change documents,
+the reset window check and CI only. `signoff` is the sign-off command installed on the build
 machine; the tools behind synthesis,
 layout, simulation and equivalence are named in [tools/](tools/README.rst).
 
